@@ -1,0 +1,137 @@
+nr_demosaic design review
+=========================
+
+The architecture was reviewed before any design work by reviewers who had no
+part in it and saw only the requirements and the architecture. Each looked
+for one kind of fault (ordinary operation, limits and mode changes, budgets)
+and reported only faults shown with a concrete case. The architecture was
+fixed for all eleven findings, and each fix is part of "nr_demosaic
+specification". The last column names the testbench run (``+test=NAME``) or
+the layout check that shows the fix works.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The acknowledge clears the request, and pending reads 0 while the
+       synchronized acknowledge is still high. A second UPDATE written then
+       is cleared again and never copied, or a copy armed by a short pulse
+       takes a half-rewritten table.
+     - high
+     - Pending reads the request or the synchronized acknowledge. The
+       request falls on the acknowledge's rising edge and can rise again
+       only when both are low. UPDATE and staging writes get ERROR while
+       pending.
+     - ``update``: updates on consecutive frames with software polling
+       pending, each frame checked against the settings it should use
+   * - 2
+     - An extra release synchronizer on ``hresetn`` holds the registers in
+       reset for two cycles while ``hreadyout`` reads 1, so the first writes
+       after release complete with OKAY and are lost.
+     - high
+     - ``hresetn`` resets the fabric registers directly, since its release
+       is synchronous to ``hclk``. Recovery and removal are timed against
+       ``hclk``.
+     - ``fabric_reset``: a write and a read in the first cycle after
+       release, checked by read-back. Sign-off timing: recovery and removal
+       at both corners
+   * - 3
+     - A core reset alone returns the active settings to RGGB while staging
+       still reads GRBG and pending is 0, so every later frame is wrong
+       without an error.
+     - high
+     - The synchronized core-in-reset bit raises the update request, so the
+       first start of frame after a core reset reloads the staged settings.
+     - ``core_reset``: non-default settings, ``rst_n`` pulse in mid-frame,
+       the next frame checked against the staged settings
+   * - 4
+     - A fabric reset during a pending update changes the staging flops
+       within a nanosecond while the core still sees the request for two
+       ``clk`` edges, so a start of frame then copies reset or torn values.
+     - medium
+     - ``hresetn`` clears the request at once. The staging registers load
+       their reset values only at the first ``hclk`` edge after release, and
+       ``hresetn`` must be held for at least two ``hclk`` cycles.
+     - ``fabric_reset``: ``hresetn`` pulse while pending, a start of frame
+       within two core cycles, the active settings checked unchanged
+   * - 5
+     - With the whole pipeline advancing only on input pixels, gaps in an
+       input line appear inside the output line, and with about 18 stages
+       the end-of-line flush leaves the last pixels of a row until the next
+       line arrives, about 264 cycles late at sensor timing.
+     - medium
+     - Only the windows shift on input or on their own flush. Every later
+       stage runs on every cycle with a valid bit, so the output keeps the
+       input's timing after a fixed latency. The minimum blanking is derived
+       in the specification.
+     - ``gaps``, ``workload`` (at the minimum blanking) and ``sensor``, each
+       checking output timing against the input's plus the latency
+   * - 6
+     - The throughput figure, pixels over (last - first) cycles, reads 78.05
+       for a perfect line and still 78.00 for a line with one lost cycle, so
+       the goal can never fail on a lost cycle.
+     - medium
+     - The divisor is (last - first + 1). A second workload at sensor timing
+       checks that output frames keep pace with input frames.
+     - ``workload``: FIGURE mpix_per_s against the goal of 78.0.
+       ``sensor``: frame pace
+   * - 7
+     - With 46% utilization counted over all the area outside the macros, a
+       band of 200 um would carry about 72% before scan and near 88% after
+       scan, padding, taps and the clock tree, which does not route.
+     - high
+     - Utilization is counted over the placeable area, which leaves out the
+       macros and the corridor blockages. The band height and the core size
+       are derived from the logic at 46%.
+     - Floorplan check script (utilization by this definition). Placement
+       density map and zero global-route overflow
+   * - 8
+     - Staging registers in the south channel would send about 700 wires to
+       the active copy through a 142 um channel mouth that has about 430
+       met2 and met4 tracks.
+     - high
+     - The AHB slave and the staging registers sit in the band beside the
+       active copy. Only the AHB signals and the macros' own signals cross
+       a channel mouth.
+     - Global route with zero overflow at the channel mouths, shown on the
+       congestion map
+   * - 9
+     - The port-1 pins ``clk1`` and ``addr1[1:0]`` face the back of the
+       neighbouring macro, and ``csb1`` and ``addr1[6:2]`` face the core
+       edge, with no room to route their tie-offs.
+     - high
+     - Port 1 is tied off from tie cells in the channel strips, through
+       corridors of 10 um between back-to-back macros and along the far and
+       outer edges.
+     - Routing with no opens, LVS clean, and the floorplan check of the
+       corridor widths
+   * - 10
+     - Upright, a macro's met4 ring runs east to west with ``vccd1`` inside
+       ``vssd1``, so neither met4 stripes nor north-south met5 stripes can
+       reach ``vccd1``.
+     - high
+     - Each macro row gets a pair of 1.6 um east-west met5 straps directly
+       over the ring segments at both short edges, joined by via4 to the
+       ring and to the channels' met4 stripes.
+     - Power-grid check of the first floorplan run, then the sign-off's
+       macro, grid and IR-drop checks
+   * - 11
+     - The size check allows 1.5 times ``cells``, and a delay-oriented
+       synthesis recipe can give 1.8 times the cells of an area recipe, so
+       the count that sets CANDIDATES depends on the recipe.
+     - medium
+     - ``cells`` stays at 76,000, a ceiling at twice the estimate. The count
+       that sets CANDIDATES is the sign-off's logic-cell figure from the
+       first synthesis with the flow's own settings.
+     - The first synthesis record in ``runs/``: its count, the chosen
+       CANDIDATES and the reason
+
+Two points were not taken as faults: the scaling shift of the noise table and
+the exact gradient and tie rules. Both were left open by the architecture and
+are fixed in "nr_demosaic specification".

@@ -1,0 +1,1076 @@
+nr_demosaic specification
+=========================
+
+nr_demosaic is the raw noise-reduction and demosaic block of the camera ISP.
+It takes a 10-bit Bayer stream from the defect-correction block on its west
+side, removes noise on the mosaic with a patch-weighted filter, interpolates
+the two missing colours at every pixel and sends 30-bit RGB to colour
+correction on its east side. Noise reduction works on the CFA data ahead of
+interpolation, which is the order of "Single-Sensor Imaging: Methods and
+Applications for Digital Cameras" (R. Lukac, ed., CRC Press, 2009), chapter 3,
+section 3.2.3. Red and blue are interpolated on colour differences against
+green, the colour-difference model of chapter 1, section 1.5.3 of the same
+book.
+
+The block is one flat sky130_fd_sc_hd design with ten
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and two asynchronous clocks. The core
+clock ``clk`` runs at 78 MHz (12.82 ns) and the fabric clock ``hclk`` at
+50 MHz. The block takes and delivers one pixel per ``clk`` cycle, and neither
+side can stall it. Software sets it up over a 32-bit AHB-Lite slave on
+``hclk``. The ports, the registers and the bus protocol are given in
+"nr_demosaic ports and registers".
+
+Data flow
+---------
+
+::
+
+    pix_in_* --> input register --> raw line buffer (L1..L6)
+                        |                   |
+                        +------> 7 x 7 raw window
+                                            |
+            patch distance --> patch weight --> normalization loop
+                                                       |
+                        +------ denoised stream <------+
+                        |                   |
+             dm line buffer (D1..D4) --> 5 x 5 window
+                                            |
+            direction vote --> interpolation --> rgb_out_*
+
+The raw line buffer holds the six previous raw lines, so the 7 x 7 window
+sees the input row and the six rows above it. Noise reduction takes the window
+centre, three rows behind the input. Its denoised stream fills a second line
+buffer of four lines and the 5 x 5 demosaic window, whose centre is two more
+rows behind. Output row r is therefore produced while input row r + 5 arrives.
+The last five rows of a frame come from five flush lines that the block makes
+itself during vertical blanking.
+
+Both line buffers pack three 10-bit pixels into one 32-bit word, so a line of
+1,536 pixels fills the 512 words of a macro. Each macro is used on port 0
+only, with one read and one write in every three cycles. The lines form a
+shift chain: the packed input word is written to L1, and the word read from
+Lk at an address is written to Lk+1 at that address in the same cycle as the
+L1 write. The read of a word group is issued before the group's first pixel is
+needed, and the macro returns its data after the falling edge, so the capture
+register takes it at the next rising edge. The captured word is then unpacked
+one pixel a cycle. A read and a write never meet on one macro in one cycle.
+
+Only the two windows wait for pixels. They shift on an accepted pixel or on a
+cycle of their own flush, and every later stage runs on every cycle with a
+valid bit. The output therefore follows the input's timing after a fixed
+latency, gaps included, and each line drains without waiting for the next
+one.
+
+Stream format and timing
+------------------------
+
+Input stream
+~~~~~~~~~~~~
+
+A pixel is accepted when ``pix_in_valid`` is high in a cycle in which the core
+is out of reset. The block registers every ``pix_in_*`` signal at its boundary
+first. Cycle counts below refer to the port, so a pixel on the port in cycle
+p reaches the input register in cycle p + 1.
+
+``pix_in_sof`` marks row 0, column 0 of a frame and is always taken. Whatever
+was in progress is abandoned (see `Errors and recovery`_). ``pix_in_eol``
+marks the last pixel of a line, and a pixel with both flags is a line of one
+pixel. ``pix_in_valid`` may drop inside a line for any number of cycles.
+Pixels that arrive before the first start of frame after a core reset are
+dropped without an error.
+
+The frame size comes from the active settings. WIDTH is 8 to 1,536 pixels and
+HEIGHT is 8 to 2,047 lines. The block knows where a frame ends from HEIGHT, so
+no end-of-frame flag exists.
+
+Line timing
+~~~~~~~~~~~
+
+After the last pixel of a line (its EOL, or the internal end of a long line)
+the raw window makes three flush shifts in the next three cycles, which load
+the three mirrored columns beyond the right edge. The macro schedule needs the
+same time. In the cycle after the last pixel the line buffer reads word 0 of
+the previous lines, the capture register takes it one cycle later, and the
+unpack register is loaded from it in the third cycle. The first pixel of the
+next line may then be in the input register in the fourth cycle after the
+last one. Between the EOL and the next line's first pixel the port must
+therefore be idle for at least H_MIN = 3 cycles.
+
+The demosaic side needs no more. Its window makes two flush shifts after the
+last denoised pixel of a line, and its line buffer follows the same
+three-cycle schedule, while the next line's first denoised pixel comes at
+least four cycles later.
+
+A pixel that arrives inside the three idle cycles is dropped. The line that
+follows is then short and sets SHORT_LINE.
+
+Frame timing
+~~~~~~~~~~~~
+
+After HEIGHT lines the block makes five flush lines. Each flush line has WIDTH
+pixel slots, one per cycle, followed by its three flush columns, so it takes
+WIDTH + 3 cycles. Flush line 1 starts H_MIN cycles after the last real line,
+and each flush line follows the previous one at once. If the last line's EOL
+is on the port in cycle p_e, pixel slot k of flush line f takes the place of a
+port pixel in cycle
+
+::
+
+    p_e + 4 + (f - 1) * (WIDTH + 3) + k
+
+The frame stays active (STATUS frame active) from its start of frame until
+its last output pixel (row HEIGHT - 1, column WIDTH - 1) has been on
+``rgb_out``. A start of frame that reaches the input register while the frame
+is still active, after all HEIGHT lines were received, is an error
+(SOF_FLUSH). The last output pixel is column WIDTH - 1 of flush line 5 plus
+five shifts (see `Output timing`_), so it leaves the block
+
+::
+
+    5 * (WIDTH + 4) + LAT
+
+cycles after the EOL of the last real line. The frame-active flag falls at
+the end of that cycle, so a start of frame may be on the port in the same
+cycle. The minimum vertical blanking, counted as idle port cycles between the
+last line's EOL and the next start of frame, is therefore
+
+::
+
+    V_MIN = 5 * (WIDTH + 4) + LAT - 1
+
+In simulation, frames sent back to back at exactly V_MIN raise no error, and
+a start of frame one cycle earlier sets SOF_FLUSH.
+
+Output timing
+~~~~~~~~~~~~~
+
+The output has the same form as the input. ``rgb_out_sof`` marks row 0,
+column 0, and ``rgb_out_eol`` marks the last pixel of every output row. Every
+line makes L + 5 window shifts, where L is its length. Shifts 0 to L - 1 are
+its pixels, and shifts L to L + 4 take place in the five cycles after its last
+pixel (three raw flush columns, then two demosaic flush columns). Output pixel
+(r, c) leaves the block exactly LAT cycles after the port cycle of shift c + 5
+of input line r + 5. For c up to WIDTH - 6 this is the input pixel (r + 5,
+c + 5). An output line is contiguous wherever its input line was, and a gap in
+the input appears in the output LAT cycles later.
+
+LAT is the sum of the pipeline steps, and the same figure was measured in
+simulation over every test case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15
+
+   * - Step
+     - Cycles
+   * - port to input register
+     - 1
+   * - input register to the noise-reduction input (the raw window shifts at
+       the end of the input-register cycle)
+     - 1
+   * - patch distance
+     - 2
+   * - patch weight
+     - 3
+   * - normalization, including the two loop stages
+     - 13
+   * - denoised pixel to the demosaic window
+     - 1
+   * - direction vote and interpolation, the last register driving
+       ``rgb_out_*``
+     - 4
+   * - LAT
+     - 25
+
+Timing figures
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Figure
+     - Definition
+     - Value
+   * - H_MIN
+     - idle port cycles between an EOL and the next line's first pixel
+     - 3
+   * - LAT
+     - port cycle of input (r + 5, c + 5) to ``rgb_out`` cycle of output
+       (r, c)
+     - 25
+   * - V_MIN
+     - idle port cycles between the last line's EOL and the next start of
+       frame
+     - 5 x WIDTH + 44, which is 7,724 at WIDTH = 1,536 and 6,444 at
+       WIDTH = 1,280
+
+At WIDTH = 1,536 and H_MIN, a line takes 1,539 cycles. The sensor needs
+1,280 x 960 pixels at 50 frames/s, which is 61.4 Mpix/s or 79% of the
+block's rate. At 1,560 cycles a line (1,280 pixels and 280 idle) it leaves
+62,400 cycles of vertical blanking per frame, about ten times V_MIN.
+
+Noise reduction
+---------------
+
+The filter works on the raw window ``p[i][j]`` (i row, j column, both -3 to
+3, centre ``p[0][0]``). Each candidate is a pixel of the centre's colour two
+places away. Its weight falls with the distance between its 3 x 3 patch and
+the centre's 3 x 3 patch, and the denoised value is the weighted mean of the
+centre and the candidates. All arithmetic is integer and bit-exact with the
+reference model.
+
+Candidates
+~~~~~~~~~~
+
+The parameter ``CANDIDATES`` (4 to 8, default 8) sets how
+many candidates are used, taken in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 50
+
+   * - k
+     - Candidate
+     - (dy, dx)
+     - Used when
+   * - 1
+     - left
+     - (0, -2)
+     - always
+   * - 2
+     - right
+     - (0, +2)
+     - always
+   * - 3
+     - up
+     - (-2, 0)
+     - always
+   * - 4
+     - down
+     - (+2, 0)
+     - always
+   * - 5
+     - up-left
+     - (-2, -2)
+     - CANDIDATES >= 5
+   * - 6
+     - up-right
+     - (-2, +2)
+     - CANDIDATES >= 6
+   * - 7
+     - down-left
+     - (+2, -2)
+     - CANDIDATES >= 7
+   * - 8
+     - down-right
+     - (+2, +2)
+     - CANDIDATES = 8
+
+The four candidates on the cross always come first, and the left candidate is
+always present because the feedback uses it.
+
+Distances and weights
+~~~~~~~~~~~~~~~~~~~~~
+
+For each candidate k at (dy, dx), the patch distance is taken on raw data:
+
+::
+
+    d_k   = sum over a, b in -1..1 of |p[a][b] - p[dy+a][dx+b]|    (0..9207, 14 bits)
+    n     = NOISE[p[0][0] >> 6]                                      (8 bits)
+    idx_k = min(63, (d_k * n) >> 8)
+    w_k   = EXP[idx_k]                                               (8 bits)
+    w_c   = EXP[0]
+
+The noise table is indexed by the top four bits of the centre pixel, so you
+can set the filter strength by brightness. An entry is a gain in units of
+1/256, and the default entry 64 maps every four units of distance to one step
+of the exponential table. The default EXP entry i is
+``floor(255 * 2^(-i/4) + 0.5)``, so the weight halves every four steps:
+
+::
+
+    i  0..15   255 214 180 152 128 107  90  76  64  54  45  38  32  27  23  19
+    i 16..31    16  13  11   9   8   7   6   5   4   3   3   2   2   2   1   1
+    i 32..35     1   1   1   1
+    i 36..63     0
+
+Both tables are programmable. The default NOISE table holds 64 in every
+entry.
+
+Normalization
+~~~~~~~~~~~~~
+
+The sums exclude the left candidate's value, because that value is replaced
+by the denoised result of the previous pixel of the same colour:
+
+::
+
+    W = w_c + sum_k w_k                                (12 bits, at most 2295)
+    N = w_c * p[0][0] + sum over k != left of w_k * p[dy][dx]     (22 bits)
+
+The division by W is a reciprocal on a normalized weight sum:
+
+::
+
+    e  = floor(log2(W))                                (0..11)
+    Wn = W << (11 - e)                                 (2048..4095)
+    Rn = floor((2^24 - 1) / Wn)                        (4096..8191, 13 bits)
+    B  = (N * Rn) >> e
+    A  = (w_left * Rn) >> e                            (at most 8191)
+
+``B / 2^13`` and ``A / 2^13`` then approximate N / W and w_left / W.
+Because ``Rn * Wn`` never exceeds ``2^24 - 1``, ``Rn * 2^-e`` is never above
+``2^13 / W``, and over every W from 1 to 2,295 it is at most 2.4 x 10^-4
+below it (the worst case is W = 1,985). When NR is off
+(CTRL.NR_EN = 0), or when every weight is zero (W = 0), B = ``p[0][0] << 13``
+and A = 0, so the pixel passes unchanged.
+
+Feedback loop
+~~~~~~~~~~~~~
+
+The denoised pixel is
+
+::
+
+    r(x) = min(1023, (B + A * r_prev + 4096) >> 13)
+
+which is N + w_left * r_prev divided by W and rounded. ``r_prev`` is the
+result of the previous pixel of the same column parity in the same line. For
+the first two pixels of a line (columns 0 and 1) it is the raw, mirrored
+window value ``p[0][-2]``. The left candidate's patch distance still uses raw
+data, and only its value is replaced.
+
+Against exact division, the sum ``B + A * r_prev`` is never high and falls
+short by less than 0.375 of a code: under 0.25 from the reciprocal, and the
+rest from truncating B and A. After rounding, a result is therefore either
+the exactly rounded value of ``(N + w_left * r_prev) / W`` (ties rounded up)
+or one code below it, never above. The error script of the reference model
+(``model/measure_error.py``) measures how often this happens:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 17 17
+
+   * - Population
+     - Samples
+     - Differ
+     - Mean error
+   * - one loop step, all sample sets
+     - 400,000
+     - 3.35%
+     - 0.033 code
+   * - closed loop, 40 frames of 64 x 8 against a chain of exact division
+     - 20,480
+     - 2.44%
+     - 0.024 code
+
+No sample is above the exact result, and none differs by more than one
+code.
+
+The hardware keeps two result registers, one for each column parity, and
+updates each only on a valid pixel of its parity, so it holds across gaps.
+The loop has exactly two register stages:
+
+#. The radix-4 partial products of ``A * r_prev`` (13 x 10 bits) are
+   reduced in carry-save form together with B, which already carries the
+   rounding constant.
+#. The final carry-propagate add, the shift by 13 and the clip produce r(x),
+   which is written into the parity register and passed on.
+
+A pixel that enters the first stage in cycle t has its result in the parity
+register in cycle t + 2, which is when the next pixel of its colour enters.
+Everything that does not depend on ``r_prev`` (distances, weights, sums, the
+reciprocal, B and A) is computed in the feed-forward pipeline ahead of the
+loop, which may have any number of stages. No added stage can help the loop.
+The next pixel of the same colour follows two cycles later at the full pixel
+rate, so a third register in the loop would deliver r(x) one cycle too late.
+A look-ahead form that expresses r(x) through r(x - 4) would double the
+multipliers and change the specified rounding. Both loop stages must
+therefore meet the clock period as they are, with no multicycle path.
+
+Demosaic
+--------
+
+CFA phase
+~~~~~~~~~
+
+CTRL.CFA gives the colour of the first pixel of a frame. With xo = CFA bit 0
+and yo = CFA bit 1, the colour at frame row y and column x is
+``[[R, G], [G, B]][(y + yo) % 2][(x + xo) % 2]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - CFA
+     - Pattern
+     - Row 0 / row 1
+   * - 0
+     - RGGB
+     - R G / G B
+   * - 1
+     - GRBG
+     - G R / B G
+   * - 2
+     - GBRG
+     - G B / R G
+   * - 3
+     - BGGR
+     - B G / G R
+
+Direction vote
+~~~~~~~~~~~~~~
+
+The demosaic works on the denoised 5 x 5 window ``q[i][j]`` (i, j from -2 to
+2). At each of the nine positions (a, b) with a, b in -1..1 it takes
+
+::
+
+    H(a,b) = |q[a][b-1] - q[a][b+1]|
+    V(a,b) = |q[a-1][b] - q[a+1][b]|
+
+nh counts the positions with H < V, and nv the positions with V < H. The
+direction is horizontal if nh > nv and vertical if nv > nh. On a tie it is
+horizontal if H(0,0) <= V(0,0), else vertical.
+
+Green
+~~~~~
+
+At a green centre, G0 = ``q[0][0]``. At a red or blue centre, green is
+interpolated along the winning direction:
+
+::
+
+    Gh = clip((2*(q[0][-1] + q[0][1]) + 2*q[0][0] - q[0][-2] - q[0][2] + 2) >> 2)
+    Gv = clip((2*(q[-1][0] + q[1][0]) + 2*q[0][0] - q[-2][0] - q[2][0] + 2) >> 2)
+
+G0 is Gh when the direction is horizontal and Gv when it is vertical. The
+direction is formed at every pixel but used only at red and blue centres.
+``clip(v) = min(1023, max(0, v))``, and ``>>`` on a signed value rounds
+towards minus infinity.
+
+Red and blue
+~~~~~~~~~~~~
+
+Red and blue are formed on colour differences against green. The green
+estimate at a non-green neighbour (a, b), with a and b in -1..1, is
+
+::
+
+    g(a,b) = (q[a-1][b] + q[a+1][b] + q[a][b-1] + q[a][b+1] + 2) >> 2
+
+At a red centre, R = ``q[0][0]`` and B comes from the four diagonals d:
+
+::
+
+    B = clip(G0 + ((sum over d of (q[d] - g(d)) + 2) >> 2))
+
+A blue centre is the same with R and B exchanged. At a green centre whose
+left and right neighbours are red:
+
+::
+
+    R = clip(G0 + ((q[0][-1] - g(0,-1) + q[0][1] - g(0,1) + 1) >> 1))
+    B = clip(G0 + ((q[-1][0] - g(-1,0) + q[1][0] - g(1,0) + 1) >> 1))
+
+At a green centre with blue left and right, R and B are exchanged. The output
+is ``{R, G0, B}``. Every term lies inside the 5 x 5 window.
+
+Borders
+-------
+
+Both windows mirror about the edge pixel without repeating it: index -k reads
+k, and index N - 1 + k reads N - 1 - k. Rows mirror on HEIGHT and columns on
+the line's actual length. The mirror keeps the Bayer phase because a mirrored
+index has the parity of the original one.
+
+Columns are mirrored as they enter a window, so the window registers always
+hold mirrored data. On the shift that makes the centre column 0, the left half
+of the window is loaded from the right half as well. On the flush shifts after
+a line's last pixel, the entering column is a copy of a column already inside
+the window (old columns +2, 0 and -2 for the three raw flush shifts, and +1
+and -1 for the two demosaic flush shifts). Rows are mirrored by choosing, for
+each window row, which line memory feeds it.
+
+Noise reduction runs on every line and every shift, including the flush lines
+and lines whose centre row lies outside the frame, but only results for
+centre rows 0 to HEIGHT - 1 ever reach a valid output.
+
+Errors and recovery
+-------------------
+
+The block recovers from a malformed stream in a defined way and records each
+kind of error in a sticky STATUS bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Error
+     - Raised when
+     - Recovery
+   * - SHORT_LINE
+     - an EOL arrives with fewer than WIDTH pixels in the line, which
+       includes a line after a pixel dropped inside H_MIN
+     - the line ends at the EOL and is processed with its actual length
+   * - LONG_LINE
+     - a pixel arrives when the line already has WIDTH pixels
+     - the line ends internally after pixel WIDTH - 1 and flushes as after
+       an EOL, and every later pixel up to and including the EOL is dropped
+   * - SHORT_FRAME
+     - a start of frame arrives before HEIGHT lines have ended
+     - no flush, and the new frame starts at once
+   * - LONG_FRAME
+     - a pixel arrives after HEIGHT lines and before the next start of
+       frame
+     - the pixel is dropped and the flush goes on undisturbed
+   * - SOF_FLUSH
+     - a start of frame arrives after HEIGHT lines while the frame is still
+       active
+     - the rest of the flush is abandoned and the new frame starts at once
+
+Output pixels of an interrupted or damaged frame have unspecified values.
+Pixels already inside the pipeline still leave the block with their flags.
+The frame that begins with the next start of frame is fully correct.
+
+A start of frame is taken even inside the H_MIN idle cycles after an EOL, and
+the flush of the previous line is then abandoned. The core toggles one
+``err_toggle`` bit per event and holds each new level for four ``clk`` cycles
+(51 ns), longer than two ``hclk`` periods, so the fabric side sees every
+change. Further events of the same kind inside those four cycles are merged,
+which loses nothing because they set the same sticky bit.
+
+Settings and update
+-------------------
+
+Every setting exists twice. Software writes the staging copy on ``hclk`` and
+the core works from the active copy on ``clk``. You change settings as
+follows:
+
+#. Write CTRL, SIZE and the tables as needed.
+#. Write 1 to UPDATE.
+#. Poll UPDATE (or STATUS) until pending reads 0.
+
+At the next accepted start of frame after the request arrives, the core copies
+every staging register into its active register in one cycle, the cycle in
+which the start-of-frame pixel is in the input register. The active registers
+hold the new values from the next cycle on, and the frame that begins with
+that start of frame is the first one to use them.
+
+The request and its acknowledge form a four-phase handshake across the
+clock domains:
+
+#. An UPDATE write raises the request ``req`` on ``hclk``.
+#. Two ``clk`` edges later the core sees it. At an accepted start of frame it
+   copies the settings and raises ``ack``.
+#. Two ``hclk`` edges later the fabric side sees ``ack`` and drops ``req``.
+#. The core sees the request low and drops ``ack``. Pending falls when the
+   fabric side sees ``ack`` low.
+
+Pending reads as ``req`` or the synchronized ``ack``, so the handshake is
+idle whenever pending reads 0. While pending is 1, every write to UPDATE and
+to a staging register gets an ERROR response and changes nothing. The same
+holds for a write whose address phase falls in the cycle in which the request
+is about to rise, so no write can land after the request. The staging data
+therefore stays stable from the request until the copy is acknowledged, and
+the bus never waits for a frame.
+
+Resets
+------
+
+Each clock domain has its own reset, and either can be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Asserted asynchronously and released through a two-stage synchronizer
+       on ``clk``. The pixel input is ignored and ``rgb_out_valid`` is low
+       while the synchronized reset is asserted. The active settings return
+       to their reset values. The fabric side raises the update request on
+       the rising edge of its synchronized core-in-reset bit, so the first
+       start of frame after the reset reloads the staged settings and
+       acknowledged settings are never lost. After release the core waits
+       for a start of frame. The request synchronizer on ``clk`` is not
+       reset by the core reset, so a request raised during the reset is
+       already synchronized at release, and even a start of frame in the
+       first accepted cycle reloads the staged settings. Raising the request
+       takes up to three ``hclk`` edges and bringing it back two ``clk``
+       edges, so ``rst_n`` must be held low for at least 10 ``clk`` cycles
+       while ``hclk`` runs. After a shorter pulse, a start of frame in the
+       first 10 cycles after release may run with the reset settings, and
+       the staged settings are then copied at the next start of frame. The
+       core-in-reset level is held for two more
+       ``clk`` cycles after release, because the shortest core reset lasts
+       just over one ``clk`` period, which the ``hclk`` synchronizer could
+       miss.
+   * - ``hresetn`` alone
+     - Clears the request, the sticky errors and the bus state at once, and
+       holds ``hreadyout`` high. Its release is synchronous to ``hclk``, so
+       it resets the fabric registers directly. The staging registers have
+       no asynchronous reset and load their reset values on the first
+       ``hclk`` edge after release. ``hresetn`` must be held for at least two
+       ``hclk`` cycles, so the staging registers never change while the core
+       can still see the request. The core keeps running on its active
+       settings, and the first transfer after release is accepted normally.
+   * - both
+     - At power-up the core-in-reset synchronizer on ``hclk`` resets to 1,
+       so releasing both resets raises no request. Staging and active
+       settings both hold their reset values.
+
+With ``test_mode`` high, the core reset synchronizer passes ``rst_n``
+straight through so that scan controls the reset.
+
+Clock domains and crossings
+---------------------------
+
+``clk`` and ``hclk`` are asynchronous. Every signal that crosses between them
+uses one of three schemes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``req``
+     - ``hclk`` to ``clk``
+     - two-flop synchronizer, not reset by the core reset
+   * - ``ack``
+     - ``clk`` to ``hclk``
+     - two-flop synchronizer
+   * - core in reset (not ``core_rst_n``)
+     - ``clk`` to ``hclk``
+     - two-flop synchronizer, reset value 1
+   * - frame active
+     - ``clk`` to ``hclk``
+     - two-flop synchronizer
+   * - ``err_toggle[4:0]``
+     - ``clk`` to ``hclk``
+     - two-flop synchronizer per bit. The core toggles the bit on each
+       event, and the fabric side sets the sticky bit on any change of the
+       synchronized toggle
+   * - staging registers
+     - ``hclk`` to ``clk``
+     - qualified data, read only under the synchronized request, when they
+       are stable
+   * - ``rst_n``
+     - into ``clk``
+     - reset synchronizer (asynchronous assert, synchronous release)
+
+The constraints bound every path between the two clocks to one core period
+(12.82 ns, clock latency ignored) and check no hold between them. A staging
+value therefore reaches the core before the request that qualifies it has
+passed the two synchronizer flops.
+
+``hresetn`` needs no synchronizer because its release is already synchronous
+to ``hclk`` (the AMBA convention). Its recovery and removal are timed against
+``hclk`` at both corners.
+
+Clock gating and scan
+---------------------
+
+Clock gates (``clock_gate``, a sky130_fd_sc_hd__sdlclkp_1 cell) stop every
+register bank that holds data when it has nothing to take:
+
+- the pipeline registers of each stage, enabled by the stage's input valid
+  (the valid bits themselves are ungated flops with reset),
+- the window registers, enabled by their shift,
+- the line-buffer capture registers, enabled in their capture cycle,
+- the active settings, enabled by the copy,
+- each staging word (CTRL, SIZE, each NOISE word and each EXP word), enabled
+  by its write or by the load of reset values.
+
+The test enable of every gate is ``scan_en``, so all clocks run during scan
+shift.
+
+The design has full scan in eight chains, seven on ``clk`` and one on
+``hclk``, balanced so that no chain is shorter than the longest by more than
+10% of its length. Scan flops are swapped in after the floorplan, and the chains are
+stitched by location after global placement. Chains 0 to 6 shift on ``clk``
+and chain 7 on ``hclk``. No chain ends on the first stage of a
+synchronizer. In the shift mode both clocks run at 50 ns with
+``scan_en`` and ``test_mode`` high. The balance holds only while the ``hclk``
+domain holds about one eighth of the flops (see `Cells and flops`_).
+
+Units and pipeline
+------------------
+
+Each unit is one module in one file. The macro, the clock gate and the
+synchronizers sit behind the wrappers ``sram_line``, ``clock_gate``,
+``sync_bit`` and ``reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_core_reset``
+     - ``reset_sync``
+     - core reset synchronizer
+   * - ``u_stream``
+     - ``stream_control``
+     - input register, column and row counters, flush lines, error
+       detection, window and line-buffer control on both sides, output tags,
+       frame active
+   * - ``u_raw_lines``
+     - ``raw_line_buffer``
+     - macros ``u_line1`` to ``u_line6`` (L1 to L6) with their capture,
+       unpack and write registers
+   * - ``u_raw_window``
+     - ``raw_window``
+     - 7 x 7 window with mirrored rows and columns
+   * - ``u_distance``
+     - ``patch_distance``
+     - patch distances of the candidates
+   * - ``u_weight``
+     - ``patch_weight``
+     - noise scaling and the exponential table
+   * - ``u_normalize``
+     - ``nr_normalize``
+     - sums, reciprocal, B and A, and the two-cycle loop
+   * - ``u_dm_lines``
+     - ``dm_line_buffer``
+     - macros ``u_line1`` to ``u_line4`` (D1 to D4)
+   * - ``u_dm_window``
+     - ``dm_window``
+     - 5 x 5 window of denoised pixels
+   * - ``u_direction``
+     - ``dm_direction``
+     - gradients and the direction vote
+   * - ``u_interpolate``
+     - ``dm_interpolate``
+     - green, colour differences and the output registers
+   * - ``u_ahb``
+     - ``ahb_slave``
+     - AHB-Lite slave, staging registers and STATUS on ``hclk``
+   * - ``u_settings``
+     - ``settings``
+     - ``clk`` side of the update handshake and the active settings
+
+Every stage is registered at ``clk``, except the macro read, which has the
+half cycle after the falling edge. No multicycle or false path exists inside a
+clock domain. Tags travel with each pixel through both pipelines. In noise
+reduction they mark the column parity, the first two columns, the end of line
+and the start of frame. In the demosaic they mark the start of frame, the end
+of line and the centre colour. The demosaic side is driven by the denoised
+valid and tags alone, so it does not depend on the depth of the noise
+reduction pipeline.
+
+Floorplan
+---------
+
+Macro rows
+~~~~~~~~~~
+
+The ten macros set the floorplan, because they take about 70% of the core.
+They stand upright (416.54 um wide, 683.1 um high) in a north row and a south
+row of five, and a band between the rows runs east to west and holds nearly
+all the logic. Each macro is turned so that its port-0 corner, which holds
+the clock, chip select, write enable and most address pins, faces the band.
+Its long pin edge, with the data, mask and two low address pins, faces a
+channel, and facing pairs share a channel. The rows read as follows, with
+widths in um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Row
+     - West to east
+   * - North
+     - corridor 10, L1 (pins east), channel 110, L2 (pins west), corridor
+       10, L3 (pins east), wide channel 180, D1 (pins west), corridor 10, D2
+       (pins east), edge channel 87
+   * - South
+     - edge channel 87, L4 (pins west), corridor 10, L5 (pins east), wide
+       channel 180, L6 (pins west), corridor 10, D3 (pins east), channel
+       110, D4 (pins west), corridor 10
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Row
+     - Data pins face
+     - Orientation
+   * - North
+     - east
+     - R90
+   * - North
+     - west
+     - MXR90
+   * - South
+     - east
+     - MYR90
+   * - South
+     - west
+     - R270
+
+The instances are ``u_raw_lines/u_lineK/u_sram`` for L1 to L6 and
+``u_dm_lines/u_lineK/u_sram`` for D1 to D4, and the floorplan script finds
+them by these names. It moves each macro east to the next position at which
+both of its edges stay at least 0.9 um from a reserved met4 track, and it
+keeps the macro tops on a 6.9 um grid, which routed best on this kit. Both
+rows come to the same length, so the core is about 2,498 um wide.
+
+Band, channels and corridors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A strip of rows 20 um wide beside each pin edge holds that macro's capture
+and write registers. A data output drives at most 27.6 fF and has about half
+a cycle (see `Read path`_), so the capture flop must sit next to the pin. The
+rest of each channel is a routing corridor under a placement blockage. The
+raw window and noise reduction sit in the band between the two wide channels,
+the demosaic in the east part of the band, and the AHB slave with its staging
+registers in the band beside the active settings. Only the AHB signals and
+the macros' own signals cross a channel mouth.
+
+Port 1 of every macro is tied off (``csb1`` high, ``clk1`` and ``addr1`` low)
+from tie cells in the channel strips. Its pins lie on the far short edge and
+near the far end of the back face, so a routing corridor of 10 um is kept
+between back-to-back macros, between a macro's back and the core edge, and
+between each far short edge and the core edge. The corridors and the middle
+of the channels are the only placement blockages, and the floorplan script
+gives the reason for each.
+
+Pins
+~~~~
+
+The pixel input pins lie on the west edge and the RGB output pins on the east
+edge, both within the height of the band. ``clk`` and ``rst_n`` lie on the
+south edge at the mouth of the southwest channel. The AHB group lies on the
+south edge at the mouth of the south wide channel, with the test ports just
+west of it. Pins on the west and east edges use met3, and pins on the south
+edge met2.
+
+Clock entry and trunk
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at one pin in the southwest corner. The trunk runs from that
+pin up the southwest channel on met3 and met4 to the band, along the band,
+and into the channels, where it reaches the macro clock pins and the strip
+registers. Pixel input enters on the west edge and the RGB output leaves on
+the east edge, so the port registers sit at opposite ends of the trunk.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Layer
+     - Use
+   * - met1
+     - cell rails, 0.48 um
+   * - met4
+     - stripes 1.6 um wide every 55.2 um, each centred between two reserved
+       tracks, plus a pair of straps in every register strip that the
+       pattern misses
+   * - met5
+     - stripes 3.2 um wide every 40 um over the band, and straps 1.6 um
+       wide over the macro rings
+
+In the upright orientation a macro's met4 ring runs east to west along both
+short edges, and its ``vccd1`` segment lies inside the ``vssd1`` segment, so
+no met4 stripe can land on it. Each macro row therefore gets a pair of met5
+straps directly over the ring segments at both short edges (``vssd1`` 2.23 um
+and ``vccd1`` 5.63 um inside the edge), joined by via4 to the ring and to the
+channels' met4 stripes. Every met5 stripe and strap runs to the west and east
+edges, and its ends there are the supply pins. The IR analysis feeds the grid
+at these pins. The power-grid check of the floorplan stage must show both
+nets connected, every macro included.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A script applied to a copy of the kit's views at build time adds three rules,
+and a report script checks the routed database for each of them:
+
+#. Clock nets from the root to the last buffer level route only on met3 and
+   met4, apart from the vias and landings at cell pins.
+#. Scan flops, mux4, full adders, and AOI and OAI cells of four or more
+   inputs get one site of padding on each side, which holds only fill.
+#. Every fifth met4 track across the whole block carries no wire of the
+   block, power stripes included. These tracks belong to the chip.
+
+The routed database must show zero violations of each rule.
+
+Sizes and margins
+-----------------
+
+Cells and flops
+~~~~~~~~~~~~~~~
+
+The block is sized for about 38,000 standard cells at CANDIDATES = 8, counted
+as the sign-off's logic-cell figure (buffers and ties aside) at the first
+synthesis with the flow's own settings. CANDIDATES is then set within 4 to 8
+to come nearest, and the count, the choice and its reason are recorded in
+``runs/``. The limit is set at twice the estimate (76,000), because synthesis
+settings alone move the count by half.
+
+The flop count is about 5,500. The ``hclk`` domain holds the 665 staging
+bits (CTRL 3, SIZE 22, NOISE 128 and EXP 512) plus 46 flops of bus state,
+handshake and synchronizers, 711 in all, which is also the length of scan
+chain 7. The ``clk`` domain holds the rest, mainly the windows (490 and 250
+bits), the active settings (another 665), the line-buffer registers and the
+pipeline registers. The scan script measures the spread as (longest -
+shortest) / longest, so the seven ``clk`` chains stay within 10% of the
+``hclk`` chain while the ``clk`` domain holds between 4,480 and 5,530 flops.
+The estimate of about 4,800 lies inside that window.
+
+Band height and core size
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Starting utilization is the synthesized standard-cell area (before scan,
+taps and fill) over the placeable area, which is the core less the macros and
+less the corridor and channel blockages. The target is 46%. The placeable
+area is the band plus the ten register strips, which give 10 x 20 um x
+683.1 um = 0.137 mm2. The band height is therefore
+
+::
+
+    band = (cell area / 0.46 - 0.137 mm2) / core width
+
+rounded up to the 6.9 um grid of the macro tops. The core height is the band
+plus the two macro rows plus the two 10 um edge corridors. At the planned
+0.38 mm2 of cells (about 10 um2 a cell) and the core width of 2,498 um, the
+band is 276 um and the core about 2,498 x 1,660 um, which is 1.5:1. The
+floorplan script repeats this derivation from the synthesized area at every
+run. The outline is fixed at RTL freeze from the first synthesis, and **the
+frozen band height and core size are to be measured** (recorded in
+``runs/``).
+
+Scan flops, padding on the pin-dense cells, taps and the clock tree raise the
+placed density in the band by about a fifth (to about 55% at the planned
+size), which leaves room for routing.
+
+Read path
+~~~~~~~~~
+
+A macro read is latched at a rising edge, its data appears after the
+following falling edge, and the capture flop takes it at the next rising edge.
+The access, its wire and the capture flop's setup therefore share half a
+period, 6.41 ns, less the 0.4 ns setup uncertainty. The macro's Liberty model
+gives about 0.5 ns from the falling edge at full load, but it covers only the
+typical corner. The constraints therefore derate the macro by 10% instead of
+the cells' 5%, and read-path slack at the slow and fast corners is an
+estimate. The
+strip registers keep the wire short on all ten macros.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay must stay within 3.5 ns and skew within 0.6 ns at the slow
+corner, macro clock pins included. The trunk runs about 4 mm on its longest
+branch (up the southwest channel, along the band and up a channel at the east
+end), on met3 and met4 only, while every fifth met4 track is taken. The tree
+and the window wiring compete for the same tracks in the band, which is why
+the clock has its own corridor in the southwest channel.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets in "nr_demosaic ports and registers" are measured from the
+mean clock arrival. On ``clk`` they leave 12.82 - 5.1 - 0.4 = 7.32 ns for the
+pixel input path to its register and 12.82 - 5.8 - 0.4 = 6.62 ns for the RGB
+output path with its 40 fF load. A port register whose clock arrives away
+from the mean gains or loses the difference, at most half the skew budget.
+On ``hclk`` each AHB path has 20 - 10 - 0.6 = 9.4 ns.
+
+IR drop
+~~~~~~~
+
+Static IR drop must stay within 3% of the supply on each rail, 54 mV at
+1.80 V. The analysis counts 3 mW for each macro, 30 mW in all, on top of the
+cells' power from the workload activity, and feeds the grid at the met5 pins
+on the west and east edges. The macro current reaches the stripes through the
+straps over the rings. The block's 3% is its own share of the chip's budget
+(see "nr_demosaic integration notes").
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model is written in Python from this specification and is
+bit-exact with the RTL. It reads the 22 settings words exactly as software
+writes them, runs one frame and writes the expected RGB words. A generator
+beside it writes the test cases into ``tests/cases/``, one frame per case.
+Each case has a settings file, an input file and an expected output file in
+hex, plus an index of names and sizes. The images are smooth gradients with
+edges and seeded noise, so noise reduction and the direction vote both do
+real work.
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench is written from this specification, not from the
+RTL. It programs each case over the AHB port, streams the input, compares
+every output pixel and its flags with the expected file and checks the output
+timing against the input's plus LAT. You select a run with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - workload
+     - full 1,536-pixel lines at exactly H_MIN and V_MIN, two frames, and
+       the throughput figure
+   * - sensor
+     - 1,280-pixel lines with 280 idle cycles, output frames keeping pace
+       with input frames
+   * - phases
+     - every CFA phase and NR off
+   * - sizes
+     - the smallest frame (8 x 8), the tallest (8 x 2,047), widths that are
+       not a multiple of three, a flat and an extreme image, and the
+       zero-weight path
+   * - gaps
+     - random gaps inside lines, with the output gaps following the input's
+   * - errors
+     - each error in turn (including a pixel inside H_MIN and a start of
+       frame one cycle before V_MIN), its sticky bit, W1C clearing and a
+       correct next frame
+   * - update
+     - settings updates on consecutive frames with software polling pending,
+       an update meeting a start of frame, and ERROR on writes while pending
+   * - core_reset
+     - ``rst_n`` alone in mid-frame and in mid-handshake, the reload of the
+       staged settings, and a start of frame in the first cycle after release
+   * - fabric_reset
+     - ``hresetn`` alone while pending, a start of frame within two core
+       cycles of it, unchanged active settings, and a write and a read in the
+       first cycle after release
+   * - ahb
+     - every register, reset values, sizes, misaligned and unmapped
+       addresses, the two-cycle ERROR and back-to-back transfers
+
+Figures
+~~~~~~~
+
+The workload run prints ``FIGURE mpix_per_s``. For every output line it
+divides the pixel count by (last cycle - first cycle + 1), takes the least
+value over the frame and multiplies it by 1,000 over the period in ns. A line
+with one lost cycle reads below the goal of 78.0. The sensor run checks that
+output frames keep pace with input frames. The workload run also writes the
+activity for the power and IR analysis.
+
+Beyond the testbench, the sign-off checks the RTL and netlists, equivalence,
+the clock-domain crossings, timing in both modes at the slow and fast corners,
+the layout, the power grid, IR drop, DRC and LVS. The project's own scripts
+add a scan shift simulation through every chain, a four-state simulation that
+shows no control output unknown after reset, the floorplan and scan targets
+on the placed design, and the report of the three manufacturability rules.
