@@ -1,0 +1,1532 @@
+`timescale 1ns/1ps
+
+// Noise reduction and demosaic testbench
+module nr_demosaic_tb;
+
+  // Case storage
+  localparam int MAX_PIXELS = 16384;
+  localparam int SLOTS = 8;
+  localparam int SETTINGS_WORDS = 22;
+
+  // Frame bookkeeping
+  localparam int MAX_FRAMES = 40;
+  localparam int TIME_BUFFERS = 4;
+
+  // Stream timing from the specification
+  localparam int H_MIN = 3;
+  localparam int FLUSH_LINES = 5;
+  localparam int VBLANK_MIN = -1;
+  localparam int SPEC_LATENCY = 25;
+
+  // Run limits
+  localparam longint WATCHDOG_CYCLES = 250000;
+  localparam int MAX_FAILURES = 40;
+  localparam int FRAME_REPORTS = 5;
+  localparam int POLL_LIMIT = 4000;
+
+  // Register map
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_SIZE = 12'h004;
+  localparam logic [11:0] ADDR_UPDATE = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_NOISE = 12'h100;
+  localparam logic [11:0] ADDR_EXP = 12'h200;
+  localparam logic [2:0] SIZE_WORD = 3'b010;
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+
+  // Sticky error bits of STATUS
+  localparam int ERR_SHORT_LINE = 8;
+  localparam int ERR_LONG_LINE = 9;
+  localparam int ERR_SHORT_FRAME = 10;
+  localparam int ERR_LONG_FRAME = 11;
+  localparam int ERR_SOF_FLUSH = 12;
+
+  // Reset values
+  localparam logic [31:0] RESET_CTRL = 32'h0000_0004;
+  localparam logic [31:0] RESET_SIZE = 32'h03C0_0500;
+  localparam logic [31:0] RESET_NOISE = 32'h4040_4040;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pix_in_valid = 1'b0;
+  logic pix_in_sof = 1'b0;
+  logic pix_in_eol = 1'b0;
+  logic [9:0] pix_in_data = 10'd0;
+  wire rgb_out_valid;
+  wire rgb_out_sof;
+  wire rgb_out_eol;
+  wire [29:0] rgb_out_data;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b0;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = 12'd0;
+  logic [1:0] htrans = TRANS_IDLE;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = SIZE_WORD;
+  logic [31:0] hwdata = 32'd0;
+  logic other_ready = 1'b1;
+  wire hready;
+  wire hreadyout;
+  wire hresp;
+  wire [31:0] hrdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  wire [7:0] scan_out;
+
+  // Single slave on the bus, with a second slave's ready folded in
+  assign hready = hreadyout & other_ready;
+
+  nr_demosaic dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pix_in_valid  (pix_in_valid),
+    .pix_in_sof    (pix_in_sof),
+    .pix_in_eol    (pix_in_eol),
+    .pix_in_data   (pix_in_data),
+    .rgb_out_valid (rgb_out_valid),
+    .rgb_out_sof   (rgb_out_sof),
+    .rgb_out_eol   (rgb_out_eol),
+    .rgb_out_data  (rgb_out_data),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .hrdata        (hrdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Clocks
+  real period_ns = 12.82;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // Start the fabric clock off the core clock's phase
+  initial begin
+    #3.3;
+    forever begin
+      #10.0 hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Run control
+  string test_name = "workload";
+  int failures = 0;
+  bit stop_requested = 1'b0;
+  int unsigned random_state = 32'h2545_f491;
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", failures);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("CHECK FAILED at cycle %0d (%0t): %s", cycle, $time, message);
+  endtask
+
+  // Stop early once the failures pile up
+  initial begin : failure_limit
+    wait (failures >= MAX_FAILURES || stop_requested);
+    $display("stopping after %0d failed checks", failures);
+    finish_run();
+  end
+
+  initial begin : watchdog
+    repeat (int'(WATCHDOG_CYCLES)) @(posedge clk);
+    $display("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES);
+    failures++;
+    finish_run();
+  end
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // Case files
+  logic [10:0] in_mem [SLOTS * MAX_PIXELS];
+  logic [31:0] out_mem [SLOTS * MAX_PIXELS];
+  logic [32:0] set_mem [SLOTS * SETTINGS_WORDS];
+  string slot_name [SLOTS];
+  int slot_width [SLOTS];
+  int slot_height [SLOTS];
+
+  function automatic int clamp_width(input logic [31:0] size);
+    int width = int'(size[10:0]);
+    if (width < 8) width = 8;
+    if (width > 1536) width = 1536;
+    return width;
+  endfunction
+
+  function automatic int clamp_height(input logic [31:0] size);
+    int height = int'(size[26:16]);
+    if (height < 8) height = 8;
+    return height;
+  endfunction
+
+  task automatic load_case(input int slot, input string name);
+    string path = {"tests/cases/", name};
+    int set_base = slot * SETTINGS_WORDS;
+    int pixel_base = slot * MAX_PIXELS;
+    int pixels;
+
+    for (int i = 0; i < SETTINGS_WORDS; i++) begin
+      set_mem[set_base + i] = '1;
+    end
+    $readmemh({path, ".set.hex"}, set_mem, set_base, set_base + SETTINGS_WORDS - 1);
+    if (set_mem[set_base + SETTINGS_WORDS - 1][32] !== 1'b0) begin
+      fail($sformatf("%s.set.hex is missing or short", path));
+      stop_requested = 1'b1;
+    end
+
+    slot_name[slot] = name;
+    slot_width[slot] = clamp_width(set_mem[set_base + 1][31:0]);
+    slot_height[slot] = clamp_height(set_mem[set_base + 1][31:0]);
+    pixels = slot_width[slot] * slot_height[slot];
+    if (pixels > MAX_PIXELS) begin
+      fail($sformatf("case %s has %0d pixels, more than the bench holds", name, pixels));
+      stop_requested = 1'b1;
+      pixels = MAX_PIXELS;
+    end
+
+    for (int i = 0; i < MAX_PIXELS; i++) begin
+      in_mem[pixel_base + i] = '1;
+      out_mem[pixel_base + i] = '1;
+    end
+    $readmemh({path, ".in.hex"}, in_mem, pixel_base, pixel_base + pixels - 1);
+    $readmemh({path, ".out.hex"}, out_mem, pixel_base, pixel_base + pixels - 1);
+    if (in_mem[pixel_base + pixels - 1][10] !== 1'b0 || out_mem[pixel_base + pixels - 1][31:30] !== 2'b00) begin
+      fail($sformatf("%s.in.hex or .out.hex is missing or short", path));
+      stop_requested = 1'b1;
+    end
+    $display("loaded case %s: %0d x %0d", name, slot_width[slot], slot_height[slot]);
+  endtask
+
+  // Minimum vertical blanking in idle port cycles, once the latency is known
+  longint latency = -1;
+
+  function automatic int v_min(input int width);
+    int frame_latency = (SPEC_LATENCY >= 0) ? SPEC_LATENCY : int'(latency);
+    if (frame_latency < 0) $display("CHECK FAILED at cycle %0d: minimum vertical blanking needed before the latency is known", cycle);
+    return FLUSH_LINES * (width + 4) + frame_latency - 1;
+  endfunction
+
+  // Frame records, filled in order by the sequence and played by the driver
+  int frame_slot [MAX_FRAMES];
+  bit frame_checked [MAX_FRAMES];
+  int frame_hblank [MAX_FRAMES];
+  int frame_vblank [MAX_FRAMES];
+  bit frame_exact [MAX_FRAMES];
+  longint frame_ready [MAX_FRAMES];
+  longint frame_start_at [MAX_FRAMES];
+  bit frame_gaps [MAX_FRAMES];
+  int frame_rows [MAX_FRAMES];
+  int frame_short_row [MAX_FRAMES];
+  int frame_short_length [MAX_FRAMES];
+  int frame_long_row [MAX_FRAMES];
+  int frame_long_extra [MAX_FRAMES];
+  int frame_long_gap [MAX_FRAMES];
+  int frame_early_row [MAX_FRAMES];
+  bit frame_extra_line [MAX_FRAMES];
+  bit frame_pace [MAX_FRAMES];
+  longint frame_sof_cycle [MAX_FRAMES];
+  longint frame_end_cycle [MAX_FRAMES];
+  longint frame_last_cycle [MAX_FRAMES];
+  int frame_pixels_sent [MAX_FRAMES];
+  bit frame_done [MAX_FRAMES];
+  longint pixel_time [TIME_BUFFERS * MAX_PIXELS];
+  int frames_prepared = 0;
+  int frames_requested = 0;
+  int frames_started = 0;
+  bit driver_busy = 1'b0;
+  bit driver_abort = 1'b0;
+  bit abort_with_sof = 1'b0;
+  longint abort_cycle = 0;
+
+  initial begin : frame_defaults
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_hblank[f] = H_MIN;
+      frame_vblank[f] = 0;
+      frame_exact[f] = 1'b0;
+      frame_ready[f] = 0;
+      frame_start_at[f] = -1;
+      frame_gaps[f] = 1'b0;
+      frame_rows[f] = -1;
+      frame_short_row[f] = -1;
+      frame_short_length[f] = 0;
+      frame_long_row[f] = -1;
+      frame_long_extra[f] = 0;
+      frame_long_gap[f] = 0;
+      frame_early_row[f] = -1;
+      frame_extra_line[f] = 1'b0;
+      frame_pace[f] = 1'b0;
+      frame_sof_cycle[f] = -1;
+      frame_end_cycle[f] = -1;
+      frame_last_cycle[f] = -1;
+      frame_pixels_sent[f] = 0;
+      frame_done[f] = 1'b0;
+    end
+  end
+
+  function automatic int prepare_frame(input int slot, input bit checked);
+    int f = frames_prepared;
+    frames_prepared++;
+    frame_slot[f] = slot;
+    frame_checked[f] = checked;
+    return f;
+  endfunction
+
+  task automatic submit_frame(input int f);
+    frames_requested = f + 1;
+  endtask
+
+  // Pixel port
+  task automatic drive_idle();
+    int unsigned value = next_random();
+    pix_in_valid = 1'b0;
+    pix_in_sof = value[0];
+    pix_in_eol = value[1];
+    pix_in_data = value[17:8];
+  endtask
+
+  task automatic drive_pixel(input bit sof, input bit eol, input logic [9:0] data);
+    pix_in_valid = 1'b1;
+    pix_in_sof = sof;
+    pix_in_eol = eol;
+    pix_in_data = data;
+  endtask
+
+  function automatic int gap_length();
+    int unsigned value = next_random() % 32;
+    if (value < 20) return 0;
+    if (value < 28) return int'(value) - 19;
+    if (value < 31) return 1;
+    return 24;
+  endfunction
+
+  function automatic bit frame_may_start(input int f);
+    longint earliest = 0;
+    if (frame_start_at[f] >= 0) begin
+      if (cycle > frame_start_at[f]) begin
+        $display("CHECK FAILED at cycle %0d: frame %0d missed its start cycle %0d", cycle, f, frame_start_at[f]);
+        failures++;
+        return 1'b1;
+      end
+      return cycle == frame_start_at[f];
+    end
+    if (f > 0 && frame_end_cycle[f - 1] >= 0) begin
+      earliest = frame_end_cycle[f - 1] + 1;
+      earliest += (frame_vblank[f] == VBLANK_MIN) ? v_min(slot_width[frame_slot[f - 1]]) : frame_vblank[f];
+      if (frame_last_cycle[f - 1] + H_MIN + 1 > earliest) earliest = frame_last_cycle[f - 1] + H_MIN + 1;
+    end
+    if (cycle < earliest || cycle < frame_ready[f]) return 1'b0;
+    if (frame_exact[f] && cycle > earliest) begin
+      $display("CHECK FAILED at cycle %0d: frame %0d starts %0d cycles late, settings were not ready", cycle, f, cycle - earliest);
+      failures++;
+    end
+    return 1'b1;
+  endfunction
+
+  // Step to the next port cycle unless this one is still free
+  task automatic port_step(inout bit fresh);
+    if (fresh) begin
+      fresh = 1'b0;
+    end else begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic send_frame(input int f);
+    int slot = frame_slot[f];
+    int width = slot_width[slot];
+    int height = slot_height[slot];
+    int buffer = (f % TIME_BUFFERS) * MAX_PIXELS;
+    int pixel_base = slot * MAX_PIXELS;
+    bit fresh = 1'b1;
+    int length;
+    int idle;
+    logic [9:0] data;
+
+    driver_busy = 1'b1;
+    if (frame_rows[f] < 0) frame_rows[f] = height;
+    frame_sof_cycle[f] = cycle;
+    frames_started = f + 1;
+    for (int row = 0; row < frame_rows[f]; row++) begin
+      // Line blanking
+      if (row > 0) begin
+        idle = (row == frame_early_row[f]) ? H_MIN - 1 : frame_hblank[f];
+        repeat (idle) begin
+          port_step(fresh);
+          if (driver_abort && cycle >= abort_cycle) begin
+            if (abort_with_sof) drive_pixel(1'b1, 1'b0, 10'(next_random()));
+            else drive_idle();
+            frame_last_cycle[f] = cycle;
+            driver_abort = 1'b0;
+            driver_busy = 1'b0;
+            return;
+          end
+          drive_idle();
+        end
+      end
+
+      length = width;
+      if (row == frame_short_row[f]) length = frame_short_length[f];
+      if (row == frame_long_row[f]) length = width + frame_long_extra[f];
+
+      for (int column = 0; column < length; column++) begin
+        if (frame_gaps[f] && column > 0) begin
+          repeat (gap_length()) begin
+            port_step(fresh);
+            drive_idle();
+          end
+        end
+        if (column == width && row == frame_long_row[f]) begin
+          repeat (frame_long_gap[f]) begin
+            port_step(fresh);
+            drive_idle();
+          end
+        end
+        port_step(fresh);
+        if (driver_abort && cycle >= abort_cycle) begin
+          if (abort_with_sof) drive_pixel(1'b1, 1'b0, 10'(next_random()));
+          else drive_idle();
+          frame_last_cycle[f] = cycle;
+          driver_abort = 1'b0;
+          driver_busy = 1'b0;
+          return;
+        end
+        data = (column < width) ? in_mem[pixel_base + row * width + column][9:0] : 10'(next_random());
+        drive_pixel(row == 0 && column == 0, column == length - 1, data);
+        if (column < width) begin
+          pixel_time[buffer + row * width + column] = cycle;
+          frame_pixels_sent[f] = row * width + column + 1;
+        end
+      end
+      if (row == frame_rows[f] - 1) frame_end_cycle[f] = cycle;
+    end
+
+    // Extra line after the frame's last line
+    if (frame_extra_line[f]) begin
+      repeat (H_MIN) begin
+        port_step(fresh);
+        drive_idle();
+      end
+      for (int column = 0; column < width; column++) begin
+        port_step(fresh);
+        drive_pixel(1'b0, column == width - 1, 10'(next_random()));
+      end
+    end
+    frame_last_cycle[f] = cycle;
+    driver_abort = 1'b0;
+    driver_busy = 1'b0;
+  endtask
+
+  initial begin : pixel_driver
+    forever begin
+      @(negedge clk);
+      if (frames_started < frames_requested && frame_may_start(frames_started)) begin
+        send_frame(frames_started);
+      end else begin
+        drive_idle();
+      end
+    end
+  end
+
+  // Output checker state
+  int check_frame = 0;
+  int check_row = 0;
+  int check_column = 0;
+  int frame_mismatches = 0;
+  longint line_first = 0;
+  longint frame_first_out = 0;
+  real line_rate_frame = 0.0;
+  real line_rate_run = 1.0e9;
+  bit monitor_enable = 1'b0;
+  bit core_quiet = 1'b0;
+  int drop_target = -1;
+  int frames_checked = 0;
+
+  function automatic longint reference_cycle(input int f, input int row, input int column);
+    int slot = frame_slot[f];
+    int width = slot_width[slot];
+    int height = slot_height[slot];
+    int row_in = row + 5;
+    int shift = column + 5;
+    int column_in;
+    int index;
+    if (row_in < height) begin
+      column_in = (shift < width) ? shift : width - 1;
+      index = row_in * width + column_in;
+      if (frame_pixels_sent[f] <= index) return -1;
+      return pixel_time[(f % TIME_BUFFERS) * MAX_PIXELS + index] + ((shift < width) ? 0 : shift - width + 1);
+    end
+    if (frame_end_cycle[f] < 0) return -1;
+    return frame_end_cycle[f] + 4 + (row_in - height) * (width + 3) + shift;
+  endfunction
+
+  // Move past damaged frames once the next checked frame is due
+  task automatic skip_unchecked();
+    int next;
+    longint due;
+    while (check_frame < frames_started && !frame_checked[check_frame]) begin
+      next = check_frame + 1;
+      while (next < frames_started && !frame_checked[next]) next++;
+      if (next >= frames_started || latency < 0) return;
+      due = reference_cycle(next, 0, 0);
+      if (due < 0 || cycle < due + latency) return;
+      check_frame = next;
+      check_row = 0;
+      check_column = 0;
+      frame_mismatches = 0;
+    end
+  endtask
+
+  task automatic finish_frame();
+    int f = check_frame;
+    int slot = frame_slot[f];
+    int width = slot_width[slot];
+    int height = slot_height[slot];
+    longint out_span = cycle - frame_first_out + 1;
+    longint in_span = frame_end_cycle[f] - frame_sof_cycle[f] + 1;
+
+    $display("frame %0d %s %0d x %0d: %0d pixels in %0d rows, %0d mismatches, least line rate %0.4f pixel/cycle",
+             f, slot_name[slot], width, height, width * height, height, frame_mismatches, line_rate_frame);
+    if (frame_mismatches > FRAME_REPORTS) fail($sformatf("frame %0d has %0d wrong or misplaced pixels", f, frame_mismatches));
+    if (frame_pace[f]) begin
+      $display("frame %0d pace: output %0d cycles, input %0d cycles", f, out_span, in_span);
+      if (out_span > in_span) fail($sformatf("frame %0d output takes %0d cycles, its input %0d", f, out_span, in_span));
+    end
+    frame_done[f] = 1'b1;
+    frames_checked++;
+    check_frame++;
+    check_row = 0;
+    check_column = 0;
+    frame_mismatches = 0;
+  endtask
+
+  task automatic advance_pixel();
+    int slot = frame_slot[check_frame];
+    int width = slot_width[slot];
+    int height = slot_height[slot];
+    real rate;
+    if (check_column == width - 1) begin
+      rate = real'(width) / real'(cycle - line_first + 1);
+      if (check_row == 0 || rate < line_rate_frame) line_rate_frame = rate;
+      if (rate < line_rate_run) line_rate_run = rate;
+      check_column = 0;
+      check_row++;
+      if (check_row == height) finish_frame();
+    end else begin
+      check_column++;
+    end
+  endtask
+
+  task automatic check_output();
+    int slot;
+    int width;
+    longint due;
+    logic [29:0] expected;
+    bit expected_sof;
+    bit expected_eol;
+
+    if (drop_target >= 0) begin
+      check_frame = drop_target;
+      check_row = 0;
+      check_column = 0;
+      frame_mismatches = 0;
+      drop_target = -1;
+    end
+    if (core_quiet) begin
+      if (rgb_out_valid !== 1'b0) fail("rgb_out_valid is not low while the core is in reset");
+      return;
+    end
+    skip_unchecked();
+    if (check_frame >= frames_started) begin
+      if (rgb_out_valid !== 1'b0) fail($sformatf("output pixel %h with no frame in flight", rgb_out_data));
+      return;
+    end
+    if (!frame_checked[check_frame]) return;
+
+    slot = frame_slot[check_frame];
+    width = slot_width[slot];
+    due = reference_cycle(check_frame, check_row, check_column);
+    if (rgb_out_valid === 1'b1) begin
+      if (due < 0) begin
+        fail($sformatf("frame %0d pixel (%0d,%0d) appears before its input", check_frame, check_row, check_column));
+        advance_pixel();
+        return;
+      end
+      if (latency < 0) begin
+        latency = cycle - due;
+        $display("FIGURE latency_cycles %0d", latency);
+        if (SPEC_LATENCY >= 0 && latency != SPEC_LATENCY) fail($sformatf("latency %0d, specified %0d", latency, SPEC_LATENCY));
+      end else if (cycle != due + latency) begin
+        frame_mismatches++;
+        if (frame_mismatches <= FRAME_REPORTS) begin
+          fail($sformatf("frame %0d pixel (%0d,%0d) at cycle %0d, expected at %0d", check_frame, check_row, check_column, cycle, due + latency));
+        end
+      end
+      if (check_row == 0 && check_column == 0) frame_first_out = cycle;
+      if (check_column == 0) line_first = cycle;
+
+      expected = out_mem[slot * MAX_PIXELS + check_row * width + check_column][29:0];
+      expected_sof = check_row == 0 && check_column == 0;
+      expected_eol = check_column == width - 1;
+      if (rgb_out_data !== expected || rgb_out_sof !== expected_sof || rgb_out_eol !== expected_eol) begin
+        frame_mismatches++;
+        if (frame_mismatches <= FRAME_REPORTS) fail($sformatf("frame %0d %s pixel (%0d,%0d): expected %h sof %0d eol %0d, got %h sof %0d eol %0d",
+                       check_frame, slot_name[slot], check_row, check_column, expected, expected_sof, expected_eol,
+                       rgb_out_data, rgb_out_sof, rgb_out_eol));
+      end
+      advance_pixel();
+    end else if (rgb_out_valid !== 1'b0) begin
+      fail("rgb_out_valid is unknown");
+    end else if (latency >= 0 && due >= 0 && cycle >= due + latency) begin
+      frame_mismatches++;
+      if (frame_mismatches <= FRAME_REPORTS) fail($sformatf("frame %0d pixel (%0d,%0d) missing at cycle %0d", check_frame, check_row, check_column, due + latency));
+      if (check_column == 0) line_first = cycle;
+      advance_pixel();
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (monitor_enable) check_output();
+  end
+
+  task automatic wait_checked(input int f);
+    while (!frame_done[f]) @(negedge clk);
+  endtask
+
+  task automatic wait_started(input int f);
+    while (frames_started <= f) @(negedge clk);
+  endtask
+
+  task automatic wait_sent(input int f);
+    while (frames_started <= f || driver_busy || frame_last_cycle[f] < 0) @(negedge clk);
+  endtask
+
+  // AHB master
+  localparam int OP_READ = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_WRITE_READ = 2;
+  localparam int OP_READ_NOW = 3;
+  localparam int OP_UPDATE_WRITE = 4;
+  localparam int EXPECT_OKAY = 0;
+  localparam int EXPECT_ERROR = 1;
+
+  bit ahb_data_phase = 1'b0;
+  int bus_op = OP_READ;
+  logic [11:0] bus_address = 12'd0;
+  logic [2:0] bus_size = SIZE_WORD;
+  logic [31:0] bus_data = 32'd0;
+  int bus_expect = EXPECT_OKAY;
+  bit bus_check = 1'b0;
+  logic [31:0] bus_expected = 32'd0;
+  logic [31:0] bus_mask = 32'd0;
+  string bus_what = "";
+  logic [31:0] bus_result = 32'd0;
+  bit bus_error = 1'b0;
+  int bus_requests = 0;
+  int bus_completed = 0;
+
+  always @(negedge hclk) begin
+    if (monitor_enable && !ahb_data_phase && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      fail($sformatf("idle bus shows hreadyout %b hresp %b", hreadyout, hresp));
+    end
+  end
+
+  task automatic address_phase(input bit write, input logic [11:0] address, input logic [2:0] size, input logic [1:0] trans);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = trans;
+    hwrite = write;
+    hsize = size;
+    hwdata = next_random();
+  endtask
+
+  task automatic bus_idle();
+    int unsigned value = next_random();
+    hsel = 1'b0;
+    htrans = TRANS_IDLE;
+    haddr = value[11:0];
+    hwrite = value[12];
+    hsize = SIZE_WORD;
+  endtask
+
+  // Collect a response from the first data phase negedge on
+  task automatic collect_response(output logic [31:0] read_data, output bit error);
+    int waits = 0;
+    while (hreadyout === 1'b0 && hresp === 1'b0 && waits <= 16) begin
+      waits++;
+      @(negedge hclk);
+    end
+    if (waits > 0) fail($sformatf("%s: %0d wait states", bus_what, waits));
+    read_data = hrdata;
+    error = 1'b0;
+    if (hresp === 1'b1) begin
+      error = 1'b1;
+      if (hreadyout !== 1'b0) fail($sformatf("%s: ERROR without its first cycle (hreadyout high)", bus_what));
+      @(negedge hclk);
+      if (hresp !== 1'b1 || hreadyout !== 1'b1) fail($sformatf("%s: second ERROR cycle shows hreadyout %b hresp %b", bus_what, hreadyout, hresp));
+    end else if (hresp !== 1'b0 || hreadyout !== 1'b1) begin
+      fail($sformatf("%s: response hreadyout %b hresp %b", bus_what, hreadyout, hresp));
+    end
+  endtask
+
+  // Carry out the posted transfers one at a time
+  initial begin : bus_master
+    logic [31:0] unused;
+    bit write_error;
+    forever begin
+      wait (bus_requests != bus_completed);
+      if (bus_op == OP_WRITE_READ) begin
+        // Write and read back in back-to-back transfers, from this negedge on
+        address_phase(1'b1, bus_address, SIZE_WORD, TRANS_NONSEQ);
+        ahb_data_phase = 1'b1;
+        @(negedge hclk);
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("%s: write shows hreadyout %b hresp %b", bus_what, hreadyout, hresp));
+        address_phase(1'b0, bus_address, SIZE_WORD, TRANS_NONSEQ);
+        hwdata = bus_data;
+        @(negedge hclk);
+        bus_idle();
+        collect_response(bus_result, bus_error);
+      end else if (bus_op == OP_UPDATE_WRITE) begin
+        // UPDATE write followed at once by a write that must be refused
+        @(negedge hclk);
+        address_phase(1'b1, ADDR_UPDATE, SIZE_WORD, TRANS_NONSEQ);
+        ahb_data_phase = 1'b1;
+        @(negedge hclk);
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("%s: UPDATE write shows hreadyout %b hresp %b", bus_what, hreadyout, hresp));
+        address_phase(1'b1, bus_address, SIZE_WORD, TRANS_NONSEQ);
+        hwdata = 32'h0000_0001;
+        @(negedge hclk);
+        bus_idle();
+        hwdata = bus_data;
+        collect_response(bus_result, bus_error);
+      end else begin
+        if (bus_op != OP_READ_NOW) @(negedge hclk);
+        address_phase(bus_op == OP_WRITE, bus_address, bus_size, TRANS_NONSEQ);
+        ahb_data_phase = 1'b1;
+        @(negedge hclk);
+        bus_idle();
+        hwdata = bus_data;
+        collect_response(bus_result, bus_error);
+      end
+      @(posedge hclk);
+      ahb_data_phase = 1'b0;
+
+      if (bus_expect == EXPECT_OKAY && bus_error) fail($sformatf("%s: 0x%03h got ERROR", bus_what, bus_address));
+      if (bus_expect == EXPECT_ERROR && !bus_error) fail($sformatf("%s: 0x%03h size %0d got OKAY, expected ERROR", bus_what, bus_address, bus_size));
+      if (bus_check && !bus_error && (bus_result & bus_mask) !== (bus_expected & bus_mask)) begin
+        fail($sformatf("%s: 0x%03h reads %h, expected %h (mask %h)", bus_what, bus_address, bus_result, bus_expected, bus_mask));
+      end
+      bus_completed = bus_requests;
+    end
+  end
+
+  task automatic bus_run(input int op, input logic [11:0] address, input logic [2:0] size, input logic [31:0] data,
+                         input int expect_mode, input bit check, input logic [31:0] expected, input logic [31:0] mask,
+                         input string what);
+    bus_op = op;
+    bus_address = address;
+    bus_size = size;
+    bus_data = data;
+    bus_expect = expect_mode;
+    bus_check = check;
+    bus_expected = expected;
+    bus_mask = mask;
+    bus_what = what;
+    bus_requests++;
+    wait (bus_completed == bus_requests);
+  endtask
+
+  task automatic write_word(input logic [11:0] address, input logic [31:0] data);
+    bus_run(OP_WRITE, address, SIZE_WORD, data, EXPECT_OKAY, 1'b0, 32'd0, 32'd0, "write");
+  endtask
+
+  task automatic read_word(input logic [11:0] address, output logic [31:0] data);
+    bus_run(OP_READ, address, SIZE_WORD, 32'd0, EXPECT_OKAY, 1'b0, 32'd0, 32'd0, "read");
+    data = bus_result;
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    bus_run(OP_READ, address, SIZE_WORD, 32'd0, EXPECT_OKAY, 1'b1, expected, mask, what);
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input logic [31:0] data, input string what);
+    bus_run(write ? OP_WRITE : OP_READ, address, size, data, EXPECT_ERROR, 1'b0, 32'd0, 32'd0, what);
+  endtask
+
+  // Read with its address phase at this negedge
+  task automatic expect_read_now(input logic [11:0] address, input logic [31:0] expected, input string what);
+    bus_run(OP_READ_NOW, address, SIZE_WORD, 32'd0, EXPECT_OKAY, 1'b1, expected, '1, what);
+  endtask
+
+  // Write and read back in back-to-back transfers, the first address phase at this negedge
+  task automatic write_read_now(input logic [11:0] address, input logic [31:0] data, input string what);
+    bus_run(OP_WRITE_READ, address, SIZE_WORD, data, EXPECT_OKAY, 1'b1, data, '1, what);
+  endtask
+
+  // Settings
+  function automatic logic [11:0] settings_address(input int word);
+    if (word == 0) return ADDR_CTRL;
+    if (word == 1) return ADDR_SIZE;
+    if (word < 6) return ADDR_NOISE + 12'(4 * (word - 2));
+    return ADDR_EXP + 12'(4 * (word - 6));
+  endfunction
+
+  function automatic logic [31:0] staged_value(input int word, input logic [31:0] written);
+    logic [31:0] value = written;
+    if (word == 0) value = written & 32'h7;
+    if (word == 1) value = (32'(clamp_height(written)) << 16) | 32'(clamp_width(written));
+    return value;
+  endfunction
+
+  function automatic logic [31:0] default_word(input int word);
+    int exp_table [36] = '{255, 214, 180, 152, 128, 107, 90, 76, 64, 54, 45, 38, 32, 27, 23, 19, 16, 13,
+                           11, 9, 8, 7, 6, 5, 4, 3, 3, 2, 2, 2, 1, 1, 1, 1, 1, 1};
+    logic [31:0] value = 32'd0;
+    int entry;
+    if (word == 0) return RESET_CTRL;
+    if (word == 1) return RESET_SIZE;
+    if (word < 6) return RESET_NOISE;
+    for (int j = 0; j < 4; j++) begin
+      entry = 4 * (word - 6) + j;
+      if (entry < 36) value[8 * j +: 8] = 8'(exp_table[entry]);
+    end
+    return value;
+  endfunction
+
+  task automatic write_settings(input int slot);
+    for (int word = 0; word < SETTINGS_WORDS; word++) begin
+      write_word(settings_address(word), set_mem[slot * SETTINGS_WORDS + word][31:0]);
+    end
+  endtask
+
+  task automatic check_staging(input int slot, input string what);
+    for (int word = 0; word < SETTINGS_WORDS; word++) begin
+      expect_read(settings_address(word), staged_value(word, set_mem[slot * SETTINGS_WORDS + word][31:0]), '1, what);
+    end
+  endtask
+
+  task automatic check_defaults(input string what);
+    for (int word = 0; word < SETTINGS_WORDS; word++) begin
+      expect_read(settings_address(word), default_word(word), '1, what);
+    end
+  endtask
+
+  // Request an update and find the first port cycle whose SOF is sure to take it
+  task automatic request_update(output longint ready);
+    write_word(ADDR_UPDATE, 32'd1);
+    @(posedge clk);
+    @(negedge clk);
+    ready = cycle;
+  endtask
+
+  task automatic wait_not_pending();
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      read_word(ADDR_UPDATE, value);
+      polls++;
+      if (polls > POLL_LIMIT) begin
+        fail("pending never cleared");
+        return;
+      end
+    end while (value[0] !== 1'b0);
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic level, input string what);
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      read_word(ADDR_STATUS, value);
+      polls++;
+      if (polls > 64) begin
+        fail($sformatf("%s: STATUS bit %0d never read %b", what, bit_index, level));
+        return;
+      end
+    end while (value[bit_index] !== level);
+  endtask
+
+  task automatic check_sticky(input logic [4:0] expected, input string what);
+    logic [31:0] value;
+    read_word(ADDR_STATUS, value);
+    if (value[12:8] !== expected) fail($sformatf("%s: sticky errors %b, expected %b", what, value[12:8], expected));
+  endtask
+
+  // Play frames with a settings update before each, at the given blanking
+  task automatic play_frames(input int slots [], input int hblank, input int vblank_fixed, input bit gaps, input bit exact, input bit pace);
+    longint ready;
+    int f;
+
+    write_settings(slots[0]);
+    request_update(ready);
+    for (int k = 0; k < slots.size(); k++) begin
+      f = prepare_frame(slots[k], 1'b1);
+      frame_hblank[f] = hblank;
+      frame_gaps[f] = gaps;
+      frame_pace[f] = pace;
+      frame_ready[f] = ready;
+      if (k > 0) begin
+        frame_vblank[f] = (vblank_fixed > 0) ? vblank_fixed : VBLANK_MIN;
+        frame_exact[f] = exact;
+      end
+      submit_frame(f);
+      wait_started(f);
+      $display("frame %0d %s started at cycle %0d", f, slot_name[slots[k]], frame_sof_cycle[f]);
+      if (k + 1 < slots.size()) begin
+        wait_not_pending();
+        write_settings(slots[k + 1]);
+        request_update(ready);
+      end
+    end
+  endtask
+
+  task automatic wait_all_checked();
+    for (int f = 0; f < frames_requested; f++) begin
+      if (frame_checked[f]) wait_checked(f);
+    end
+    repeat (64) @(negedge clk);
+  endtask
+
+  // Core reset, asserted and released at core clock negedges
+  task automatic core_reset_assert();
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    core_quiet = 1'b1;
+  endtask
+
+  // Release the core reset and start a frame the given number of cycles later
+  task automatic core_reset_release(input int f, input int delay);
+    longint release_cycle;
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    frame_start_at[f] = release_cycle + delay;
+    drop_target = f;
+    submit_frame(f);
+
+    // Let the interrupted frame's pixels go on until just before the start.
+    // With the start in the first accepted cycle, the interrupted frame ends
+    // with a SOF one cycle earlier, which the core must still ignore.
+    abort_cycle = release_cycle + delay - 1;
+    abort_with_sof = delay == 2;
+    driver_abort = driver_busy;
+    while (cycle < release_cycle + 3) @(negedge clk);
+    core_quiet = 1'b0;
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    int slots [] = '{0, 1};
+    play_frames(slots, H_MIN, 0, 1'b0, 1'b1, 1'b0);
+    wait_all_checked();
+    check_sticky(5'b0, "after the workload");
+    $display("FIGURE mpix_per_s %0.3f", line_rate_run * 1000.0 / period_ns);
+  endtask
+
+  task automatic test_sensor();
+    int slots [] = '{0, 0};
+    int vblank = 5 * (1280 + 280);
+    play_frames(slots, 280, vblank, 1'b0, 1'b1, 1'b1);
+    wait_all_checked();
+    if (vblank < v_min(slot_width[0])) fail($sformatf("sensor blanking %0d is below the minimum %0d", vblank, v_min(slot_width[0])));
+    check_sticky(5'b0, "after the sensor frames");
+  endtask
+
+  task automatic test_phases();
+    int slots [] = '{0, 1, 2, 3, 4};
+    play_frames(slots, H_MIN, 0, 1'b0, 1'b1, 1'b0);
+    wait_all_checked();
+    check_sticky(5'b0, "after the phase frames");
+  endtask
+
+  task automatic test_sizes();
+    int slots [] = '{0, 1, 2, 3, 4, 5, 6};
+    play_frames(slots, H_MIN, 0, 1'b0, 1'b1, 1'b0);
+    wait_all_checked();
+    check_sticky(5'b0, "after the size frames");
+  endtask
+
+  task automatic test_gaps();
+    int slots [] = '{0, 1, 2, 3, 0};
+    play_frames(slots, H_MIN, 0, 1'b1, 1'b0, 1'b0);
+    wait_all_checked();
+    check_sticky(5'b0, "after the frames with gaps");
+  endtask
+
+  // One damaged frame and the clean frame after it
+  task automatic error_pair(input int damaged, input int clean, input int error_bit, input string what);
+    logic [31:0] value;
+    submit_frame(damaged);
+    submit_frame(clean);
+    wait_checked(clean);
+    read_word(ADDR_STATUS, value);
+    $display("%s: STATUS %h", what, value);
+    if (value[12:8] !== 5'(1 << (error_bit - 8))) fail($sformatf("%s: sticky errors %b, expected bit %0d alone", what, value[12:8], error_bit));
+
+    // Clear the sticky bit, which a zero leaves alone
+    write_word(ADDR_STATUS, 32'h0000_0007);
+    check_sticky(5'(1 << (error_bit - 8)), {what, ", after writing zeros"});
+    write_word(ADDR_STATUS, 32'(1) << error_bit);
+    check_sticky(5'b0, {what, ", after clearing"});
+  endtask
+
+  task automatic test_errors();
+    longint ready;
+    int width;
+    int clean;
+    int damaged;
+    width = slot_width[0];
+    write_settings(0);
+    request_update(ready);
+
+    // Clean frame first
+    clean = prepare_frame(0, 1'b1);
+    frame_ready[clean] = ready;
+    submit_frame(clean);
+    wait_checked(clean);
+    check_sticky(5'b0, "clean frame");
+
+    // Short line
+    damaged = prepare_frame(0, 1'b0);
+    frame_vblank[damaged] = VBLANK_MIN;
+    frame_short_row[damaged] = 4;
+    frame_short_length[damaged] = width - 17;
+    clean = prepare_frame(0, 1'b1);
+    frame_vblank[clean] = VBLANK_MIN;
+    error_pair(damaged, clean, ERR_SHORT_LINE, "short line");
+
+    // Line of one pixel that carries both SOF and EOL
+    damaged = prepare_frame(0, 1'b0);
+    frame_vblank[damaged] = VBLANK_MIN;
+    frame_short_row[damaged] = 0;
+    frame_short_length[damaged] = 1;
+    clean = prepare_frame(0, 1'b1);
+    frame_vblank[clean] = VBLANK_MIN;
+    error_pair(damaged, clean, ERR_SHORT_LINE, "line of one pixel");
+
+    // First pixel of a line inside the minimum line blanking
+    damaged = prepare_frame(0, 1'b0);
+    frame_vblank[damaged] = VBLANK_MIN;
+    frame_early_row[damaged] = 6;
+    clean = prepare_frame(0, 1'b1);
+    frame_vblank[clean] = VBLANK_MIN;
+    error_pair(damaged, clean, ERR_SHORT_LINE, "pixel inside the line blanking");
+
+    // Long line
+    damaged = prepare_frame(0, 1'b0);
+    frame_vblank[damaged] = VBLANK_MIN;
+    frame_long_row[damaged] = 3;
+    frame_long_extra[damaged] = 5;
+    clean = prepare_frame(0, 1'b1);
+    frame_vblank[clean] = VBLANK_MIN;
+    error_pair(damaged, clean, ERR_LONG_LINE, "long line");
+
+    // Long line whose extra pixels come after a gap
+    damaged = prepare_frame(0, 1'b0);
+    frame_vblank[damaged] = VBLANK_MIN;
+    frame_long_row[damaged] = 5;
+    frame_long_extra[damaged] = 3;
+    frame_long_gap[damaged] = 2;
+    clean = prepare_frame(0, 1'b1);
+    frame_vblank[clean] = VBLANK_MIN;
+    error_pair(damaged, clean, ERR_LONG_LINE, "long line after a gap");
+
+    // Short frame, the next SOF after the minimum line blanking
+    damaged = prepare_frame(0, 1'b0);
+    frame_vblank[damaged] = VBLANK_MIN;
+    frame_rows[damaged] = 7;
+    clean = prepare_frame(0, 1'b1);
+    frame_vblank[clean] = H_MIN;
+    error_pair(damaged, clean, ERR_SHORT_FRAME, "short frame");
+
+    // Long frame, whose flush goes on undisturbed
+    damaged = prepare_frame(0, 1'b1);
+    frame_vblank[damaged] = VBLANK_MIN;
+    frame_extra_line[damaged] = 1'b1;
+    clean = prepare_frame(0, 1'b1);
+    frame_vblank[clean] = VBLANK_MIN;
+    error_pair(damaged, clean, ERR_LONG_FRAME, "long frame");
+
+    // SOF one cycle before the minimum vertical blanking
+    damaged = prepare_frame(0, 1'b0);
+    frame_vblank[damaged] = VBLANK_MIN;
+    clean = prepare_frame(0, 1'b1);
+    frame_vblank[clean] = v_min(width) - 1;
+    error_pair(damaged, clean, ERR_SOF_FLUSH, "SOF one cycle early");
+
+    // SOF in the middle of the flush
+    damaged = prepare_frame(0, 1'b0);
+    frame_vblank[damaged] = VBLANK_MIN;
+    clean = prepare_frame(0, 1'b1);
+    frame_vblank[clean] = v_min(width) / 2;
+    error_pair(damaged, clean, ERR_SOF_FLUSH, "SOF during the flush");
+
+    // Clean frame to close
+    clean = prepare_frame(0, 1'b1);
+    frame_vblank[clean] = VBLANK_MIN;
+    submit_frame(clean);
+    wait_all_checked();
+    check_sticky(5'b0, "final clean frame");
+  endtask
+
+  task automatic test_update();
+    longint ready;
+    int f;
+    int slot;
+    int width;
+    width = slot_width[0];
+    write_settings(0);
+    request_update(ready);
+
+    // Alternate settings on consecutive frames at the minimum blanking
+    for (int k = 0; k < 4; k++) begin
+      slot = k % 2;
+      f = prepare_frame(slot, 1'b1);
+      frame_ready[f] = ready;
+      if (k > 0) begin
+        frame_vblank[f] = VBLANK_MIN;
+        frame_exact[f] = 1'b1;
+      end
+      submit_frame(f);
+      wait_started(f);
+      $display("frame %0d %s started at cycle %0d", f, slot_name[slot], frame_sof_cycle[f]);
+      wait_not_pending();
+      if (k < 3) begin
+        write_settings(1 - slot);
+        request_update(ready);
+      end
+
+      // Writes while pending are refused and change nothing
+      if (k == 1) begin
+        expect_error(1'b1, ADDR_CTRL, SIZE_WORD, 32'h0000_0003, "CTRL while pending");
+        expect_error(1'b1, ADDR_SIZE, SIZE_WORD, 32'h0010_0010, "SIZE while pending");
+        expect_error(1'b1, ADDR_NOISE, SIZE_WORD, 32'h1234_5678, "NOISE while pending");
+        expect_error(1'b1, ADDR_EXP + 12'h03C, SIZE_WORD, 32'h8765_4321, "EXP while pending");
+        expect_error(1'b1, ADDR_UPDATE, SIZE_WORD, 32'h0000_0001, "UPDATE while pending");
+        expect_read(ADDR_UPDATE, 32'h1, 32'h1, "UPDATE reads pending");
+        expect_read(ADDR_STATUS, 32'h1, 32'h1, "STATUS reads pending");
+        check_staging(1 - slot, "staging after refused writes");
+      end
+    end
+
+    // UPDATE written just before the SOF, which reaches the input register in
+    // the first cycle that the synchronized request is high
+    write_settings(0);
+    wait_sent(f);
+    while (cycle < frame_end_cycle[f] + v_min(width)) @(negedge clk);
+    write_word(ADDR_UPDATE, 32'd1);
+    @(posedge clk);
+    #1;
+    f = prepare_frame(0, 1'b1);
+    frame_start_at[f] = cycle;
+    submit_frame(f);
+    wait_started(f);
+    $display("frame %0d starts %0d idle cycles after the last line, right behind its UPDATE", f, frame_sof_cycle[f] - frame_end_cycle[f - 1] - 1);
+
+    // And one more at the minimum blanking
+    wait_not_pending();
+    write_settings(1);
+    request_update(ready);
+    f = prepare_frame(1, 1'b1);
+    frame_ready[f] = ready;
+    frame_vblank[f] = VBLANK_MIN;
+    frame_exact[f] = 1'b1;
+    submit_frame(f);
+    wait_all_checked();
+    check_sticky(5'b0, "after the updates");
+  endtask
+
+  task automatic test_core_reset();
+    longint ready;
+    logic [31:0] value;
+    int f;
+    int junk;
+    int width;
+    width = slot_width[0];
+    write_settings(0);
+    request_update(ready);
+    f = prepare_frame(0, 1'b1);
+    frame_ready[f] = ready;
+    submit_frame(f);
+    wait_started(f);
+
+    // Core reset in mid-handshake, with a SOF during the reset and stray pixels after it
+    wait_not_pending();
+    write_settings(1);
+    request_update(ready);
+    wait_checked(f);
+    core_reset_assert();
+    $display("core reset asserted with an update pending at cycle %0d", cycle);
+    junk = prepare_frame(0, 1'b0);
+    frame_start_at[junk] = cycle + 2;
+    submit_frame(junk);
+    wait_status(1, 1'b1, "core in reset");
+    expect_read(ADDR_UPDATE, 32'h1, 32'h1, "UPDATE during the core reset");
+    check_staging(1, "staging during the core reset");
+    f = prepare_frame(1, 1'b1);
+    core_reset_release(f, 24);
+    read_word(ADDR_STATUS, value);
+    $display("STATUS right after the core reset: %h", value);
+    if (value[0] !== 1'b1) fail($sformatf("STATUS right after the core reset reads %h, pending should be 1", value));
+    wait_status(1, 1'b0, "core out of reset");
+
+    // Active settings stay without a further update
+    f = prepare_frame(1, 1'b1);
+    frame_vblank[f] = VBLANK_MIN;
+    frame_exact[f] = 1'b1;
+    submit_frame(f);
+    wait_checked(f);
+    check_sticky(5'b0, "after stray pixels behind a core reset");
+
+    // Core reset in mid-frame, the pixels going on through it
+    f = prepare_frame(1, 1'b0);
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    while (frame_pixels_sent[f] < 6 * width + 10) @(negedge clk);
+    core_reset_assert();
+    $display("core reset asserted in frame %0d at cycle %0d", f, cycle);
+    wait_status(1, 1'b1, "core in reset");
+    wait_status(0, 1'b1, "pending after a core reset");
+    expect_read(ADDR_CTRL, staged_value(0, set_mem[SETTINGS_WORDS][31:0]), '1, "CTRL during the core reset");
+    expect_error(1'b1, ADDR_CTRL, SIZE_WORD, 32'h0, "CTRL while the core reset keeps pending");
+    expect_read(ADDR_CTRL, staged_value(0, set_mem[SETTINGS_WORDS][31:0]), '1, "CTRL after a refused write");
+
+    // SOF in the first cycle that the core accepts, two clk edges after the release
+    f = prepare_frame(1, 1'b1);
+    core_reset_release(f, 2);
+    read_word(ADDR_STATUS, value);
+    $display("STATUS right after the second core reset: %h", value);
+    if (value[0] !== 1'b1 && value[2] !== 1'b1) fail($sformatf("STATUS right after the core reset reads %h", value));
+    wait_checked(f);
+    wait_not_pending();
+    check_sticky(5'b0, "after the core reset in mid-frame");
+
+    // Errors in the first cycles after a core reset are recorded
+    core_reset_assert();
+    repeat (10) @(negedge clk);
+    junk = prepare_frame(1, 1'b0);
+    frame_rows[junk] = 1;
+    frame_short_row[junk] = 0;
+    frame_short_length[junk] = 1;
+    core_reset_release(junk, 2);
+    f = prepare_frame(1, 1'b1);
+    frame_vblank[f] = H_MIN;
+    submit_frame(f);
+    wait_all_checked();
+    check_sticky(5'b00101, "line of one pixel and short frame right after a core reset");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
+    wait_not_pending();
+    wait_status(2, 1'b0, "frame active after the frames");
+    check_sticky(5'b0, "after the core resets");
+  endtask
+
+  task automatic fabric_reset_hold();
+    repeat (3) @(posedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("hreadyout low or hresp high during the fabric reset");
+  endtask
+
+  task automatic test_fabric_reset();
+    longint ready;
+    logic [31:0] value;
+    int f;
+    int width;
+    width = slot_width[0];
+    write_settings(0);
+    request_update(ready);
+    f = prepare_frame(0, 1'b1);
+    frame_ready[f] = ready;
+    submit_frame(f);
+    f = prepare_frame(0, 1'b1);
+    frame_vblank[f] = VBLANK_MIN;
+    frame_exact[f] = 1'b1;
+    submit_frame(f);
+
+    // Fabric reset while pixels flow, with a write presented during it
+    while (frame_pixels_sent[f] < 4 * width) @(negedge clk);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    $display("fabric reset asserted at cycle %0d", cycle);
+    address_phase(1'b1, ADDR_SIZE, SIZE_WORD, TRANS_NONSEQ);
+    @(negedge hclk);
+    bus_idle();
+    hwdata = 32'h0010_0010;
+    fabric_reset_hold();
+
+    // First transfer after the release
+    @(negedge hclk);
+    hresetn = 1'b1;
+    write_read_now(ADDR_CTRL, 32'h0000_0003, "CTRL write and read in the first cycles after the fabric reset");
+    expect_read(ADDR_CTRL, 32'h0000_0003, '1, "CTRL written in the first cycle after the fabric reset");
+    for (int word = 1; word < SETTINGS_WORDS; word++) begin
+      expect_read(settings_address(word), default_word(word), '1, "staging after the fabric reset");
+    end
+    expect_read(ADDR_STATUS, 32'h0000_0000, 32'h0000_1F01, "STATUS after the fabric reset");
+
+    // Active settings survive the fabric reset
+    f = prepare_frame(0, 1'b1);
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    wait_sent(f);
+
+    // Fabric reset while pending, the SOF in the same core cycle. The core
+    // still sees the request for two clk edges, so this SOF must copy the
+    // values staged before the UPDATE, never the defaults or a mix.
+    write_settings(1);
+    request_update(ready);
+    f = prepare_frame(1, 1'b1);
+    while (cycle < frame_end_cycle[f - 1] + v_min(width) + 1) @(negedge clk);
+    frame_start_at[f] = cycle + 1;
+    submit_frame(f);
+    @(negedge clk);
+    hresetn = 1'b0;
+    $display("fabric reset asserted with the SOF of frame %0d at cycle %0d", f, cycle);
+    fabric_reset_hold();
+    @(negedge hclk);
+    hresetn = 1'b1;
+    expect_read_now(ADDR_CTRL, RESET_CTRL, "CTRL read in the first cycle after the fabric reset");
+    wait_not_pending();
+    check_defaults("staging after the fabric reset while pending");
+    wait_checked(f);
+
+    // Copied settings stay active
+    f = prepare_frame(1, 1'b1);
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    wait_all_checked();
+    check_sticky(5'b0, "after the fabric resets");
+  endtask
+
+  task automatic test_ahb();
+    longint ready;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    int f;
+    logic [11:0] unmapped [10] = '{12'h010, 12'h014, 12'h0FC, 12'h110, 12'h1FC, 12'h240, 12'h2FC, 12'h300, 12'h800, 12'hFFC};
+    logic [31:0] size_written [8] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h0007_0007, 32'h0008_0601, 32'h07FF_0600,
+                                      32'h0010_0009, 32'h0008_05FF, 32'h0123_0456};
+    logic [31:0] size_read [8] = '{32'h0008_0008, 32'h07FF_0600, 32'h0008_0008, 32'h0008_0600, 32'h07FF_0600,
+                                   32'h0010_0009, 32'h0008_05FF, 32'h0123_0456};
+
+
+    // Reset values
+    check_defaults("reset value");
+    expect_read(ADDR_UPDATE, 32'h0, '1, "UPDATE reset value");
+    expect_read(ADDR_STATUS, 32'h0, '1, "STATUS reset value");
+
+    // CTRL and SIZE
+    write_word(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_read(ADDR_CTRL, 32'h7, '1, "CTRL unwritten bits");
+    write_word(ADDR_CTRL, 32'h0);
+    expect_read(ADDR_CTRL, 32'h0, '1, "CTRL");
+    for (int i = 0; i < 8; i++) begin
+      write_word(ADDR_SIZE, size_written[i]);
+      expect_read(ADDR_SIZE, size_read[i], '1, $sformatf("SIZE written %h", size_written[i]));
+    end
+
+    // Tables
+    for (int word = 2; word < SETTINGS_WORDS; word++) begin
+      write_word(settings_address(word), 32'hA5C3_0F01 ^ (32'(word) * 32'h0101_0101));
+    end
+    for (int word = 2; word < SETTINGS_WORDS; word++) begin
+      expect_read(settings_address(word), 32'hA5C3_0F01 ^ (32'(word) * 32'h0101_0101), '1, "table pattern");
+    end
+    for (int word = 2; word < SETTINGS_WORDS; word++) begin
+      write_word(settings_address(word), ~(32'hA5C3_0F01 ^ (32'(word) * 32'h0101_0101)));
+    end
+    for (int word = 2; word < SETTINGS_WORDS; word++) begin
+      expect_read(settings_address(word), ~(32'hA5C3_0F01 ^ (32'(word) * 32'h0101_0101)), '1, "inverted table pattern");
+    end
+
+    // Write and read in back-to-back transfers
+    @(negedge hclk);
+    write_read_now(ADDR_CTRL, 32'h0000_0005, "CTRL read right after its write");
+    @(negedge hclk);
+    write_read_now(ADDR_EXP + 12'h020, 32'h1357_9BDF, "EXP word 8 read right after its write");
+
+    // ERROR for sizes other than a word, leaving the register unchanged
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_error(1'b1, ADDR_CTRL, 3'(size), 32'h0000_0002, "write size");
+        expect_error(1'b0, ADDR_CTRL, 3'(size), 32'h0, "read size");
+      end
+    end
+    expect_error(1'b1, ADDR_STATUS, 3'b001, 32'hFFFF_FFFF, "STATUS write size");
+    expect_read(ADDR_CTRL, 32'h5, '1, "CTRL after refused sizes");
+
+    // ERROR for unaligned addresses
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(1'b1, ADDR_CTRL + 12'(offset), SIZE_WORD, 32'h0000_0002, "unaligned write");
+      expect_error(1'b0, ADDR_SIZE + 12'(offset), SIZE_WORD, 32'h0, "unaligned read");
+    end
+    expect_error(1'b1, ADDR_NOISE + 12'h006, SIZE_WORD, 32'h0, "unaligned NOISE write");
+    expect_error(1'b1, ADDR_EXP + 12'h00B, SIZE_WORD, 32'h0, "unaligned EXP write");
+    expect_read(ADDR_CTRL, 32'h5, '1, "CTRL after unaligned writes");
+
+    // ERROR for unmapped offsets
+    for (int i = 0; i < 10; i++) begin
+      expect_error(1'b1, unmapped[i], SIZE_WORD, 32'hFFFF_FFFF, "unmapped write");
+      expect_error(1'b0, unmapped[i], SIZE_WORD, 32'h0, "unmapped read");
+    end
+
+    // Transfers that are not taken
+    @(negedge hclk);
+    address_phase(1'b1, ADDR_CTRL, SIZE_WORD, TRANS_NONSEQ);
+    hsel = 1'b0;
+    @(negedge hclk);
+    bus_idle();
+    hwdata = 32'h1;
+    @(negedge hclk);
+    address_phase(1'b1, ADDR_CTRL, SIZE_WORD, TRANS_IDLE);
+    @(negedge hclk);
+    bus_idle();
+    hwdata = 32'h2;
+    @(negedge hclk);
+    address_phase(1'b1, ADDR_CTRL, SIZE_WORD, TRANS_BUSY);
+    @(negedge hclk);
+    bus_idle();
+    hwdata = 32'h3;
+    @(negedge hclk);
+    address_phase(1'b1, ADDR_CTRL, SIZE_WORD, TRANS_NONSEQ);
+    other_ready = 1'b0;
+    @(negedge hclk);
+    bus_idle();
+    other_ready = 1'b1;
+    hwdata = 32'h4;
+    expect_read(ADDR_CTRL, 32'h5, '1, "CTRL after transfers that are not taken");
+
+    // UPDATE and STATUS writes
+    write_word(ADDR_UPDATE, 32'hFFFF_FFFE);
+    expect_read(ADDR_UPDATE, 32'h0, '1, "UPDATE after writing bit 0 low");
+    write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDR_STATUS, 32'h0, '1, "STATUS after writing ones");
+
+    // A staging write right behind an UPDATE write is refused
+    write_settings(0);
+    bus_run(OP_UPDATE_WRITE, ADDR_CTRL, SIZE_WORD, set_mem[0][31:0] ^ 32'h1, EXPECT_ERROR, 1'b0, 32'd0, 32'd0, "CTRL right after UPDATE");
+    expect_read(ADDR_UPDATE, 32'h1, '1, "UPDATE reads pending");
+    check_staging(0, "staging after a write right behind UPDATE");
+    f = prepare_frame(0, 1'b1);
+    submit_frame(f);
+    wait_checked(f);
+    wait_not_pending();
+
+    // Pending refuses writes to the settings
+    write_settings(0);
+    check_staging(0, "staging written");
+    request_update(ready);
+    expect_read(ADDR_UPDATE, 32'h1, '1, "UPDATE reads pending");
+    expect_read(ADDR_STATUS, 32'h1, '1, "STATUS while pending");
+    expect_error(1'b1, ADDR_CTRL, SIZE_WORD, 32'h0, "CTRL while pending");
+    expect_error(1'b1, ADDR_SIZE, SIZE_WORD, 32'h0, "SIZE while pending");
+    expect_error(1'b1, ADDR_NOISE + 12'h00C, SIZE_WORD, 32'h0, "NOISE while pending");
+    expect_error(1'b1, ADDR_EXP + 12'h03C, SIZE_WORD, 32'h0, "EXP while pending");
+    expect_error(1'b1, ADDR_UPDATE, SIZE_WORD, 32'h1, "UPDATE while pending");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
+    expect_error(1'b1, ADDR_CTRL, 3'b000, 32'h0, "byte write while pending");
+    check_staging(0, "staging after refused writes");
+
+    // Frame active during a frame
+    f = prepare_frame(0, 1'b1);
+    frame_ready[f] = ready;
+    submit_frame(f);
+    wait_started(f);
+    wait_status(2, 1'b1, "frame active");
+    wait_not_pending();
+    pattern = set_mem[0][31:0] ^ 32'h1;
+    write_word(ADDR_CTRL, pattern);
+    expect_read(ADDR_CTRL, pattern & 32'h7, '1, "CTRL written during a frame");
+    wait_checked(f);
+    wait_status(2, 1'b0, "frame active after the frame");
+    read_word(ADDR_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("STATUS after the frame reads %h", value));
+    wait_all_checked();
+  endtask
+
+  // Main sequence
+  initial begin : sequence_main
+    static int seed = 1;
+    static string case_names [$];
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+    $display("test %s, core clock %0.3f ns, seed %0d", test_name, period_ns, seed);
+
+    // Apply both resets, then release the fabric reset on a fabric clock negedge
+    repeat (4) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk);
+    monitor_enable = 1'b1;
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    // Load the cases of this test
+    case (test_name)
+      "workload": case_names = '{"workload_a", "workload_b"};
+      "sensor": case_names = '{"sensor"};
+      "phases": case_names = '{"phase_rggb", "phase_grbg", "phase_gbrg", "phase_bggr", "nr_off"};
+      "sizes": case_names = '{"min_size", "tall", "odd_width_a", "odd_width_b", "flat", "extreme", "zero_weights"};
+      "gaps": case_names = '{"phase_rggb", "odd_width_a", "phase_gbrg", "odd_width_b"};
+      "errors": case_names = '{"phase_grbg"};
+      "update": case_names = '{"update_a", "update_b"};
+      "core_reset": case_names = '{"phase_grbg", "phase_gbrg"};
+      "fabric_reset": case_names = '{"update_a", "update_b"};
+      "ahb": case_names = '{"update_a"};
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    foreach (case_names[i]) load_case(i, case_names[i]);
+
+    case (test_name)
+      "workload": test_workload();
+      "sensor": test_sensor();
+      "phases": test_phases();
+      "sizes": test_sizes();
+      "gaps": test_gaps();
+      "errors": test_errors();
+      "update": test_update();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "ahb": test_ahb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%0d frames checked", frames_checked);
+    finish_run();
+  end
+
+endmodule
