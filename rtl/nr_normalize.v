@@ -61,19 +61,30 @@ module nr_normalize #(
     end
   endfunction
 
-  // One restoring division step on {quotient bit, remainder}
-  function [12:0] divide_step;
+  // Two restoring division steps on {quotient digits, remainder}
+  // The shifted remainder is tested against D, 2D and 3D in parallel and the
+  // signs pick the digit, so only one adder lies in the path.
+  function [13:0] divide_pair;
     input [11:0] remainder;
     input [11:0] divisor;
-    reg   [12:0] shifted;
-    reg   [13:0] difference;
+    input [13:0] divisor_triple;
+    reg   [13:0] shifted;
+    reg   [14:0] minus_one;
+    reg   [14:0] minus_two;
+    reg   [14:0] minus_three;
     begin
-      shifted = {remainder, 1'b1};
-      difference = {1'b0, shifted} - {2'b00, divisor};
-      if (difference[13])
-        divide_step = {1'b0, shifted[11:0]};
+      shifted = {remainder, 2'b11};
+      minus_one = {1'b0, shifted} - {3'b000, divisor};
+      minus_two = {1'b0, shifted} - {2'b00, divisor, 1'b0};
+      minus_three = {1'b0, shifted} - {1'b0, divisor_triple};
+      if (!minus_three[14])
+        divide_pair = {2'd3, minus_three[11:0]};
+      else if (!minus_two[14])
+        divide_pair = {2'd2, minus_two[11:0]};
+      else if (!minus_one[14])
+        divide_pair = {2'd1, minus_one[11:0]};
       else
-        divide_step = {1'b1, difference[11:0]};
+        divide_pair = {2'd0, shifted[11:0]};
     end
   endfunction
 
@@ -320,9 +331,15 @@ module nr_normalize #(
 
   wire bypass = !nr_enable || (weight_total == 12'd0);
 
+  // Triple the weight sum beside it for 3D
+  // The carry-save rows add up to W with no wrap (W <= 2295), so tripling
+  // them gives 3W exactly without waiting for the weight adder.
+  wire [13:0] weight_triple = {2'b00, s1_weight_sum} + {2'b00, s1_weight_carry} + {1'b0, s1_weight_sum, 1'b0} + {1'b0, s1_weight_carry, 1'b0};
+
   reg [21:0] s2_numerator_sum;
   reg [21:0] s2_numerator_carry;
   reg [11:0] s2_weight_total;
+  reg [13:0] s2_weight_triple;
   reg [3:0]  s2_exponent;
   reg [3:0]  s2_shift;
   reg        s2_bypass;
@@ -334,6 +351,7 @@ module nr_normalize #(
   always @(posedge clk_s2) begin
     {s2_numerator_carry, s2_numerator_sum} <= compress22(n_l3_sum, n_l3_carry, n_l2_carry1);
     s2_weight_total <= weight_total;
+    s2_weight_triple <= weight_triple;
     s2_exponent <= weight_exponent;
     s2_shift <= 4'd11 - weight_exponent;
     s2_bypass <= bypass;
@@ -349,12 +367,18 @@ module nr_normalize #(
   wire [21:0] numerator_total = s2_numerator_sum + s2_numerator_carry;
   wire [21:0] numerator = s2_bypass ? {11'd0, s2_centre, 1'b0} : numerator_total;
   wire [11:0] divisor = s2_weight_total << s2_shift;
+  wire [13:0] divisor_triple = s2_weight_triple << s2_shift;
 
-  // Start from remainder 4095 - Wn, because the top quotient bit is always 1
-  wire [12:0] s3_step = divide_step(~divisor, divisor);
+  // Take the first step without an adder
+  // The top quotient bit is always 1, which leaves 4095 - D. The trial value
+  // 8191 - 3D is then non-negative exactly when 3D[13] is clear, and both
+  // possible remainders are complements of 3D or 2D.
+  wire        first_quotient = !divisor_triple[13];
+  wire [11:0] first_remainder = first_quotient ? ~divisor_triple[11:0] : {~divisor[10:0], 1'b1};
 
   reg [21:0] s3_numerator;
   reg [10:0] s3_divisor;
+  reg [13:0] s3_divisor_triple;
   reg [11:0] s3_remainder;
   reg        s3_quotient;
   reg [3:0]  s3_exponent;
@@ -366,8 +390,9 @@ module nr_normalize #(
   always @(posedge clk_s3) begin
     s3_numerator <= numerator;
     s3_divisor <= divisor[10:0];
-    s3_remainder <= s3_step[11:0];
-    s3_quotient <= s3_step[12] & !s2_bypass;
+    s3_divisor_triple <= divisor_triple;
+    s3_remainder <= first_remainder;
+    s3_quotient <= first_quotient & !s2_bypass;
     s3_exponent <= s2_bypass ? 4'd0 : s2_exponent;
     s3_bypass <= s2_bypass;
     s3_raw_left <= s2_raw_left;
@@ -375,12 +400,12 @@ module nr_normalize #(
     s3_tag <= s2_tag;
   end
 
-  // Divide, two steps a stage
-  wire [12:0] s4_step_a = divide_step(s3_remainder, {1'b1, s3_divisor});
-  wire [12:0] s4_step_b = divide_step(s4_step_a[11:0], {1'b1, s3_divisor});
+  // Divide, two quotient bits a stage
+  wire [13:0] s4_pair = divide_pair(s3_remainder, {1'b1, s3_divisor}, s3_divisor_triple);
 
   reg [21:0] s4_numerator;
   reg [10:0] s4_divisor;
+  reg [13:0] s4_divisor_triple;
   reg [11:0] s4_remainder;
   reg [2:0]  s4_quotient;
   reg [3:0]  s4_exponent;
@@ -392,8 +417,9 @@ module nr_normalize #(
   always @(posedge clk_s4) begin
     s4_numerator <= s3_numerator;
     s4_divisor <= s3_divisor;
-    s4_remainder <= s4_step_b[11:0];
-    s4_quotient <= {s3_quotient, s4_step_a[12] & !s3_bypass, s4_step_b[12] & !s3_bypass};
+    s4_divisor_triple <= s3_divisor_triple;
+    s4_remainder <= s4_pair[11:0];
+    s4_quotient <= {s3_quotient, s4_pair[13:12] & {2{!s3_bypass}}};
     s4_exponent <= s3_exponent;
     s4_bypass <= s3_bypass;
     s4_raw_left <= s3_raw_left;
@@ -401,11 +427,11 @@ module nr_normalize #(
     s4_tag <= s3_tag;
   end
 
-  wire [12:0] s5_step_a = divide_step(s4_remainder, {1'b1, s4_divisor});
-  wire [12:0] s5_step_b = divide_step(s5_step_a[11:0], {1'b1, s4_divisor});
+  wire [13:0] s5_pair = divide_pair(s4_remainder, {1'b1, s4_divisor}, s4_divisor_triple);
 
   reg [21:0] s5_numerator;
   reg [10:0] s5_divisor;
+  reg [13:0] s5_divisor_triple;
   reg [11:0] s5_remainder;
   reg [4:0]  s5_quotient;
   reg [3:0]  s5_exponent;
@@ -417,8 +443,9 @@ module nr_normalize #(
   always @(posedge clk_s5) begin
     s5_numerator <= s4_numerator;
     s5_divisor <= s4_divisor;
-    s5_remainder <= s5_step_b[11:0];
-    s5_quotient <= {s4_quotient, s5_step_a[12] & !s4_bypass, s5_step_b[12] & !s4_bypass};
+    s5_divisor_triple <= s4_divisor_triple;
+    s5_remainder <= s5_pair[11:0];
+    s5_quotient <= {s4_quotient, s5_pair[13:12] & {2{!s4_bypass}}};
     s5_exponent <= s4_exponent;
     s5_bypass <= s4_bypass;
     s5_raw_left <= s4_raw_left;
@@ -426,11 +453,11 @@ module nr_normalize #(
     s5_tag <= s4_tag;
   end
 
-  wire [12:0] s6_step_a = divide_step(s5_remainder, {1'b1, s5_divisor});
-  wire [12:0] s6_step_b = divide_step(s6_step_a[11:0], {1'b1, s5_divisor});
+  wire [13:0] s6_pair = divide_pair(s5_remainder, {1'b1, s5_divisor}, s5_divisor_triple);
 
   reg [21:0] s6_numerator;
   reg [10:0] s6_divisor;
+  reg [13:0] s6_divisor_triple;
   reg [11:0] s6_remainder;
   reg [6:0]  s6_quotient;
   reg [3:0]  s6_exponent;
@@ -442,8 +469,9 @@ module nr_normalize #(
   always @(posedge clk_s6) begin
     s6_numerator <= s5_numerator;
     s6_divisor <= s5_divisor;
-    s6_remainder <= s6_step_b[11:0];
-    s6_quotient <= {s5_quotient, s6_step_a[12] & !s5_bypass, s6_step_b[12] & !s5_bypass};
+    s6_divisor_triple <= s5_divisor_triple;
+    s6_remainder <= s6_pair[11:0];
+    s6_quotient <= {s5_quotient, s6_pair[13:12] & {2{!s5_bypass}}};
     s6_exponent <= s5_exponent;
     s6_bypass <= s5_bypass;
     s6_raw_left <= s5_raw_left;
@@ -451,11 +479,11 @@ module nr_normalize #(
     s6_tag <= s5_tag;
   end
 
-  wire [12:0] s7_step_a = divide_step(s6_remainder, {1'b1, s6_divisor});
-  wire [12:0] s7_step_b = divide_step(s7_step_a[11:0], {1'b1, s6_divisor});
+  wire [13:0] s7_pair = divide_pair(s6_remainder, {1'b1, s6_divisor}, s6_divisor_triple);
 
   reg [21:0] s7_numerator;
   reg [10:0] s7_divisor;
+  reg [13:0] s7_divisor_triple;
   reg [11:0] s7_remainder;
   reg [8:0]  s7_quotient;
   reg [3:0]  s7_exponent;
@@ -467,8 +495,9 @@ module nr_normalize #(
   always @(posedge clk_s7) begin
     s7_numerator <= s6_numerator;
     s7_divisor <= s6_divisor;
-    s7_remainder <= s7_step_b[11:0];
-    s7_quotient <= {s6_quotient, s7_step_a[12] & !s6_bypass, s7_step_b[12] & !s6_bypass};
+    s7_divisor_triple <= s6_divisor_triple;
+    s7_remainder <= s7_pair[11:0];
+    s7_quotient <= {s6_quotient, s7_pair[13:12] & {2{!s6_bypass}}};
     s7_exponent <= s6_exponent;
     s7_bypass <= s6_bypass;
     s7_raw_left <= s6_raw_left;
@@ -476,8 +505,7 @@ module nr_normalize #(
     s7_tag <= s6_tag;
   end
 
-  wire [12:0] s8_step_a = divide_step(s7_remainder, {1'b1, s7_divisor});
-  wire [12:0] s8_step_b = divide_step(s8_step_a[11:0], {1'b1, s7_divisor});
+  wire [13:0] s8_pair = divide_pair(s7_remainder, {1'b1, s7_divisor}, s7_divisor_triple);
 
   reg [21:0] s8_numerator;
   reg [10:0] s8_divisor;
@@ -492,8 +520,8 @@ module nr_normalize #(
   always @(posedge clk_s8) begin
     s8_numerator <= s7_numerator;
     s8_divisor <= s7_divisor;
-    s8_remainder <= s8_step_b[11:0];
-    s8_quotient <= {s7_quotient, s8_step_a[12] & !s7_bypass, s8_step_b[12] & !s7_bypass};
+    s8_remainder <= s8_pair[11:0];
+    s8_quotient <= {s7_quotient, s8_pair[13:12] & {2{!s7_bypass}}};
     s8_exponent <= s7_exponent;
     s8_bypass <= s7_bypass;
     s8_raw_left <= s7_raw_left;
@@ -594,6 +622,7 @@ module nr_normalize #(
   end
 
   // Add the product rows
+
   reg [33:0] s10_b;
   reg [20:0] s10_a;
   reg [3:0]  s10_exponent;
