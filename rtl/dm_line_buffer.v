@@ -15,12 +15,12 @@ module dm_line_buffer (
   reg       read_done;
 
   // Schedule the memories
-  wire       read_ahead = shift & (slot == 2'd0) & ~last;
-  wire       read       = read_ahead | after_last[0];
-  wire       write      = shift & ((slot == 2'd2) | last);
-  wire [8:0] group_next = group + 9'd1;
-  wire [8:0] addr       = write ? group : (after_last[0] ? 9'd0 : group_next);
-  wire       unpack     = (shift & (slot == 2'd2) & ~last) | after_last[2];
+  wire       read_ahead  = shift & (slot == 2'd0) & ~last;
+  wire       read        = read_ahead | after_last[0];
+  wire       write       = shift & ((slot == 2'd2) | last);
+  wire [8:0] group_next  = group + 9'd1;
+  wire [8:0] addr        = write ? group : (after_last[0] ? 9'd0 : group_next);
+  wire       unpack_load = (shift & (slot == 2'd2) & ~last) | after_last[2];
 
   // Sequence the read after a line end
   always @(posedge clk or negedge core_rst_n) begin
@@ -79,10 +79,10 @@ module dm_line_buffer (
   reg  [29:0] capture2;
   reg  [29:0] capture3;
   reg  [29:0] capture4;
-  reg  [29:0] held1;
-  reg  [29:0] held2;
-  reg  [29:0] held3;
-  reg  [29:0] held4;
+  reg  [29:0] unpack1;
+  reg  [29:0] unpack2;
+  reg  [29:0] unpack3;
+  reg  [29:0] unpack4;
 
   clock_gate u_capture_gate (
     .clk       (clk),
@@ -93,7 +93,7 @@ module dm_line_buffer (
 
   clock_gate u_unpack_gate (
     .clk       (clk),
-    .enable    (unpack),
+    .enable    (unpack_load),
     .scan_en   (scan_en),
     .gated_clk (unpack_clk)
   );
@@ -106,10 +106,10 @@ module dm_line_buffer (
   end
 
   always @(posedge unpack_clk) begin
-    held1 <= capture1;
-    held2 <= capture2;
-    held3 <= capture3;
-    held4 <= capture4;
+    unpack1 <= capture1;
+    unpack2 <= capture2;
+    unpack3 <= capture3;
+    unpack4 <= capture4;
   end
 
   // Line memories as a shift chain
@@ -127,7 +127,7 @@ module dm_line_buffer (
     .read  (read),
     .write (write),
     .addr  (addr),
-    .wdata ({2'b00, held1}),
+    .wdata ({2'b00, unpack1}),
     .rdata (rdata2)
   );
 
@@ -136,7 +136,7 @@ module dm_line_buffer (
     .read  (read),
     .write (write),
     .addr  (addr),
-    .wdata ({2'b00, held2}),
+    .wdata ({2'b00, unpack2}),
     .rdata (rdata3)
   );
 
@@ -145,14 +145,14 @@ module dm_line_buffer (
     .read  (read),
     .write (write),
     .addr  (addr),
-    .wdata ({2'b00, held3}),
+    .wdata ({2'b00, unpack3}),
     .rdata (rdata4)
   );
 
   // Select this column from each line
-  assign lb_pix[9:0]   = (slot == 2'd0) ? held1[9:0] : ((slot == 2'd1) ? held1[19:10] : held1[29:20]);
-  assign lb_pix[19:10] = (slot == 2'd0) ? held2[9:0] : ((slot == 2'd1) ? held2[19:10] : held2[29:20]);
-  assign lb_pix[29:20] = (slot == 2'd0) ? held3[9:0] : ((slot == 2'd1) ? held3[19:10] : held3[29:20]);
-  assign lb_pix[39:30] = (slot == 2'd0) ? held4[9:0] : ((slot == 2'd1) ? held4[19:10] : held4[29:20]);
+  assign lb_pix[9:0]   = (slot == 2'd0) ? unpack1[9:0] : ((slot == 2'd1) ? unpack1[19:10] : unpack1[29:20]);
+  assign lb_pix[19:10] = (slot == 2'd0) ? unpack2[9:0] : ((slot == 2'd1) ? unpack2[19:10] : unpack2[29:20]);
+  assign lb_pix[29:20] = (slot == 2'd0) ? unpack3[9:0] : ((slot == 2'd1) ? unpack3[19:10] : unpack3[29:20]);
+  assign lb_pix[39:30] = (slot == 2'd0) ? unpack4[9:0] : ((slot == 2'd1) ? unpack4[19:10] : unpack4[29:20]);
 
 endmodule
