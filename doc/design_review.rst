@@ -129,8 +129,8 @@ the layout check that shows the fix works.
      - ``cells`` stays at 76,000, a ceiling at twice the estimate. The count
        that sets CANDIDATES is the sign-off's logic-cell figure from the
        first synthesis with the flow's own settings.
-     - The first synthesis record in ``runs/``: its count, the chosen
-       CANDIDATES and the reason
+     - Run 1 in ``runs/`` (first synthesis), which records the count and
+       keeps CANDIDATES at 8, the value nearest the estimate
 
 Two points were not taken as faults: the scaling shift of the noise table and
 the exact gradient and tie rules. Both were left open by the architecture and

@@ -19,9 +19,9 @@ most 3.5 ns and skew at most 0.6 ns at the slow corner. Its port budgets are
 given from the mean clock arrival at the port registers, so you must balance
 the chip's clock to the block's mean insertion delay, which the Liberty
 models include in their arcs. ``hclk`` (50 MHz) is asynchronous to ``clk``.
-The block synchronizes every crossing itself, and its constraints bound each crossing path to one core
-period and check no hold between the clocks. The chip therefore needs no
-timing relation between them.
+The block synchronizes every crossing itself, and its constraints bound each
+crossing path to one core period and check no hold between the clocks. The
+chip therefore needs no timing relation between them.
 
 Each clock domain has its own reset, and either may be asserted alone:
 
@@ -102,8 +102,9 @@ Views handed off
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - functional and shift modes
    * - Manufacturability rules
-     - *to be listed*
-     - the rule script and its report on the routed database
+     - ``flow/rules/apply_rules.tcl``, ``flow/rules/report_rules.py``
+     - the script that applies the rules to the kit, and the script that
+       reports them on the routed database
 
 The SRAM Liberty model covers only the typical corner. Timing through the
 macros at the slow and fast corners is therefore an estimate, and so is any
@@ -149,8 +150,7 @@ The routed database shows zero violations of this rule in the rule report.
 Rebuilding
 ----------
 
-You can rebuild the block and every view from a clean checkout with the
-installed tools. Each layout target runs its own stage on the database of the
+You can rebuild the block from a clean checkout with the installed tools. Each layout target runs its own stage on the database of the
 one before, and skips a stage whose inputs have not changed. The build output
 goes to ``build/``, which is never committed.
 

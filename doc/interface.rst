@@ -218,11 +218,10 @@ RGB output
 pixels of a frame leave in raster order. ``rgb_out_sof`` and ``rgb_out_eol``
 are valid only with ``rgb_out_valid``. ``rgb_out_eol`` marks the last column
 of every output row, which after a short input line is the line's actual
-length. A frame has the same WIDTH and HEIGHT
-as its input frame. Output pixel (r, c) leaves a fixed LAT cycles after the
-corresponding input pixel, so gaps in an input line appear in the output
-line. The exact relation is
-in "nr_demosaic specification", section Output timing.
+length. A frame has the same WIDTH and HEIGHT as its input frame. Output
+pixel (r, c) leaves a fixed LAT cycles after the corresponding input pixel,
+so gaps in an input line appear in the output line. The exact relation is in
+"nr_demosaic specification", section Output timing.
 
 AHB-Lite slave
 --------------
@@ -392,37 +391,29 @@ section Distances and weights:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 40 60
 
    * - Register
      - Reset
-     - 
-     - Register
-     - Reset
    * - EXP0
      - 0x98B4D6FF
-     -
-     - EXP5
-     - 0x05060708
    * - EXP1
      - 0x4C5A6B80
-     -
-     - EXP6
-     - 0x02030304
    * - EXP2
      - 0x262D3640
-     -
-     - EXP7
-     - 0x01010202
    * - EXP3
      - 0x13171B20
-     -
-     - EXP8
-     - 0x01010101
    * - EXP4
      - 0x090B0D10
-     -
-     - EXP9 to EXP15
+   * - EXP5
+     - 0x05060708
+   * - EXP6
+     - 0x02030304
+   * - EXP7
+     - 0x01010202
+   * - EXP8
+     - 0x01010101
+   * - EXP9 to EXP15
      - 0x00000000
 
 All other offsets from 0x000 to 0xFFC are unmapped. The reset value of STATUS
@@ -573,12 +564,15 @@ fixed as follows.
        SOF_FLUSH if the frame was active).
    * - Pixel with both SOF and EOL
      - A frame starts with a line of one pixel, which sets SHORT_LINE.
-   * - Error event within two ``hclk`` cycles after the fabric side sees a
-       core reset end
-     - Not recorded. The core reset returns the toggles to 0, so the fabric
-       side ignores toggle changes from the reset until two cycles after it
-       sees its end. Only a malformed line of one or two pixels directly
-       after release can fall in that window.
+   * - Error event in the first cycles after a core reset ends
+     - Recorded. A core reset returns the error toggles to 0, and the fabric
+       side compares them with a reference that it holds at 0 while it sees
+       the core in reset. The reset itself therefore sets no sticky bit, and
+       an error raised as the reset ends is still seen.
+   * - Error event that reaches the fabric side in the first four ``hclk``
+       cycles after ``hresetn`` release
+     - Not recorded. During those cycles the reference follows the toggles,
+       so errors from before the fabric reset are not raised again.
    * - First transfer after ``hresetn`` release
      - Accepted normally (see `Resets`_). CORE_RESET reads 1 and
        FRAME_ACTIVE reads 0 for the first two ``hclk`` cycles, then both

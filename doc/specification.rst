@@ -277,10 +277,10 @@ For each candidate k at (dy, dx), the patch distance is taken on raw data:
 
 ::
 
-    d_k   = sum over a, b in -1..1 of |p[a][b] - p[dy+a][dx+b]|    (0..9207, 14 bits)
-    n     = NOISE[p[0][0] >> 6]                                      (8 bits)
+    d_k   = sum over a, b in -1..1 of |p[a][b] - p[dy+a][dx+b]|   (14 bits)
+    n     = NOISE[p[0][0] >> 6]                                     (8 bits)
     idx_k = min(63, (d_k * n) >> 8)
-    w_k   = EXP[idx_k]                                               (8 bits)
+    w_k   = EXP[idx_k]                                              (8 bits)
     w_c   = EXP[0]
 
 The noise table is indexed by the top four bits of the centre pixel, so you
@@ -591,24 +591,25 @@ Each clock domain has its own reset, and either can be asserted alone.
    * - ``rst_n`` alone
      - Asserted asynchronously and released through a two-stage synchronizer
        on ``clk``. The pixel input is ignored and ``rgb_out_valid`` is low
-       while the synchronized reset is asserted. The active settings return
-       to their reset values. The fabric side raises the update request on
-       the rising edge of its synchronized core-in-reset bit, so the first
-       start of frame after the reset reloads the staged settings and
-       acknowledged settings are never lost. After release the core waits
-       for a start of frame. The request synchronizer on ``clk`` is not
-       reset by the core reset, so a request raised during the reset is
-       already synchronized at release, and even a start of frame in the
-       first accepted cycle reloads the staged settings. Raising the request
-       takes up to three ``hclk`` edges and bringing it back two ``clk``
-       edges, so ``rst_n`` must be held low for at least 10 ``clk`` cycles
-       while ``hclk`` runs. After a shorter pulse, a start of frame in the
-       first 10 cycles after release may run with the reset settings, and
-       the staged settings are then copied at the next start of frame. The
-       core-in-reset level is held for two more
-       ``clk`` cycles after release, because the shortest core reset lasts
-       just over one ``clk`` period, which the ``hclk`` synchronizer could
-       miss.
+       while the synchronized reset is asserted, and the active settings
+       return to their reset values. After release the core waits for a
+       start of frame.
+
+       The fabric side raises the update request on the rising edge of its
+       synchronized core-in-reset bit, so the first start of frame after the
+       reset reloads the staged settings and acknowledged settings are never
+       lost. The request synchronizer on ``clk`` is not reset by the core
+       reset, so the request is already synchronized at release and even a
+       start of frame in the first accepted cycle reloads. Raising the
+       request takes up to three ``hclk`` edges and bringing it back two
+       ``clk`` edges, so ``rst_n`` must be held low for at least 10 ``clk``
+       cycles while ``hclk`` runs. After a shorter pulse, a start of frame in
+       the first 10 cycles after release may run with the reset settings,
+       and the staged settings are then copied at the next start of frame.
+
+       The core holds its core-in-reset level for two more ``clk`` cycles
+       after release, so that even the shortest reset lasts longer than one
+       ``hclk`` period and reaches the fabric side.
    * - ``hresetn`` alone
      - Clears the request, the sticky errors and the bus state at once, and
        holds ``hreadyout`` high. Its release is synchronous to ``hclk``, so
@@ -654,8 +655,9 @@ uses one of three schemes.
    * - ``err_toggle[4:0]``
      - ``clk`` to ``hclk``
      - two-flop synchronizer per bit. The core toggles the bit on each
-       event, and the fabric side sets the sticky bit on any change of the
-       synchronized toggle
+       event, and the fabric side sets the sticky bit when the synchronized
+       toggle differs from its reference. The reference is held at 0 while
+       the core is in reset, because the reset returns the toggles to 0
    * - staging registers
      - ``hclk`` to ``clk``
      - qualified data, read only under the synchronized request, when they
@@ -692,12 +694,12 @@ shift.
 
 The design has full scan in eight chains, seven on ``clk`` and one on
 ``hclk``, balanced so that no chain is shorter than the longest by more than
-10% of its length. Scan flops are swapped in after the floorplan, and the chains are
-stitched by location after global placement. Chains 0 to 6 shift on ``clk``
-and chain 7 on ``hclk``. No chain ends on the first stage of a
-synchronizer. In the shift mode both clocks run at 50 ns with
-``scan_en`` and ``test_mode`` high. The balance holds only while the ``hclk``
-domain holds about one eighth of the flops (see `Cells and flops`_).
+10% of its length. Scan flops are swapped in after the floorplan, and the
+chains are stitched by location after global placement. Chains 0 to 6 shift
+on ``clk`` and chain 7 on ``hclk``. No chain ends on the first stage of a
+synchronizer. In the shift mode both clocks run at 50 ns with ``scan_en`` and
+``test_mode`` high. The balance holds only while the ``hclk`` domain holds
+about one eighth of the flops (see `Cells and flops`_).
 
 Units and pipeline
 ------------------
@@ -804,16 +806,16 @@ widths in um:
      - Orientation
    * - North
      - east
-     - R90
+     - R90 (W in DEF)
    * - North
      - west
-     - MXR90
+     - MXR90 (FW in DEF)
    * - South
      - east
-     - MYR90
+     - MYR90 (FE in DEF)
    * - South
      - west
-     - R270
+     - R270 (E in DEF)
 
 The instances are ``u_raw_lines/u_lineK/u_sram`` for L1 to L6 and
 ``u_dm_lines/u_lineK/u_sram`` for D1 to D4, and the floorplan script finds
@@ -911,48 +913,53 @@ Sizes and margins
 Cells and flops
 ~~~~~~~~~~~~~~~
 
-The block is sized for about 38,000 standard cells at CANDIDATES = 8, counted
-as the sign-off's logic-cell figure (buffers and ties aside) at the first
-synthesis with the flow's own settings. CANDIDATES is then set within 4 to 8
-to come nearest, and the count, the choice and its reason are recorded in
-``runs/``. The limit is set at twice the estimate (76,000), because synthesis
-settings alone move the count by half.
+The block was sized for about 38,000 standard cells at CANDIDATES = 8,
+counted as the sign-off's logic-cell figure (buffers and ties aside) at the
+first synthesis with the flow's own settings, with CANDIDATES then set within
+4 to 8 to come nearest. The first synthesis gives 26,040 logic cells and
+6,247 flops. Every lower CANDIDATES removes cells, so CANDIDATES stays at 8.
+The limit is set at twice the estimate (76,000), because synthesis settings
+alone move the count by half.
 
-The flop count is about 5,500. The ``hclk`` domain holds the 665 staging
-bits (CTRL 3, SIZE 22, NOISE 128 and EXP 512) plus 46 flops of bus state,
-handshake and synchronizers, 711 in all, which is also the length of scan
-chain 7. The ``clk`` domain holds the rest, mainly the windows (490 and 250
-bits), the active settings (another 665), the line-buffer registers and the
-pipeline registers. The scan script measures the spread as (longest -
-shortest) / longest, so the seven ``clk`` chains stay within 10% of the
-``hclk`` chain while the ``clk`` domain holds between 4,480 and 5,530 flops.
-The estimate of about 4,800 lies inside that window.
+The ``hclk`` domain holds the 665 staging bits (CTRL 3, SIZE 22, NOISE 128
+and EXP 512) plus 49 flops of bus state, handshake and synchronizers, 714 in
+all, which is also the length of scan chain 7. The ``clk`` domain holds the
+rest, mainly the windows (490 and 250 bits), the active settings (another
+665), the line-buffer registers and the pipeline registers. The scan script
+measures the spread as (longest - shortest) / longest, so the seven ``clk``
+chains stay within 10% of the ``hclk`` chain only while the ``clk`` domain
+holds between 6.3 and 7.8 times as many flops as the ``hclk`` domain. The
+placed design has 5,606 flops on ``clk``, 7.85 times as many, so its chains
+of 801 and 714 flops spread 10.9%. This miss is open.
 
 Band height and core size
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Starting utilization is the synthesized standard-cell area (before scan,
 taps and fill) over the placeable area, which is the core less the macros and
-less the corridor and channel blockages. The target is 46%. The placeable
-area is the band plus the ten register strips, which give 10 x 20 um x
+less the blockages of the corridors, the channel middles and a one-row halo
+on each side of the band. The target is 46%. The placeable area is the band
+inside its halos plus the ten register strips, which give 10 x 20 um x
 683.1 um = 0.137 mm2. The band height is therefore
 
 ::
 
-    band = (cell area / 0.46 - 0.137 mm2) / core width
+    band = (cell area / 0.46 - 0.137 mm2) / core width + 2 x 2.72 um
 
 rounded up to the 6.9 um grid of the macro tops. The core height is the band
-plus the two macro rows plus the two 10 um edge corridors. At the planned
-0.38 mm2 of cells (about 10 um2 a cell) and the core width of 2,498 um, the
-band is 276 um and the core about 2,498 x 1,660 um, which is 1.5:1. The
-floorplan script repeats this derivation from the synthesized area at every
-run. The outline is fixed at RTL freeze from the first synthesis, and **the
-frozen band height and core size are to be measured** (recorded in
-``runs/``).
+plus the two macro rows plus the two edge corridors. At the estimated 0.38 mm2
+of cells (about 10 um2 a cell) and the core width of 2,498 um, the band would
+be 283 um and the core about 2,498 x 1,670 um, which is 1.5:1.
 
-Scan flops, padding on the pin-dense cells, taps and the clock tree raise the
-placed density in the band by about a fifth (to about 55% at the planned
-size), which leaves room for routing.
+The first synthesis has 0.296 mm2 of cells. The floorplan script, which makes
+this derivation at every run, gives a band of 213.9 um (208.5 um needed), a
+core of 2,498.26 x 1,599.36 um (1.56:1), a die of 2,507.46 x 1,610.24 um and
+a starting utilization of 45.0% over 0.657 mm2. The outline is fixed at RTL
+freeze.
+
+Scan flops, the padding of the pin-dense cells and the taps add about a third
+to the cell area, so the placed density comes to about 60% before the clock
+tree, which still leaves room for routing.
 
 Read path
 ~~~~~~~~~
