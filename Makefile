@@ -1,0 +1,149 @@
+# nr_demosaic build
+
+include tools/tools.mk
+-include flow/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+TOP    := nr_demosaic
+CONFIG := signoff/$(TOP).toml
+
+# Stage environment
+export FLOW_BUILD    := build/flow
+export NETLIST       := build/synth/$(TOP).v
+export SDC_FUNC      := constraints/func.sdc
+export SDC_SHIFT     := constraints/shift.sdc
+export KIT_DIR       := build/kit
+export PNR_THREADS   := 8
+export SYNTH_THREADS := 8
+export DESIGN_TOP    := $(TOP)
+
+SDC_FILES  := $(sort $(wildcard constraints/*.sdc))
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RULES      := $(sort $(wildcard flow/rules/*))
+KIT_STAMP  := build/kit.sha
+SETUP      := $(sort $(wildcard flow/setup*.tcl))
+
+# Skip a step whose inputs hold the same content as at its last run
+# $(1) stamp, $(2) input files (shell words), $(3) command, $(4) output that must exist
+define hashed
+	@mkdir -p $(dir $(1))
+	@digest=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ -e $(4) ] && [ "$$(cat $(1))" = "$$digest" ]; then \
+	  echo "make: $(4) is up to date (same input content)"; \
+	else \
+	  rm -f $(1) $(4); \
+	  echo "make: building $(4)"; \
+	  $(3); \
+	  test -e $(4) || { echo "make: $(4) was not written" >&2; exit 1; }; \
+	  echo "$$digest" > $(1); \
+	fi
+endef
+
+# Run one place-and-route stage on the previous stage's database
+# $(1) stage, $(2) input database, $(3) further inputs
+define pnr_stage
+	@test -f flow/$(1).tcl || { echo "make: flow/$(1).tcl does not exist yet, so the $(1) stage cannot run" >&2; exit 1; }
+	$(call hashed,$(FLOW_BUILD)/$(1).sha,flow/$(1).tcl $(SETUP) $(SDC_FILES) $(KIT_STAMP) $(2) $(3),$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/$(1).log,$(FLOW_BUILD)/$(1).odb)
+endef
+
+.PHONY: kit synth floorplan pdn place cts route finish eco bench mutants early equiv \
+        check-floorplan xcheck ci signoff clean versions
+
+# Run-time kit with the manufacturability rules
+kit:
+	@test -f flow/rules/apply_rules.tcl || { echo "make: flow/rules/apply_rules.tcl does not exist yet" >&2; exit 1; }
+	$(call hashed,$(KIT_STAMP),$(RULES),tclsh flow/rules/apply_rules.tcl $(KIT_DIR) > build/kit.log 2>&1 || { cat build/kit.log; exit 1; },$(KIT_DIR)/MANIFEST)
+
+# Synthesis
+synth: kit
+	$(call hashed,build/synth/synth.sha,design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(KIT_STAMP) tools/tools.mk,$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee build/synth/synth.log,$(NETLIST))
+	@grep -E '^(cells|registers|area|worst slack) ' build/synth/synth.log
+
+# Floorplan, power grid and placement
+floorplan: synth
+	$(call pnr_stage,floorplan,$(NETLIST))
+
+pdn: floorplan
+	$(call pnr_stage,pdn,$(FLOW_BUILD)/floorplan.odb)
+
+place: pdn
+	$(call pnr_stage,place,$(FLOW_BUILD)/pdn.odb,$(wildcard flow/scan_*.tcl))
+
+# Clock tree, routing, finishing and ECO
+cts: place
+	$(call pnr_stage,cts,$(FLOW_BUILD)/place.odb)
+
+route: cts
+	$(call pnr_stage,route,$(FLOW_BUILD)/cts.odb)
+
+finish: route
+	$(call pnr_stage,finish,$(FLOW_BUILD)/route.odb)
+
+eco: finish
+	$(call pnr_stage,eco,$(FLOW_BUILD)/finish.odb)
+
+# Testbench on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
+
+# Constraints and taps on the placed design
+early: place
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff_early
+
+# Equivalence of the last netlist with the RTL
+# The placed netlist carries the scan chains. Give EQUIV_NETLIST=$(NETLIST) to prove synthesis alone.
+EQUIV_NETLIST ?= $(FLOW_BUILD)/place.v
+equiv: $(if $(filter $(NETLIST),$(EQUIV_NETLIST)),synth,place)
+	EQUIV="$(EQUIV)" SYNTH_REF="$(SYNTH_REF)" bash $(EQUIV_SCRIPT) $(EQUIV_NETLIST)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: place
+	@script=$$(ls scripts/check_floorplan.* 2>/dev/null | head -n 1); \
+	test -n "$$script" || { echo "make: scripts/check_floorplan.* does not exist yet" >&2; exit 1; }; \
+	case $$script in \
+	  *.py) python3 $$script ;; \
+	  *.sh) bash $$script ;; \
+	  *.tcl) $(PNR) -exit $$script ;; \
+	  *) echo "make: no rule to run $$script" >&2; exit 1 ;; \
+	esac
+
+# No unknown control output after reset
+xcheck:
+	@test -f tb/reset_xcheck.sh || { echo "make: tb/reset_xcheck.sh does not exist yet" >&2; exit 1; }
+	SIM4="$(SIM4)" bash tb/reset_xcheck.sh
+
+# Continuous integration
+ci:
+	$(MAKE) bench
+	$(MAKE) xcheck
+	$(MAKE) mutants
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) equiv
+	$(MAKE) check-floorplan
+
+# Whole flow and sign-off
+# The flow must finish, then every check runs and the target fails if any of them did.
+signoff:
+	$(MAKE) finish
+	if [ -f flow/eco.tcl ]; then $(MAKE) eco; fi
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) equiv || status=1; \
+	exit $$status
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf build/synth build/flow build/kit $(KIT_STAMP) build/signoff_* build/equiv
