@@ -51,7 +51,7 @@ define pnr_stage
 endef
 
 .PHONY: kit synth floorplan pdn place cts route finish eco bench mutants early equiv \
-        check-floorplan xcheck ci signoff clean versions
+        check-floorplan xcheck scan-sim model-test ci signoff clean versions
 
 # Run-time kit with the manufacturability rules
 kit:
@@ -119,8 +119,18 @@ xcheck:
 	@test -f tb/reset_xcheck.sh || { echo "make: tb/reset_xcheck.sh does not exist yet" >&2; exit 1; }
 	SIM4="$(SIM4)" bash tb/reset_xcheck.sh
 
+# Shift a pattern through every scan chain of the stitched netlist
+SCAN_NETLIST ?= $(FLOW_BUILD)/place.v
+scan-sim: place
+	bash scripts/scan_shift_sim.sh $(SCAN_NETLIST)
+
+# Self-tests of the reference model
+model-test:
+	python3 -m pytest -q model/test_model.py
+
 # Continuous integration
 ci:
+	$(MAKE) model-test
 	$(MAKE) bench
 	$(MAKE) xcheck
 	$(MAKE) mutants
@@ -129,6 +139,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
+	$(MAKE) scan-sim
 
 # Whole flow and sign-off
 # The flow must finish, then every check runs and the target fails if any of them did.
