@@ -66,9 +66,9 @@ set_output_delay {*}$fabric_arrival -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_arrival -min 0.0 [get_ports {scan_out[7]}]
 
 # Core reset
-# rst_n is asserted with no relation to either clock. Bound its wire to 10 ns so that an assertion reaches every
-# flop it clears within one core period.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asserted with no relation to either clock. Its bound comes from the mode: inside one core period where it
+# feeds only the synchronizers, half the shift period where the bypass takes it to every core flop.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # Release passes through reset_sync on clk, so the raw pin needs no hold check.
 set_false_path -hold -from [get_ports rst_n]
 

@@ -20,5 +20,8 @@ set_case_analysis 0 [get_ports test_mode]
 # The scan ports carry no data in this mode. Half the core period keeps their paths timed once the chains are stitched.
 set scan_budget 6.0
 
+# Core reset bound
+set reset_bound 10.0
+
 # Ports, derates and crossings
 source constraints/common.sdc

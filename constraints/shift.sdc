@@ -19,5 +19,8 @@ set_case_analysis 1 [get_ports test_mode]
 # Scan port budget
 set scan_budget 20.0
 
+# Core reset bound
+set reset_bound 25.0
+
 # Ports, derates and crossings
 source constraints/common.sdc
