@@ -50,8 +50,8 @@ define pnr_stage
 	$(call hashed,$(FLOW_BUILD)/$(1).sha,flow/$(1).tcl $(SETUP) $(SDC_FILES) $(KIT_STAMP) $(2) $(3),$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/$(1).log,$(FLOW_BUILD)/$(1).odb)
 endef
 
-.PHONY: kit synth floorplan pdn place cts route finish eco bench mutants early equiv \
-        check-floorplan xcheck scan-sim model-test ci signoff clean versions
+.PHONY: kit synth floorplan pdn place cts route finish eco views bench mutants early equiv \
+        check-floorplan xcheck scan-sim rules-report clock-report model-test ci signoff clean versions
 
 # Run-time kit with the manufacturability rules
 kit:
@@ -85,6 +85,17 @@ finish: route
 
 eco: finish
 	$(call pnr_stage,eco,$(FLOW_BUILD)/finish.odb)
+
+# Hand-off views of the last routed database
+# Each corner's timing model is written in a session of its own.
+FINAL_STAGE ?= $(if $(wildcard flow/eco.tcl),eco,finish)
+export VIEWS_DIR ?= build/views
+views_corner = VIEWS_CORNER=$(1) VIEWS_FROM=$(FLOW_BUILD)/$(FINAL_STAGE).odb $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$(1).log
+
+views: $(FINAL_STAGE)
+	@mkdir -p $(VIEWS_DIR)
+	$(call hashed,$(VIEWS_DIR)/views.sha,flow/views.tcl $(SDC_FILES) $(KIT_STAMP) $(FLOW_BUILD)/$(FINAL_STAGE).odb,$(call views_corner,slow); $(call views_corner,fast),$(VIEWS_DIR)/$(TOP)_ff_n40C_1v95.lib)
+	python3 scripts/check_views.py $(VIEWS_DIR)
 
 # Testbench on the RTL
 bench:
@@ -124,6 +135,13 @@ SCAN_NETLIST ?= $(FLOW_BUILD)/place.v
 scan-sim: place
 	bash scripts/scan_shift_sim.sh $(SCAN_NETLIST)
 
+# Manufacturability rules and clock tree on the last routed database
+rules-report: $(FINAL_STAGE)
+	python3 flow/rules/report_rules.py $(FLOW_BUILD)/$(FINAL_STAGE).def 2>&1 | tee $(FLOW_BUILD)/rules_report.log
+
+clock-report: $(FINAL_STAGE)
+	CLOCK_TREE_STAGE=$(FINAL_STAGE) $(PNR) -exit scripts/report_clock_tree.tcl 2>&1 | tee $(FLOW_BUILD)/clock_report.log
+
 # Self-tests of the reference model
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -143,18 +161,21 @@ ci:
 
 # Whole flow and sign-off
 # The flow must finish, then every check runs and the target fails if any of them did.
+# The scan shift runs on the handed-off netlist and still cross-checks the stitching log of placement.
 signoff:
-	$(MAKE) finish
-	if [ -f flow/eco.tcl ]; then $(MAKE) eco; fi
-	status=0; \
-	signoff run $(CONFIG) --out build/signoff || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) equiv || status=1; \
-	exit $$status
+	$(MAKE) $(FINAL_STAGE)
+	failed=""; \
+	$(MAKE) views || failed="$$failed views"; \
+	signoff run $(CONFIG) --out build/signoff || failed="$$failed signoff-run"; \
+	for target in model-test check-floorplan xcheck equiv rules-report clock-report; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(VIEWS_DIR)/$(TOP).v SCAN_STITCH_LOG=$(FLOW_BUILD)/place.log || failed="$$failed scan-sim"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf build/synth build/flow build/kit $(KIT_STAMP) build/signoff_* build/equiv
+	rm -rf build/synth build/flow build/kit $(KIT_STAMP) build/signoff_* build/equiv $(VIEWS_DIR)

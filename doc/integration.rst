@@ -73,6 +73,11 @@ with a zero minimum input delay.
 Views handed off
 ----------------
 
+You get every view with ``make views``, which writes them into
+``build/views/``. The target runs after the ECO stage, or after finishing where
+the flow has no ECO script, and reads the last routed database
+(``build/flow/eco.odb``, else ``build/flow/finish.odb``).
+
 .. list-table::
    :header-rows: 1
    :widths: 25 35 40
@@ -81,30 +86,51 @@ Views handed off
      - File
      - Notes
    * - GDS
-     - ``build/flow/nr_demosaic.gds``
-     - the SRAM layouts merged in
+     - ``build/views/nr_demosaic.gds``
+     - the layout streamed from the same database, with the SRAM layouts
+       merged in and the pin shapes on the drawing datatype as well
    * - Abstract LEF
-     - *to be listed*
-     - pins, obstructions and the reserved met4 tracks
+     - ``build/views/nr_demosaic.lef``
+     - 154 signal pins and the supply pins ``vccd1`` and ``vssd1``; the met4
+       obstructions are the block's exact met4 shapes, so the reserved tracks
+       stay open
    * - Liberty, slow corner
-     - *to be listed*
+     - ``build/views/nr_demosaic_ss_100C_1v60.lib``
      - ss_100C_1v60, from the routed block with extracted parasitics
    * - Liberty, fast corner
-     - *to be listed*
-     - ff_n40C_1v95, from the routed block
+     - ``build/views/nr_demosaic_ff_n40C_1v95.lib``
+     - ff_n40C_1v95, from the routed block with extracted parasitics
    * - Scan-inserted netlist
-     - *to be listed*
-     - the netlist after scan stitching, for the chip's simulation and test
+     - ``build/views/nr_demosaic.v``
+     - the routed netlist with the scan chains, without supply pins, for the
+       chip's simulation and test
    * - SPEF
-     - *to be listed*
-     - extracted parasitics of the routed block
+     - ``build/views/nr_demosaic_slow.spef``,
+       ``build/views/nr_demosaic_fast.spef``
+     - extracted with the kit's maximum and minimum RC rules
    * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - functional and shift modes
+     - ``build/views/nr_demosaic.sdc``, ``constraints/func.sdc``,
+       ``constraints/shift.sdc``
+     - the functional constraints as applied to the Liberty models, and the
+       source files of both modes
    * - Manufacturability rules
      - ``flow/rules/apply_rules.tcl``, ``flow/rules/report_rules.py``
      - the script that applies the rules to the kit, and the script that
        reports them on the routed database
+
+Each Liberty model is written in a session that loads only its own corner,
+because with both corners loaded the fast model takes the slow clock-to-output
+delays. The models are written from a copy of the functional constraints
+without the ``set_driving_cell`` line (``build/views/sdc/``), since the model
+would otherwise count the buf_4 driver of the clock ports into every arc. At
+the chip your own drivers take its place. The crossing bounds between ``clk``
+and ``hclk`` name an end clock, which a timing model cannot hold, so they are
+left out of the models. A port path that crosses between the clocks can
+therefore look tighter in the models than in the block's own sign-off.
+
+The target ends with ``scripts/check_views.py``. It fails when a view is
+missing or empty, when a copied constraint file still sets a driving cell, or
+when the pins of the abstract differ from the ports of the netlist.
 
 The SRAM Liberty model covers only the typical corner. Timing through the
 macros at the slow and fast corners is therefore an estimate, and so is any
@@ -193,7 +219,15 @@ goes to ``build/``, which is never committed.
      - the four-state simulation after reset
    * - ``make ci``
      - the continuous-integration sequence, through placement
+   * - ``make views``
+     - the hand-off views from the last routed database
+   * - ``make rules-report``
+     - the three manufacturability rules on the last routed DEF
+   * - ``make clock-report``
+     - insertion delay and skew of ``clk`` at the slow corner
+   * - ``make scan-sim``
+     - a shift through every scan chain of the stitched netlist
+       (``SCAN_NETLIST`` names another netlist)
    * - ``make signoff``
-     - the whole flow to GDS, the project's own checks and the sign-off
-   * - *to be listed*
-     - the hand-off views (abstract LEF, Liberty, netlist, SPEF)
+     - the whole flow to GDS, the views, the project's own checks and the
+       sign-off, which fails at the end if any of them failed
