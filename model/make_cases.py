@@ -54,6 +54,10 @@ CASES = [
          image_seed=119, table_seed=219),
     Case("update_b", 40, 10, cfa=model.GBRG, tables="custom",
          image_seed=123, table_seed=220),
+    Case("tiny_weights", 24, 8, cfa=model.GRBG, tables="tiny",
+         image="dark", image_seed=124, table_seed=224),
+    Case("sparse_weights", 24, 8, cfa=model.BGGR, tables="sparse",
+         image_seed=125, table_seed=225),
 ]
 
 
@@ -74,6 +78,23 @@ def custom_tables(seed):
     return noise, exp
 
 
+def tiny_tables(seed):
+    # Keep every weight at 0..2 and the centre weight at 1, so the weight
+    # sum stays within 1..17 and the normalization shift within 0..4.
+    rng = random.Random(seed)
+    exp = [1] + [rng.randint(0, 2) for _ in range(63)]
+    return model.default_noise_table(), exp
+
+
+def sparse_tables(seed):
+    rng = random.Random(seed)
+    noise = [rng.randint(16, 160) for _ in range(16)]
+
+    # give some short distances weight 1 and the centre none
+    exp = [0] + [rng.randint(0, 1) for _ in range(31)] + [0] * 32
+    return noise, exp
+
+
 def case_settings(case):
     noise = model.default_noise_table()
     exp = model.default_exp_table()
@@ -81,6 +102,10 @@ def case_settings(case):
         noise, exp = custom_tables(case.table_seed)
     elif case.tables == "zero_exp":
         exp = [0] * 64
+    elif case.tables == "tiny":
+        noise, exp = tiny_tables(case.table_seed)
+    elif case.tables == "sparse":
+        noise, exp = sparse_tables(case.table_seed)
     return model.Settings(cfa=case.cfa, nr_enable=case.nr_enable,
                           width=case.width, height=case.height,
                           noise=noise, exp=exp)
@@ -180,11 +205,35 @@ def extreme_image(case):
     return frame
 
 
+def dark_image(case):
+    # Hold the left half at levels 0 and 1, where a weighted mean of exactly
+    # one half lands on the rounding step of the loop. The right half comes
+    # from the scene.
+    rng = random.Random(case.image_seed)
+    scene = Scene(rng, case.width, case.height)
+    channel = {"R": 0, "G": 1, "B": 2}
+    frame = []
+    for y in range(case.height):
+        row = []
+        for x in range(case.width):
+            colour = model.sample_colour(y, x, case.cfa)
+            value = scene.value(x, y, channel[colour])
+            if x < case.width // 2:
+                value = min(1, max(0, value // 512 + rng.randint(-1, 1)))
+            else:
+                value = model.clip(value + rng.randint(-6, 6))
+            row.append(value)
+        frame.append(row)
+    return frame
+
+
 def case_image(case):
     if case.image == "flat":
         return [[512] * case.width for _ in range(case.height)]
     if case.image == "extreme":
         return extreme_image(case)
+    if case.image == "dark":
+        return dark_image(case)
     return mosaic_image(case)
 
 
@@ -230,7 +279,7 @@ def main(argv=None):
 
     os.makedirs(args.output, exist_ok=True)
     for case in selected:
-        print("make_cases: %-12s %4d x %-4d %s NR %s, %s tables"
+        print("make_cases: %-14s %4d x %-4d %s NR %s, %s tables"
               % (case.name, case.width, case.height, model.CFA_NAMES[case.cfa],
                  "on" if case.nr_enable else "off", case.tables), flush=True)
         write_case(case, args.output, args.candidates)

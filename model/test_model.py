@@ -139,6 +139,40 @@ def test_loop_follows_column_parity(candidates):
             assert abs(denoised[y][x] - expected) <= 1
 
 
+def case_totals(name):
+    case = next(case for case in make_cases.CASES if case.name == name)
+    settings = make_cases.case_settings(case)
+    raw = make_cases.case_image(case)
+    denoised = model.denoise_frame(raw, settings)
+    halves = 0
+    totals = set()
+    for y in range(case.height):
+        for x in range(case.width):
+            p = model.window(raw, y, x, 3)
+            centre_weight, weights = model.nr_weights(p, settings, 8)
+            total, numerator, left_weight = model.weight_sums(
+                p, centre_weight, weights)
+            totals.add(total)
+            previous = p[0, -2] if x < 2 else denoised[y][x - 2]
+            if total and Fraction(numerator + left_weight * previous,
+                                  total).denominator == 2:
+                halves += 1
+    return totals, halves
+
+
+def test_tiny_weights_case_covers_small_sums():
+    # Means of exactly one half put the loop sum next to its rounding step,
+    # where the low product bits decide the result.
+    totals, halves = case_totals("tiny_weights")
+    assert totals == set(range(1, 18))
+    assert halves >= 4
+
+
+def test_sparse_weights_case_mixes_bypass_and_single_weights():
+    totals, _ = case_totals("sparse_weights")
+    assert {0, 1, 2} <= totals
+
+
 def test_normalization_error_is_at_most_one_lsb():
     rng = random.Random(9)
     settings = model.Settings(width=8, height=8)

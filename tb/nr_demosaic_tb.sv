@@ -5,7 +5,7 @@ module nr_demosaic_tb;
 
   // Case storage
   localparam int MAX_PIXELS = 16384;
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 10;
   localparam int SETTINGS_WORDS = 22;
 
   // Frame bookkeeping
@@ -976,7 +976,7 @@ module nr_demosaic_tb;
   endtask
 
   task automatic test_sizes();
-    int slots [] = '{0, 1, 2, 3, 4, 5, 6};
+    int slots [] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
     play_frames(slots, H_MIN, 0, 1'b0, 1'b1, 1'b0);
     wait_all_checked();
     check_sticky(5'b0, "after the size frames");
@@ -1261,10 +1261,28 @@ module nr_demosaic_tb;
     if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("hreadyout low or hresp high during the fabric reset");
   endtask
 
+  // Pulse hresetn and watch STATUS from the first transfer after the release
+  task automatic fabric_reset_clears_errors(input string what);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    $display("fabric reset asserted %s at cycle %0d", what, cycle);
+    fabric_reset_hold();
+    @(negedge hclk);
+    hresetn = 1'b1;
+    bus_run(OP_READ_NOW, ADDR_STATUS, SIZE_WORD, 32'd0, EXPECT_OKAY, 1'b1, 32'd0, 32'h0000_1F01,
+            {"STATUS in the first cycle after the fabric reset ", what});
+    for (int k = 0; k < 5; k++) begin
+      expect_read(ADDR_STATUS, 32'd0, 32'h0000_1F01, {"STATUS soon after the fabric reset ", what});
+    end
+    repeat (40) @(posedge hclk);
+    expect_read(ADDR_STATUS, 32'd0, 32'h0000_1F01, {"STATUS well after the fabric reset ", what});
+  endtask
+
   task automatic test_fabric_reset();
     longint ready;
     logic [31:0] value;
     int f;
+    int damaged;
     int width;
     width = slot_width[0];
     write_settings(0);
@@ -1330,6 +1348,33 @@ module nr_demosaic_tb;
     submit_frame(f);
     wait_all_checked();
     check_sticky(5'b0, "after the fabric resets");
+
+    // Short line, then a fabric reset
+    damaged = prepare_frame(1, 1'b0);
+    frame_vblank[damaged] = VBLANK_MIN;
+    frame_short_row[damaged] = 2;
+    frame_short_length[damaged] = width - 9;
+    f = prepare_frame(1, 1'b1);
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(damaged);
+    submit_frame(f);
+    wait_all_checked();
+    check_sticky(5'b00001, "short line before a fabric reset");
+    fabric_reset_clears_errors("after a short line");
+
+    // Long line and short frame, then a fabric reset
+    damaged = prepare_frame(1, 1'b0);
+    frame_vblank[damaged] = VBLANK_MIN;
+    frame_long_row[damaged] = 3;
+    frame_long_extra[damaged] = 4;
+    frame_rows[damaged] = 7;
+    f = prepare_frame(1, 1'b1);
+    frame_vblank[f] = H_MIN;
+    submit_frame(damaged);
+    submit_frame(f);
+    wait_all_checked();
+    check_sticky(5'b00110, "long line and short frame after the earlier fabric reset");
+    fabric_reset_clears_errors("after a long line and a short frame");
   endtask
 
   task automatic test_ahb();
@@ -1501,7 +1546,8 @@ module nr_demosaic_tb;
       "workload": case_names = '{"workload_a", "workload_b"};
       "sensor": case_names = '{"sensor"};
       "phases": case_names = '{"phase_rggb", "phase_grbg", "phase_gbrg", "phase_bggr", "nr_off"};
-      "sizes": case_names = '{"min_size", "tall", "odd_width_a", "odd_width_b", "flat", "extreme", "zero_weights"};
+      "sizes": case_names = '{"min_size", "tall", "odd_width_a", "odd_width_b", "flat", "extreme", "zero_weights",
+                              "tiny_weights", "sparse_weights"};
       "gaps": case_names = '{"phase_rggb", "odd_width_a", "phase_gbrg", "odd_width_b"};
       "errors": case_names = '{"phase_grbg"};
       "update": case_names = '{"update_a", "update_b"};
