@@ -110,3 +110,9 @@ reason = "Scan flops are swapped in and stitched at layout. The RTL ties scan_ou
 # Activity for power
 [power]
 workload = "test=workload"
+
+# AHB transfer type
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "The slave treats NONSEQ and SEQ transfers alike, so only htrans[1] decides whether a transfer is taken."
