@@ -7,6 +7,8 @@ SYNTH_REF    := gatesyn ref
 
 # Place and route, with the OpenROAD command set
 PNR          := laypnr
+# The router's own per-net layer command holds the clock trunks to met3 and met4.
+export ROUTE_HOOK := tools/hooks/route_clock_trunks.tcl
 
 # Four-state simulation
 SIM4         := poppy sim
