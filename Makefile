@@ -65,26 +65,29 @@ synth: kit
 
 # Floorplan, power grid and placement
 floorplan: synth
-	$(call pnr_stage,floorplan,$(NETLIST))
+	$(call pnr_stage,floorplan,$(NETLIST) flow/flow.mk)
 
 pdn: floorplan
 	$(call pnr_stage,pdn,$(FLOW_BUILD)/floorplan.odb)
 
 place: pdn
-	$(call pnr_stage,place,$(FLOW_BUILD)/pdn.odb,$(wildcard flow/scan_*.tcl))
+	$(call pnr_stage,place,$(FLOW_BUILD)/pdn.odb,$(wildcard flow/scan_*.tcl) flow/flow.mk)
 
 # Clock tree, routing, finishing and ECO
+# Stages after placement also read the corner setup and the layout settings, and the last two stream GDS.
+STAGE_SETTINGS := flow/setup_corners.tcl flow/flow.mk
+STREAM_SCRIPTS := flow/merge_gds.py flow/layout_picture.py
 cts: place
-	$(call pnr_stage,cts,$(FLOW_BUILD)/place.odb)
+	$(call pnr_stage,cts,$(FLOW_BUILD)/place.odb,$(STAGE_SETTINGS))
 
 route: cts
-	$(call pnr_stage,route,$(FLOW_BUILD)/cts.odb)
+	$(call pnr_stage,route,$(FLOW_BUILD)/cts.odb,$(STAGE_SETTINGS) $(ROUTE_HOOK))
 
 finish: route
-	$(call pnr_stage,finish,$(FLOW_BUILD)/route.odb)
+	$(call pnr_stage,finish,$(FLOW_BUILD)/route.odb,$(STAGE_SETTINGS) $(STREAM_SCRIPTS))
 
 eco: finish
-	$(call pnr_stage,eco,$(FLOW_BUILD)/finish.odb)
+	$(call pnr_stage,eco,$(FLOW_BUILD)/finish.odb,$(STAGE_SETTINGS) $(ROUTE_HOOK) $(STREAM_SCRIPTS))
 
 # Hand-off views of the last routed database
 # Each corner's timing model is written in a session of its own.
@@ -99,7 +102,7 @@ views: $(FINAL_STAGE)
 
 # Testbench on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff_bench
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
@@ -167,9 +170,10 @@ signoff:
 	failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
 	signoff run $(CONFIG) --out build/signoff || failed="$$failed signoff-run"; \
-	for target in model-test check-floorplan xcheck equiv rules-report clock-report; do \
+	for target in model-test check-floorplan xcheck rules-report clock-report; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
+	$(MAKE) equiv EQUIV_NETLIST=$(VIEWS_DIR)/$(TOP).v || failed="$$failed equiv"; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEWS_DIR)/$(TOP).v SCAN_STITCH_LOG=$(FLOW_BUILD)/place.log || failed="$$failed scan-sim"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: every check passed"

@@ -5,19 +5,19 @@ set ::clock_tree_built 0
 source flow/setup_corners.tcl
 
 # Build the trees
-# The clk pin sits at the southwest corner, so the trunk runs up the west
-# channel and along the band. Trunk nets route on met3 and met4 alone
-# (clock_layers.tcl), with no wider rule, because met3 also carries most of
-# the band's east-west signals. The tree is balanced without regard to data
-# paths, and the SRAM clock pins are sinks of it like the flops. Clock gates
-# are copied next to their register groups, since one gate can serve
-# registers a millimetre apart.
+# Trunks get no wider rule, because met3 also carries most of the band's
+# east-west signals. The SRAM clock pins are sinks like the flops, and the
+# tree is balanced without regard to data paths. Clock gates are copied
+# next to their register groups, since one gate can serve registers a
+# millimetre apart. clkbuf_16, out of use elsewhere, drives the long trunk
+# stages from the southwest corner. The slew aim at the slow corner keeps
+# register clock pins under 150 ps at the typical one once routed.
 unset_dont_use sky130_fd_sc_hd__clkbuf_16
 set_cts_config -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 estimate_parasitics -placement
 clock_tree_synthesis -apply_ndr none -no_timing -clone_clock_gates \
-    -max_skew [flow_env CTS_MAX_SKEW 0.35] \
+    -max_skew [flow_env CTS_MAX_SKEW 0.35] -max_slew [flow_env CTS_MAX_SLEW 0.15] \
     -sink_clustering_size [flow_env CTS_CLUSTER_SIZE 40] \
     -sink_clustering_max_diameter [flow_env CTS_CLUSTER_DIAMETER 150]
 set_dont_use sky130_fd_sc_hd__clkbuf_16

@@ -85,11 +85,14 @@ set south_row {
 }
 
 # Place macro edges between reserved met4 tracks
-# Reserved tracks sit at 0.46 + 4.6k um. A west edge at 1.38 + 4.6k um keeps
-# both edges of the 416.54 um macro at least 0.9 um from a reserved track.
-proc snap_macro_x {x} {
+# Reserved tracks sit at 0.46 + 4.6k um. A west edge at 1.38 or 1.6 + 4.6k um
+# keeps both edges of the 416.54 um macro 0.92 and 1.14 um from a reserved
+# track. The data pin edge gets the wider gap: at 0.92 um the router found
+# no legal via onto the met4 data pins between the track's obstruction and
+# the macro's met3 obstruction.
+proc snap_macro_x {x side} {
     set period 4.6
-    set phase 1.38
+    set phase [expr {$side eq "west" ? 1.6 : 1.38}]
     return [expr {$phase + ceil(($x - $phase) / $period - 1e-9) * $period}]
 }
 
@@ -101,7 +104,7 @@ foreach row {north south} {
     foreach entry [set ${row}_row] {
         lassign $entry kind value side
         if {$kind eq "macro"} {
-            set x [snap_macro_x $cursor]
+            set x [snap_macro_x $cursor $side]
             if {[llength $segments] > 0} {
                 lset segments end 2 $x
             }

@@ -1,8 +1,4 @@
-"""Picture of the routed layout for the README.
-
-Run with KLayout: klayout -zz -r flow/layout_picture.py -rd gds_file=GDS -rd png_file=PNG
-(-rd width=800). PDK_ROOT must be set for the layer colours.
-"""
+"""Layout picture for KLayout."""
 
 import os
 import sys
@@ -15,6 +11,7 @@ def fail(message):
     sys.exit(1)
 
 
+# Read the settings given with klayout -rd NAME=VALUE
 gds_file = globals().get("gds_file")
 png_file = globals().get("png_file")
 width = int(globals().get("width", 800))
@@ -35,10 +32,11 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Hide labels, rails and the power mesh
-# At this scale the met1 rails, the met4 and met5 straps and the text layers
-# cover the band, so only diffusion, poly, li1, met2 and met3 are drawn.
-shown_layers = {65, 66, 67, 69, 70}
+# Draw the device layers alone
+# At this scale every metal layer and the labels cover the band, so only
+# diffusion, poly, li1 and met4 are drawn: cell rows, SRAM arrays, the
+# channels and the vertical power stripes stay visible.
+shown_layers = {65, 66, 67, 71}
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()

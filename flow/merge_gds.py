@@ -1,8 +1,4 @@
-"""GDS merge of the routed layout with the kit's cell layouts.
-
-Run with KLayout: klayout -zz -r flow/merge_gds.py -rd def_file=DEF -rd gds_file=GDS
-(-rd kit_dir=DIR, default build/kit). PDK_ROOT must be set.
-"""
+"""GDS merge for KLayout."""
 
 import os
 import sys
@@ -20,6 +16,7 @@ def fail(message):
     sys.exit(1)
 
 
+# Settings come from klayout -rd NAME=VALUE
 def setting(name, default=None):
     value = globals().get(name, default)
     if value is None:

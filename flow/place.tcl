@@ -248,10 +248,12 @@ repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 
 # Buffer the ports and repair
-# The scan enable reaches every scan flop, so repair builds its buffer tree.
+# The scan enable reaches every scan flop. The functional constraints hold
+# it at 0, so repair must be told to buffer ports under case analysis, or
+# its net stays unbuffered and misses the slew limit in shift mode.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -case_ports
 
 # Legalize
 detailed_placement

@@ -3,32 +3,59 @@
 set previous_stage cts
 source flow/setup_corners.tcl
 
+# Keep the trunks on met3 and met4
+# The global router's clock layer range leaves short trunk nets, such as a
+# gate output to the next buffer, inside one gcell where detailed routing
+# takes met1 and met2. The router's own per-net layer command does this, so
+# it stands in the tool hook.
+set clock_trunk_nets [clock_trunk_nets]
+puts "route: [llength $clock_trunk_nets] clock trunk nets"
+set route_hook [flow_env ROUTE_HOOK {}]
+if {$route_hook ne ""} {
+    source $route_hook
+}
+
 # Route globally
 # Signals use met1 to met4 and clock trunks met3 and met4 (clock_layers.tcl).
 # Every fifth met4 track stays out of the track grid and carries an
-# obstruction from the floorplan, so neither router uses it.
+# obstruction from the floorplan, so neither router uses it. No layer is
+# derated by default: the router's capacity already leaves out the rails,
+# the reserved tracks and the macros, and a derate of met1 or met2 overflowed
+# the band (141 to 5,332 tracks) while met2 and met4 stayed under 40% used.
 foreach {layer adjustment} [flow_env ROUTE_LAYER_ADJUSTMENTS {}] {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -verbose -congestion_report_file $flow_build/route_congestion.rpt
 
-# Repair timing on the global routes
+# Time the global routes
 estimate_parasitics -global_routing
 report_corners global_route $flow_build/global_route_report.txt
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin [flow_env SETUP_SLACK_MARGIN 0.05]
+
+# Repair slew, setup and hold
+# Setup changes stay on failing paths, because sizing every cell moved so
+# many pins that the next route overflowed. Slew and load keep 10% in hand
+# for what extraction adds over the estimate.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -few_cells -setup_margin [flow_env SETUP_SLACK_MARGIN 0.05]
 repair_timing -hold -hold_margin [flow_env HOLD_SLACK_MARGIN 0.1]
 detailed_placement
-global_route -end_incremental
+
+# Route globally again
+# The first route has to be free of overflow. After the repairs a few
+# crowded gcell edges are left to the detailed router, which clears them.
+global_route -allow_congestion -verbose -congestion_report_file $flow_build/route_congestion.rpt
 
 # Repair antennas on the global routes
-# A 30% margin below the ratios covers what detailed routing adds.
+# A 30% margin below the ratios covers what detailed routing adds. The
+# macros' tie nets were kept from buffering since placement; they are
+# freed here, since antenna repair leaves nets under dont_touch alone and
+# a long tie wire onto an SRAM met4 pin broke the ratio.
+unset_dont_touch [get_nets -quiet {*u_sram_port1_hi *u_sram_port1_lo *u_sram_data_hi *u_sram_data_lo}]
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement -verbose
 
 estimate_parasitics -global_routing
-report_corners global_route $flow_build/global_route_report.txt
+report_corners repaired $flow_build/repaired_report.txt
 
 # Route in detail
 detailed_route -output_drc $flow_build/route_drc.rpt \

@@ -35,15 +35,63 @@ if {![info exists ::clock_tree_built]} {
 read_sdc $sdc_func
 source $kit_dir/setRC.tcl
 
+
 # Keep cells out of use
 # Probe cells carry metal on every layer, and the low-power cells need
 # supplies that this block does not have.
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*_16}
 
 # Rules kept outside the database
+# The tie cells keep the padding that placement gave them against npc.2.
 source $kit_dir/rules/clock_layers.tcl
 source $kit_dir/rules/padding.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Find the clock trunk nets
+# A trunk net runs from a clock port, a tree buffer or a clock gate's output
+# to tree buffers alone. Nets that reach a register, macro or gate clock pin
+# are leaves. Trunks must stay on met3 and met4 apart from pin landings.
+proc clock_trunk_nets {} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach port {clk hclk} {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    set trunks {}
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf|bufbuf)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                set leaf 1
+                if {[string match *dlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pending [[$inst findITerm GCLK] getNet]
+                }
+            }
+        }
+        if {!$leaf} {
+            lappend trunks [$net getName]
+        }
+    }
+    return $trunks
+}
 
 # Save a stage as database and DEF
 proc save_stage {stage} {

@@ -29,7 +29,7 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 # Pick the latest stage with a tree
 set stage [flow_env CLOCK_TREE_STAGE {}]
 if {$stage eq ""} {
-    foreach candidate {finish route cts} {
+    foreach candidate {eco finish route cts} {
         if {[file exists $flow_build/$candidate.odb]} {
             set stage $candidate
             break
@@ -37,7 +37,7 @@ if {$stage eq ""} {
     }
 }
 if {$stage eq "" || ![file exists $flow_build/$stage.odb]} {
-    cannot_run "no cts, route or finish database in $flow_build"
+    cannot_run "no cts, route, finish or eco database in $flow_build"
 }
 puts "report_clock_tree: reading $flow_build/$stage.odb"
 

@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/synth/nr_demosaic.v"
-def = "build/flow/finish.def"
-gds = "build/flow/nr_demosaic.gds"
+def = "build/flow/eco.def"
+gds = "build/flow/nr_demosaic_eco.gds"
 
 # Modes
 [[mode]]

@@ -186,9 +186,14 @@ class Def:
                 points.append((x, y))
                 index += len(coordinates) + 2
             elif word == "RECT":
-                values = [int(words[index + offset]) / self.dbu for offset in (2, 3, 6, 7)]
+                # Accept both the two-point form and the four-number form that routed patches use
+                if words[index + 4] == ")":
+                    offsets, length = (2, 3, 6, 7), 9
+                else:
+                    offsets, length = (2, 3, 4, 5), 7
+                values = [int(words[index + offset]) / self.dbu for offset in offsets]
                 rects.append((x + values[0], y + values[1], x + values[2], y + values[3]))
-                index += 9
+                index += length
             elif word in ("+", ";", "SHAPE", "MASK", "VIRTUAL", "STYLE", "TAPER", "TAPERRULE"):
                 index += 2 if word in ("SHAPE", "MASK", "STYLE", "TAPERRULE") else 1
             elif word == "DO":
