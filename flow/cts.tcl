@@ -17,7 +17,7 @@ set_cts_config -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 estimate_parasitics -placement
 clock_tree_synthesis -apply_ndr none -no_timing -clone_clock_gates \
-    -max_skew [flow_env CTS_MAX_SKEW 0.35] -max_slew [flow_env CTS_MAX_SLEW 0.15] \
+    -max_skew [flow_env CTS_MAX_SKEW 0.35] \
     -sink_clustering_size [flow_env CTS_CLUSTER_SIZE 40] \
     -sink_clustering_max_diameter [flow_env CTS_CLUSTER_DIAMETER 150]
 set_dont_use sky130_fd_sc_hd__clkbuf_16

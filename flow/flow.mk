@@ -12,7 +12,6 @@ export PLACE_SEED = 1
 
 # Clock tree
 export CTS_MAX_SKEW = 0.35
-export CTS_MAX_SLEW = 0.15
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 150
 
