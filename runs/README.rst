@@ -1,0 +1,141 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at
+ss_100C_1v60 and hold at ff_n40C_1v95, with the 5% derate and the clock
+uncertainty in. Before the clock tree they use ideal clocks; from routing on
+they use parasitics extracted with the kit's maximum and minimum RC rules.
+Overflow is the global router's, in tracks. Area is the standard-cell area
+without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1 first synthesis
+     - 6d2c5f0
+     - synthesis
+     - -1.945 (estimate before repair)
+     - -128.2
+     - -
+     - -
+     - -
+     - 296,156
+     - 001_first_synthesis.rst
+   * - 2 radix-4 divider
+     - 5e33772
+     - synthesis
+     - +0.07 (layout estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 298,200
+     - 002_divider_resynthesis.rst
+   * - 3a first placement
+     - 5e33772
+     - placement
+     - -2.341
+     - -19.31
+     - -
+     - 2,303
+     - -
+     - -
+     - 003_placement_congestion.rst
+   * - 3b placement, lane 21.76 um
+     - 09aa5c6
+     - placement
+     - +0.869
+     - 0
+     - -
+     - 0
+     - -
+     - 385,480
+     - 003_placement_congestion.rst
+   * - 4 clock tree trials
+     - 09aa5c6
+     - clock tree
+     - +0.690
+     - 0
+     - +0.097
+     - -
+     - -
+     - 395,896
+     - 004_clock_tree.rst
+   * - 5a first route (r3)
+     - 09aa5c6
+     - detailed route
+     - -0.002
+     - -0.002
+     - +0.093
+     - 0
+     - 875 (router)
+     - -
+     - 005_first_routes.rst
+   * - 5b route with the ECO stage (final trial)
+     - 09aa5c6
+     - ECO
+     - +0.289
+     - 0
+     - +0.079
+     - 0
+     - 0 (router)
+     - 409,084
+     - 005_first_routes.rst
+   * - 6 mutants and coverage
+     - f74407f
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 006_mutants.rst
+   * - 7 whole sign-off on trial r4
+     - 729b303
+     - sign-off
+     - -0.189
+     - -0.246
+     - +0.082
+     - 0
+     - 8 (deck)
+     - -
+     - 007_signoff_trial_r4.rst
+   * - 8 make signoff
+     - a2952ec
+     - sign-off
+     - -1.575
+     - -16.94
+     - -0.007
+     - 0
+     - 1,316 (router)
+     - -
+     - 008_make_signoff.rst
+   * - 9 make eco and whole sign-off
+     - 3efbdaf
+     - sign-off
+     - +0.587
+     - 0
+     - +0.072
+     - 0
+     - 4 (deck)
+     - 409,171
+     - 009_make_signoff_fixed.rst
+
+Trials 3b to 5b ran the flow scripts of the named commit while they were being
+written, in folders of their own. Run 8 is the first build of a clean checkout
+by ``make signoff``; run 9 rebuilt from run 8's power grid with the flow of its
+commit.
+
+``layout.png`` is the routed layout of run 9 (finishing stage), drawn by
+``flow/layout_picture.py``.
