@@ -26,15 +26,22 @@ chip therefore needs no timing relation between them.
 Each clock domain has its own reset, and either may be asserted alone:
 
 - ``rst_n`` resets the core. Assertion is asynchronous. Release is
-  synchronized inside the block, so you can release it at any time. Hold it
-  low for at least 10 ``clk`` cycles while ``hclk`` runs, so that the block
-  reloads its staged settings at the first start of frame.
+  synchronized inside the block, so you can release it at any time. The
+  active settings survive it, so the first frame after it runs on the
+  settings that software last committed.
 - ``hresetn`` resets the AHB slave and the staging registers directly. Its
   release must be synchronous to ``hclk``, as the AMBA convention requires,
   and it must be held low for at least two ``hclk`` cycles.
 
-In the shift mode ``test_mode`` is high, and both reset pins then act
-directly.
+The active settings return to their reset values only while both pins are
+low together. Assert both at power-up, overlapping for at least two ``hclk``
+cycles, and release them in either order. Keep at least 2 ns between the
+release of one pin and the assertion of the other, because the block ORs them
+into its settings reset. Software can program the block as soon as
+``hresetn`` is released, before the sensor sends its first frame.
+
+In the shift mode ``test_mode`` is high. ``rst_n`` then acts directly on every
+core flop, and ``hresetn`` on the fabric side alone.
 
 Ports and edges
 ---------------

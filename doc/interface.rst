@@ -264,10 +264,9 @@ and an ERROR read returns 0.
    * - write while busy
      - writes to CTRL, SIZE, UPDATE, NOISE and EXP
 
-The slave is busy when pending is 1, when an UPDATE write with bit 0 set is
-in its data phase, or when the synchronized core-in-reset bit rises in that
-cycle. The last two are the edges that are about to raise the request, so a
-write can never land in staging after the request has risen. Reads of mapped
+The slave is busy when pending is 1 or when an UPDATE write with bit 0 set is
+in its data phase. The second case is the edge that is about to raise the
+request, so a write can never land in staging after the request has risen. Reads of mapped
 registers and writes to STATUS are always answered with OKAY.
 
 Register map
@@ -484,14 +483,15 @@ Resets
      - What you see at the ports
    * - ``rst_n`` asserted
      - ``rgb_out_valid``, ``rgb_out_sof`` and ``rgb_out_eol`` go low at
-       once. Pixels are ignored. The AHB slave keeps working, STATUS shows
-       CORE_RESET, and the fabric side raises the update request, so pending
-       reads 1 until the first start of frame after release.
+       once. Pixels are ignored. The AHB slave keeps working and STATUS shows
+       CORE_RESET. The active settings, pending and the sticky bits do not
+       change, and staging writes and UPDATE are answered as usual.
    * - ``rst_n`` released
      - The synchronizer releases the core at the second ``clk`` edge after
        ``rst_n`` rises. A pixel on the port in the cycle after that edge is
-       accepted, and the core waits for a start of frame, which reloads the
-       staged settings even in that first cycle. CORE_RESET still
+       accepted, and the core waits for a start of frame. That frame runs on
+       the active settings, or takes a pending update, even in that first
+       cycle. CORE_RESET still
        reads 1 for two more ``clk`` cycles plus the ``hclk`` synchronizer,
        because the core stretches its reset indication.
    * - ``hresetn`` asserted
@@ -502,8 +502,13 @@ Resets
      - The staging registers load their reset values at the first ``hclk``
        edge. A transfer whose address phase is at that edge is taken
        normally. A read returns the reset value, and a write lands.
+   * - Both resets low at the same time
+     - The active settings return to their reset values, and the staging
+       registers load theirs at the first ``hclk`` edge after the
+       ``hresetn`` release. Both resets must overlap at power-up.
    * - ``test_mode`` high
-     - Both resets act directly, without synchronizer delay.
+     - ``rst_n`` acts directly on every core flop, without synchronizer
+       delay, and ``hresetn`` reaches only the fabric side.
 
 Requests that meet
 ------------------
@@ -521,13 +526,9 @@ fixed as follows.
        that bit arrives
      - The event wins and the bit stays set. Other bits of the same write are
        cleared.
-   * - UPDATE write in the cycle in which a core reset raises the request
-     - The write gets ERROR (the slave is busy). The request is raised once,
-       and the copy happens at the first start of frame after the core
-       reset.
-   * - UPDATE write while a core reset's request is pending
-     - ERROR. Pending stays 1 until the first start of frame after the core
-       reset has reloaded the staged settings.
+   * - Staging or UPDATE write during or right after a core reset
+     - Answered as at any other time: OKAY when pending is 0. A core reset
+       raises no request.
    * - Staging or UPDATE write in the transfer right after an UPDATE write
        that set the request
      - ERROR, because the earlier UPDATE is still in its data phase.
@@ -554,9 +555,14 @@ fixed as follows.
      - Pending can read 1 for a few cycles until the core sees the request
        low and drops the acknowledge. No copy results.
    * - ``rst_n`` during a copy or while the acknowledge is high
-     - The active settings return to reset values, and the request raised by
-       the core reset reloads them at the first start of frame after
-       release.
+     - The handshake goes on undisturbed, since the core reset does not
+       reset the acknowledge or the active settings. A copy that was taken
+       stays, and a request that was not yet taken is taken at the first
+       start of frame after release.
+   * - Start of frame that ends a frame early (SHORT_FRAME or SOF_FLUSH)
+       while an update is pending
+     - The old frame is abandoned and the update is taken, so the new frame
+       runs on the new settings.
    * - Pixel input while the core is in reset
      - Ignored. Nothing is recorded.
    * - Start of frame inside the H_MIN idle cycles after an EOL
@@ -581,8 +587,5 @@ fixed as follows.
      - Accepted if it is a start of frame on the port in the cycle after
        the synchronizer releases (see `Resets`_). Earlier pixels are
        ignored, and later ones are dropped until a start of frame.
-   * - Start of frame in the first 10 cycles after a core reset that was
-       held for less than 10 ``clk`` cycles
-     - Taken, but the frame may run with the reset settings because the
-       request has not yet crossed to the core. Pending then stays 1, and
-       the staged settings are copied at the next start of frame.
+   * - Sticky errors across a core reset alone
+     - Kept. Only a fabric reset or a write of one clears them.

@@ -577,10 +577,22 @@ is about to rise, so no write can land after the request. The staging data
 therefore stays stable from the request until the copy is acknowledged, and
 the bus never waits for a frame.
 
+Every accepted start of frame takes a pending update, including one that ends
+a frame early (SHORT_FRAME or SOF_FLUSH). Such a start of frame first abandons
+the old frame, so it counts as a start with no frame in flight. A HEIGHT that
+is larger than the sensor's frames can therefore be corrected by an update
+like any other setting, although every start of frame arrives early.
+
+Software can write the staging registers and UPDATE at any time when pending
+reads 0, also before the first frame after power-up and during or after a core
+reset. Nothing but an UPDATE write starts a copy.
+
 Resets
 ------
 
-Each clock domain has its own reset, and either can be asserted alone.
+Each clock domain has its own reset, and either can be asserted alone. The
+settings are reset only when both are asserted together, so software never
+loses settings that it has committed.
 
 .. list-table::
    :header-rows: 1
@@ -591,25 +603,20 @@ Each clock domain has its own reset, and either can be asserted alone.
    * - ``rst_n`` alone
      - Asserted asynchronously and released through a two-stage synchronizer
        on ``clk``. The pixel input is ignored and ``rgb_out_valid`` is low
-       while the synchronized reset is asserted, and the active settings
-       return to their reset values. After release the core waits for a
-       start of frame.
+       while the synchronized reset is asserted. After release the core waits
+       for a start of frame.
 
-       The fabric side raises the update request on the rising edge of its
-       synchronized core-in-reset bit, so the first start of frame after the
-       reset reloads the staged settings and acknowledged settings are never
-       lost. The request synchronizer on ``clk`` is not reset by the core
-       reset, so the request is already synchronized at release and even a
-       start of frame in the first accepted cycle reloads. Raising the
-       request takes up to three ``hclk`` edges and bringing it back two
-       ``clk`` edges, so ``rst_n`` must be held low for at least 10 ``clk``
-       cycles while ``hclk`` runs. After a shorter pulse, a start of frame in
-       the first 10 cycles after release may run with the reset settings,
-       and the staged settings are then copied at the next start of frame.
+       The active settings, the acknowledge and the request synchronizer are
+       not reset, and no update request is raised. The frame after the reset
+       therefore runs on the acknowledged settings, even when its start of
+       frame comes in the first cycle that the core accepts. An update that
+       was pending before or during the reset is taken at the first accepted
+       start of frame after release. Staging writes and UPDATE are answered
+       as usual throughout. The sticky errors are kept.
 
-       The core holds its core-in-reset level for two more ``clk`` cycles
-       after release, so that even the shortest reset lasts longer than one
-       ``hclk`` period and reaches the fabric side.
+       STATUS shows core in reset while the synchronized reset is asserted and
+       for two more ``clk`` cycles, so even the shortest reset lasts longer
+       than one ``hclk`` period and can be seen.
    * - ``hresetn`` alone
      - Clears the request, the sticky errors and the bus state at once, and
        holds ``hreadyout`` high. Its release is synchronous to ``hclk``, so
@@ -619,13 +626,24 @@ Each clock domain has its own reset, and either can be asserted alone.
        ``hclk`` cycles, so the staging registers never change while the core
        can still see the request. The core keeps running on its active
        settings, and the first transfer after release is accepted normally.
+       Error events while ``hresetn`` is asserted and in the first four
+       ``hclk`` cycles after release are not recorded.
    * - both
-     - At power-up the core-in-reset synchronizer on ``hclk`` resets to 1,
-       so releasing both resets raises no request. Staging and active
-       settings both hold their reset values.
+     - While both pins are low at the same time, the settings reset is
+       asserted. It is the OR of the two pins, released through its own
+       two-stage synchronizer on ``clk``, and it returns the active settings
+       and the acknowledge to their reset values. With the staging registers
+       loading theirs after the ``hresetn`` release, both copies then agree.
 
-With ``test_mode`` high, the core reset synchronizer passes ``rst_n``
-straight through so that scan controls the reset.
+Both resets must be asserted together at power-up, overlapping for at least
+two ``hclk`` cycles, and released in either order. When one reset pin is
+released while the other is asserted, the two edges must be at least 2 ns
+apart, because the OR of the pins could otherwise glitch low and reset the
+settings.
+
+With ``test_mode`` high, the core and settings reset synchronizers pass
+``rst_n`` straight through, and ``hresetn`` is kept out of the settings reset,
+so the tester controls every reset in the ``clk`` domain with ``rst_n``.
 
 Clock domains and crossings
 ---------------------------
@@ -642,7 +660,7 @@ uses one of three schemes.
      - Scheme
    * - ``req``
      - ``hclk`` to ``clk``
-     - two-flop synchronizer, not reset by the core reset
+     - two-flop synchronizer with no reset
    * - ``ack``
      - ``clk`` to ``hclk``
      - two-flop synchronizer
@@ -665,15 +683,25 @@ uses one of three schemes.
    * - ``rst_n``
      - into ``clk``
      - reset synchronizer (asynchronous assert, synchronous release)
+   * - ``rst_n`` and ``hresetn`` together
+     - into ``clk``
+     - settings reset synchronizer on the OR of the two pins
+
+The sticky error bits are held on ``hclk``. Because each toggle level lasts
+four ``clk`` cycles, longer than two ``hclk`` periods, no event is lost
+whatever the phase of the clocks. A write of one to a sticky bit clears it
+unless a new event of that kind is taken in the same ``hclk`` cycle, in which
+case the bit stays set.
 
 The constraints bound every path between the two clocks to one core period
 (12.82 ns, clock latency ignored) and check no hold between them. A staging
 value therefore reaches the core before the request that qualifies it has
 passed the two synchronizer flops.
 
-``hresetn`` needs no synchronizer because its release is already synchronous
-to ``hclk`` (the AMBA convention). Its recovery and removal are timed against
-``hclk`` at both corners.
+``hresetn`` needs no synchronizer in the fabric domain because its release is
+already synchronous to ``hclk`` (the AMBA convention). Its recovery and
+removal are timed against ``hclk`` at both corners. In the core domain it
+reaches only the settings reset synchronizer.
 
 Clock gating and scan
 ---------------------

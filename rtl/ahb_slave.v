@@ -58,7 +58,6 @@ module ahb_slave (
     .q     (ack_sync)
   );
 
-  // Reset to 1 so that power-up with both resets raises no request
   sync_bit #(.RESET_VALUE(1'b1)) u_core_reset_sync (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -87,23 +86,19 @@ module ahb_slave (
 
   // Detect edges
   reg       ack_seen;
-  reg       core_reset_seen;
   reg [4:0] err_seen;
 
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      ack_seen        <= 1'b0;
-      core_reset_seen <= 1'b1;
-      err_seen        <= 5'd0;
+      ack_seen <= 1'b0;
+      err_seen <= 5'd0;
     end else begin
-      ack_seen        <= ack_sync;
-      core_reset_seen <= core_reset_sync;
-      err_seen        <= err_sync;
+      ack_seen <= ack_sync;
+      err_seen <= err_sync;
     end
   end
 
-  wire ack_rise        = ack_sync & ~ack_seen;
-  wire core_reset_rise = core_reset_sync & ~core_reset_seen;
+  wire ack_rise = ack_sync & ~ack_seen;
 
   // Hold off error edges while the synchronizers fill after hresetn
   reg [3:0] fill_hold;
@@ -172,7 +167,7 @@ module ahb_slave (
 
   // Refuse staging writes in the cycle before req rises as well. Their data
   // would land after req and could tear a copy taken by the core.
-  wire busy = pending | update_request | core_reset_rise;
+  wire busy = pending | update_request;
 
   // Decode the address phase
   wire       take          = hsel & hready & htrans[1];
@@ -225,7 +220,7 @@ module ahb_slave (
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn)
       req <= 1'b0;
-    else if (core_reset_rise | update_request)
+    else if (update_request)
       req <= 1'b1;
     else if (ack_rise)
       req <= 1'b0;

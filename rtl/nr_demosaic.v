@@ -47,6 +47,19 @@ module nr_demosaic #(
     .rst_n_out (core_rst_n)
   );
 
+  // Settings reset, asserted only while both reset pins are low
+  // The active settings and the update handshake must survive a core reset
+  // alone. In test mode the fabric reset is left out, so rst_n controls every
+  // core flop during scan and hresetn never reaches the core domain.
+  wire settings_rst_n;
+
+  reset_sync u_settings_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n | (hresetn & ~test_mode)),
+    .test_mode (test_mode),
+    .rst_n_out (settings_rst_n)
+  );
+
   // Fabric interface
   wire         req;
   wire         ack;
@@ -97,6 +110,7 @@ module nr_demosaic #(
   settings u_settings (
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
+    .settings_rst_n      (settings_rst_n),
     .scan_en             (scan_en),
     .sof_accept          (sof_accept),
     .req                 (req),

@@ -2,6 +2,7 @@
 module settings (
   input  wire         clk,
   input  wire         core_rst_n,
+  input  wire         settings_rst_n,
   input  wire         scan_en,
 
   input  wire         sof_accept,
@@ -38,9 +39,10 @@ module settings (
   };
 
   // Synchronize the request
-  // The synchronizer keeps running through a core reset, so that a request
-  // raised by the fabric side during the reset is already seen by the first
-  // start of frame after release.
+  // The handshake and the active registers take only the reset of both
+  // domains together. A core reset alone keeps them, so an acknowledged or
+  // pending update survives it and no frame runs on settings that software
+  // did not commit.
   wire req_sync;
 
   sync_bit #(.RESET_VALUE(1'b0)) u_req_sync (
@@ -53,8 +55,8 @@ module settings (
   // Copy at an accepted SOF
   wire copy = sof_accept & req_sync & ~ack;
 
-  always @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always @(posedge clk or negedge settings_rst_n) begin
+    if (!settings_rst_n)
       ack <= 1'b0;
     else if (!req_sync)
       ack <= 1'b0;
@@ -63,7 +65,7 @@ module settings (
   end
 
   // Stretch the reset indication by two cycles so that even the shortest
-  // core reset lasts more than one hclk period and is seen on the fabric side.
+  // core reset lasts more than one hclk period and shows in STATUS.
   reg [1:0] reset_hold;
 
   always @(posedge clk or negedge core_rst_n) begin
@@ -85,8 +87,8 @@ module settings (
     .gated_clk (copy_clk)
   );
 
-  always @(posedge copy_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always @(posedge copy_clk or negedge settings_rst_n) begin
+    if (!settings_rst_n) begin
       cfa         <= RESET_CFA;
       nr_enable   <= RESET_NR_ENABLE;
       width       <= RESET_WIDTH;

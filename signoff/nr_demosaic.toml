@@ -86,12 +86,12 @@ scheme = "qualified"
 from = ["u_ahb.staging_cfa", "u_ahb.staging_nr_enable", "u_ahb.staging_width", "u_ahb.staging_height", "u_ahb.noise_word*.value", "u_ahb.exp_word*.value"]
 reason = "Staging registers are copied into the active settings only when the synchronized request enables the copy, and software cannot write them while the request is pending"
 
-# Core reset
+# Core and settings resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n"]
+from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the reset_sync synchronizer on clk"
+reason = "rst_n is asserted asynchronously and released through the reset_sync synchronizer on clk. The settings reset, the OR of rst_n and hresetn, is asserted only while both are low and is released through its own reset_sync on clk"
 
 # Core reset in test mode
 [[crossing]]
