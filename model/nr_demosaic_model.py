@@ -86,6 +86,10 @@ class Settings:
         size = self.width | (self.height << 16)
         return [ctrl, size] + pack_bytes(self.noise) + pack_bytes(self.exp)
 
+    def copy(self):
+        return Settings(self.cfa, self.nr_enable, self.width, self.height,
+                        self.noise, self.exp)
+
 
 def unpack_bytes(words):
     return [(word >> (8 * j)) & 0xFF for word in words for j in range(4)]
@@ -97,6 +101,137 @@ def pack_bytes(entries):
         group = entries[i:i + 4]
         words.append(sum(value << (8 * j) for j, value in enumerate(group)))
     return words
+
+
+# register map
+
+CTRL = 0x000
+SIZE = 0x004
+UPDATE = 0x008
+STATUS = 0x00C
+NOISE_BASE = 0x100
+EXP_BASE = 0x200
+
+OKAY = "OKAY"
+ERROR = "ERROR"
+
+# sticky error bits in STATUS
+SHORT_LINE = 8
+LONG_LINE = 9
+SHORT_FRAME = 10
+LONG_FRAME = 11
+SOF_FLUSH = 12
+ERROR_NAMES = {SHORT_LINE: "SHORT_LINE", LONG_LINE: "LONG_LINE",
+               SHORT_FRAME: "SHORT_FRAME", LONG_FRAME: "LONG_FRAME",
+               SOF_FLUSH: "SOF_FLUSH"}
+
+
+def staging_word(offset):
+    if offset == CTRL:
+        return 0
+    if offset == SIZE:
+        return 1
+    if offset % 4:
+        return None
+    if NOISE_BASE <= offset < NOISE_BASE + 16:
+        return 2 + (offset - NOISE_BASE) // 4
+    if EXP_BASE <= offset < EXP_BASE + 64:
+        return 6 + (offset - EXP_BASE) // 4
+    return None
+
+
+# settings control
+
+class Control:
+    """Settings registers, update request and sticky errors, event by event.
+
+    The handshake has no timing here, so pending falls at the start of frame
+    that takes the update.
+    """
+
+    def __init__(self):
+        self.staging = Settings()
+        self.active = Settings()
+        self.pending = False
+        self.sticky = 0
+
+    def write(self, offset, word, events=()):
+        response = self._write(offset, word)
+
+        # Apply same-cycle error events after a STATUS clear, so the event
+        # wins and the bit stays set.
+        for event in events:
+            self.error(event)
+        return response
+
+    def _write(self, offset, word):
+        index = staging_word(offset)
+        if index is not None:
+            if self.pending:
+                return ERROR
+            words = self.staging.to_words()
+            words[index] = word & 0xFFFFFFFF
+            self.staging = Settings.from_words(words)
+            return OKAY
+        if offset == UPDATE:
+            if self.pending:
+                return ERROR
+            if word & 1:
+                self.pending = True
+            return OKAY
+        if offset == STATUS:
+            self.sticky &= ~word
+            return OKAY
+        return ERROR
+
+    def read(self, offset):
+        index = staging_word(offset)
+        if index is not None:
+            return OKAY, self.staging.to_words()[index]
+        if offset == UPDATE:
+            return OKAY, int(self.pending)
+        if offset == STATUS:
+            # Core in reset and frame active are levels between events and
+            # read 0 here.
+            return OKAY, int(self.pending) | self.sticky
+        return ERROR, 0
+
+    def error(self, event):
+        if event not in ERROR_NAMES:
+            raise ValueError("no sticky error bit %r" % (event,))
+        self.sticky |= 1 << event
+
+    def start_of_frame(self, lines_received=None, flushing=False):
+        # abandon the frame in flight
+        if lines_received is not None:
+            if lines_received < self.active.height:
+                self.error(SHORT_FRAME)
+            elif flushing:
+                self.error(SOF_FLUSH)
+
+        # take a pending update
+        if self.pending:
+            self.active = self.staging.copy()
+            self.pending = False
+        return self.active.copy()
+
+    def reset(self, core=False, fabric=False):
+        if not (core or fabric):
+            raise ValueError("reset needs the core, the fabric or both")
+
+        # clear the fabric side
+        if fabric:
+            self.staging = Settings()
+            self.pending = False
+            self.sticky = 0
+
+        # reset the active copy only with both pins low
+        if core and fabric:
+            self.active = Settings()
+
+    def sticky_names(self):
+        return [ERROR_NAMES[bit] for bit in sorted(ERROR_NAMES)
+                if self.sticky >> bit & 1]
 
 
 # border mirroring

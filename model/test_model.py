@@ -279,3 +279,236 @@ def test_candidates_outside_range_are_refused():
     raw = [[0] * 8 for _ in range(8)]
     with pytest.raises(ValueError):
         model.process_frame(raw, model.Settings(width=8, height=8), 3)
+
+
+# settings control
+
+STAGING_OFFSETS = ([model.CTRL, model.SIZE]
+                   + [model.NOISE_BASE + 4 * i for i in range(4)]
+                   + [model.EXP_BASE + 4 * i for i in range(16)])
+
+
+def case_settings(name):
+    case = next(case for case in make_cases.CASES if case.name == name)
+    return make_cases.case_settings(case)
+
+
+def stage(control, settings, count=None):
+    words = settings.to_words()[:count]
+    return [control.write(offset, word)
+            for offset, word in zip(STAGING_OFFSETS, words)]
+
+
+def commit(control, settings):
+    responses = stage(control, settings) + [control.write(model.UPDATE, 1)]
+    assert responses == [model.OKAY] * (model.SETTINGS_WORDS + 1)
+    control.start_of_frame()
+    assert not control.pending
+
+
+def powered_up():
+    control = model.Control()
+    control.reset(core=True, fabric=True)
+    return control
+
+
+def test_staging_word_map():
+    assert [model.staging_word(offset) for offset in STAGING_OFFSETS] == \
+        list(range(model.SETTINGS_WORDS))
+    for offset in (model.UPDATE, model.STATUS, 0x102, 0x110, 0x240, 0xFFC):
+        assert model.staging_word(offset) is None
+
+
+def test_written_size_is_clamped_in_staging():
+    control = powered_up()
+    for written, stored in [((3 << 16) | 2000, (8 << 16) | 1536),
+                            ((2047 << 16) | 7, (2047 << 16) | 8),
+                            (0xFFFFFFFF, (2047 << 16) | 1536)]:
+        assert control.write(model.SIZE, written) == model.OKAY
+        assert control.read(model.SIZE) == (model.OKAY, stored)
+
+
+def test_writes_while_pending_get_error_and_change_nothing():
+    control = powered_up()
+    update_a = case_settings("update_a")
+    commit(control, update_a)
+    stage(control, case_settings("update_b"))
+    assert control.write(model.UPDATE, 1) == model.OKAY
+    staged = control.staging.to_words()
+
+    assert control.write(model.CTRL, 0) == model.ERROR
+    assert control.write(model.EXP_BASE + 8, 0) == model.ERROR
+    assert control.write(model.UPDATE, 1) == model.ERROR
+    assert control.write(model.UPDATE, 0) == model.ERROR
+    assert control.staging.to_words() == staged
+    assert control.read(model.UPDATE) == (model.OKAY, 1)
+    assert control.active.to_words() == update_a.to_words()
+
+
+def test_update_write_of_zero_requests_nothing():
+    control = powered_up()
+    assert control.write(model.UPDATE, 0) == model.OKAY
+    assert not control.pending
+
+
+def test_unmapped_and_unaligned_offsets_get_error():
+    control = powered_up()
+    for offset in (0x010, 0x002, 0x110, 0x240, 0xFFC):
+        assert control.write(offset, 1) == model.ERROR
+        assert control.read(offset) == (model.ERROR, 0)
+    assert control.staging.to_words() == model.Settings().to_words()
+
+
+def test_power_up_configuration_before_the_first_frame():
+    control = powered_up()
+    assert control.read(model.STATUS) == (model.OKAY, 0)
+    assert control.active.to_words() == model.Settings().to_words()
+
+    # configure before any frame
+    update_a = case_settings("update_a")
+    assert stage(control, update_a) == [model.OKAY] * model.SETTINGS_WORDS
+    assert control.write(model.UPDATE, 1) == model.OKAY
+    assert [control.read(offset)[1] for offset in STAGING_OFFSETS] == \
+        update_a.to_words()
+
+    frame = control.start_of_frame()
+    assert frame.to_words() == update_a.to_words()
+    assert control.read(model.STATUS) == (model.OKAY, 0)
+
+
+@pytest.mark.parametrize("flushing", [False, True],
+                         ids=["short_frame", "sof_flush"])
+def test_early_start_of_frame_takes_a_height_correction(flushing):
+    # The sensor sends 960 lines. HEIGHT 2047 makes every start of frame
+    # SHORT_FRAME, and HEIGHT 958 drops two lines and brings the start of
+    # frame inside the flush.
+    control = powered_up()
+    height = 958 if flushing else 2047
+    commit(control, model.Settings(height=height))
+    assert control.write(model.SIZE, (960 << 16) | 1280) == model.OKAY
+    assert control.write(model.UPDATE, 1) == model.OKAY
+
+    # end the frame early
+    if flushing:
+        control.error(model.LONG_FRAME)
+    frame = control.start_of_frame(lines_received=min(height, 960),
+                                   flushing=flushing)
+    assert frame.height == 960
+    assert not control.pending
+    if flushing:
+        assert control.sticky_names() == ["LONG_FRAME", "SOF_FLUSH"]
+    else:
+        assert control.sticky_names() == ["SHORT_FRAME"]
+
+    # check the next frame ends on time
+    control.write(model.STATUS, 0x1F00)
+    assert control.start_of_frame(lines_received=960).height == 960
+    assert control.sticky_names() == []
+
+
+def test_core_reset_with_partial_staging_keeps_the_active_settings():
+    control = powered_up()
+    update_a = case_settings("update_a")
+    update_b = case_settings("update_b")
+    commit(control, update_a)
+
+    # stage half of the new set, then reset the core
+    assert stage(control, update_b, 10) == [model.OKAY] * 10
+    control.reset(core=True)
+    assert not control.pending
+    assert control.active.to_words() == update_a.to_words()
+    assert control.start_of_frame().to_words() == update_a.to_words()
+
+    # finish staging and commit
+    assert stage(control, update_b) == [model.OKAY] * model.SETTINGS_WORDS
+    assert control.start_of_frame(lines_received=10).to_words() == \
+        update_a.to_words()
+    assert control.write(model.UPDATE, 1) == model.OKAY
+    assert control.start_of_frame(lines_received=10).to_words() == \
+        update_b.to_words()
+
+
+def test_start_of_frame_right_after_core_reset_uses_acknowledged_settings():
+    control = powered_up()
+    update_a = case_settings("update_a")
+    commit(control, update_a)
+    control.reset(core=True)
+    assert control.read(model.UPDATE) == (model.OKAY, 0)
+    assert control.start_of_frame().to_words() == update_a.to_words()
+
+
+def test_update_pending_through_core_reset_is_taken_at_next_frame():
+    control = powered_up()
+    commit(control, case_settings("update_a"))
+    update_b = case_settings("update_b")
+    stage(control, update_b)
+    assert control.write(model.UPDATE, 1) == model.OKAY
+    control.reset(core=True)
+    assert control.pending
+    assert control.start_of_frame().to_words() == update_b.to_words()
+    assert not control.pending
+
+
+def test_fabric_reset_then_core_reset_keeps_the_active_settings():
+    control = powered_up()
+    update_a = case_settings("update_a")
+    commit(control, update_a)
+    stage(control, case_settings("update_b"))
+    control.write(model.UPDATE, 1)
+
+    # the fabric reset drops the request and the staged set
+    control.reset(fabric=True)
+    assert not control.pending
+    assert control.staging.to_words() == model.Settings().to_words()
+    assert control.start_of_frame(lines_received=10).to_words() == \
+        update_a.to_words()
+
+    control.reset(core=True)
+    assert control.start_of_frame().to_words() == update_a.to_words()
+
+
+def test_both_resets_restore_every_reset_value():
+    control = powered_up()
+    commit(control, case_settings("update_a"))
+    stage(control, case_settings("update_b"))
+    control.write(model.UPDATE, 1)
+    control.error(model.LONG_LINE)
+    control.reset(core=True, fabric=True)
+    defaults = model.Settings().to_words()
+    assert control.staging.to_words() == defaults
+    assert control.active.to_words() == defaults
+    assert not control.pending
+    assert control.sticky == 0
+    assert control.start_of_frame().to_words() == defaults
+
+
+def test_sticky_error_kept_through_core_reset_cleared_by_fabric_reset():
+    control = powered_up()
+    control.error(model.LONG_FRAME)
+    control.start_of_frame(lines_received=500)
+    assert control.sticky_names() == ["SHORT_FRAME", "LONG_FRAME"]
+
+    control.reset(core=True)
+    assert control.read(model.STATUS) == (model.OKAY, 0x0C00)
+
+    control.reset(fabric=True)
+    assert control.read(model.STATUS) == (model.OKAY, 0)
+
+
+def test_error_event_wins_over_a_clear_in_the_same_cycle():
+    control = powered_up()
+    control.error(model.SHORT_LINE)
+    control.error(model.SOF_FLUSH)
+    assert control.write(model.STATUS, 0x1100,
+                         events=[model.SHORT_LINE]) == model.OKAY
+    assert control.sticky_names() == ["SHORT_LINE"]
+
+    # a clear with no event clears
+    control.write(model.STATUS, 0x0100)
+    assert control.sticky_names() == []
+
+
+def test_error_event_outside_the_five_bits_is_refused():
+    control = powered_up()
+    with pytest.raises(ValueError):
+        control.error(13)
