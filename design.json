@@ -64,6 +64,7 @@
       "+test=errors",
       "+test=update",
       "+test=core_reset",
+      "+test=power_up",
       "+test=fabric_reset",
       "+test=ahb"
     ],

@@ -132,6 +132,16 @@ module nr_demosaic_tb;
     cycle <= cycle + 1;
   end
 
+  // Count fabric clock edges
+  localparam real HCLK_PERIOD = 20.0;
+  longint hcycle = 0;
+  realtime hclk_rise_time = 0.0;
+
+  always @(posedge hclk) begin
+    hcycle <= hcycle + 1;
+    hclk_rise_time = $realtime;
+  end
+
   // Run control
   string test_name = "workload";
   int failures = 0;
@@ -453,11 +463,20 @@ module nr_demosaic_tb;
     driver_busy = 1'b0;
   endtask
 
+  // Stray pixels between frames, one per cycle from stray_cycle on
+  longint stray_cycle = -1;
+  int stray_pixels = 0;
+
   initial begin : pixel_driver
     forever begin
       @(negedge clk);
       if (frames_started < frames_requested && frame_may_start(frames_started)) begin
         send_frame(frames_started);
+      end else if (stray_pixels > 0 && cycle >= stray_cycle) begin
+        if (cycle != stray_cycle) fail($sformatf("stray pixel due at cycle %0d is late", stray_cycle));
+        drive_pixel(1'b0, 1'b0, 10'(next_random()));
+        stray_cycle = cycle + 1;
+        stray_pixels--;
       end else begin
         drive_idle();
       end
@@ -776,6 +795,10 @@ module nr_demosaic_tb;
     bus_run(OP_WRITE, address, SIZE_WORD, data, EXPECT_OKAY, 1'b0, 32'd0, 32'd0, "write");
   endtask
 
+  task automatic write_checked(input logic [11:0] address, input logic [31:0] data, input string what);
+    bus_run(OP_WRITE, address, SIZE_WORD, data, EXPECT_OKAY, 1'b0, 32'd0, 32'd0, what);
+  endtask
+
   task automatic read_word(input logic [11:0] address, output logic [31:0] data);
     bus_run(OP_READ, address, SIZE_WORD, 32'd0, EXPECT_OKAY, 1'b0, 32'd0, 32'd0, "read");
     data = bus_result;
@@ -887,6 +910,28 @@ module nr_demosaic_tb;
     if (value[12:8] !== expected) fail($sformatf("%s: sticky errors %b, expected %b", what, value[12:8], expected));
   endtask
 
+  // Poll pending for a bounded time after the SOF that must take the update
+  task automatic expect_taken(input int polls_allowed, input string what);
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      read_word(ADDR_UPDATE, value);
+      polls++;
+      if (polls > polls_allowed) begin
+        fail($sformatf("%s: pending still reads 1 after %0d polls", what, polls_allowed));
+        return;
+      end
+    end while (value[0] !== 1'b0);
+  endtask
+
+  // Write some of a case's settings words
+  task automatic write_words(input int slot, input int first, input int last, input string what);
+    for (int word = first; word <= last; word++) begin
+      write_checked(settings_address(word), set_mem[slot * SETTINGS_WORDS + word][31:0],
+                    $sformatf("%s, word %0d", what, word));
+    end
+  endtask
+
   // Play frames with a settings update before each, at the given blanking
   task automatic play_frames(input int slots [], input int hblank, input int vblank_fixed, input bit gaps, input bit exact, input bit pace);
     longint ready;
@@ -948,6 +993,29 @@ module nr_demosaic_tb;
     driver_abort = driver_busy;
     while (cycle < release_cycle + 3) @(negedge clk);
     core_quiet = 1'b0;
+  endtask
+
+  // Release the core reset with no frame to follow
+  task automatic core_reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    core_quiet = 1'b0;
+  endtask
+
+  // Hold the core reset for the given number of core cycles in all
+  task automatic core_reset_hold(input int cycles);
+    core_reset_assert();
+    repeat (cycles - 1) @(negedge clk);
+  endtask
+
+  task automatic fabric_reset_pulse(input string what);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    $display("fabric reset asserted %s at cycle %0d", what, cycle);
+    repeat (3) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
   endtask
 
   // Tests
@@ -1103,6 +1171,246 @@ module nr_demosaic_tb;
     submit_frame(clean);
     wait_all_checked();
     check_sticky(5'b0, "final clean frame");
+
+    height_recovery();
+    sticky_sweep();
+    sticky_resets();
+  endtask
+
+  // Frames shorter than the active HEIGHT, so every SOF comes early
+  task automatic height_recovery();
+    longint ready;
+    logic [31:0] size;
+    int f;
+    size = set_mem[1][31:0];
+    write_checked(ADDR_SIZE, {5'd0, 11'd16, size[15:0]}, "SIZE with HEIGHT 16");
+    request_update(ready);
+    f = prepare_frame(0, 1'b0);
+    frame_ready[f] = ready;
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    wait_started(f);
+    wait_not_pending();
+    f = prepare_frame(0, 1'b0);
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    wait_started(f);
+    $display("frame %0d of 12 lines started early at cycle %0d, active HEIGHT 16", f, frame_sof_cycle[f]);
+    wait_status(ERR_SHORT_FRAME, 1'b1, "SOF before HEIGHT lines");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
+    check_sticky(5'b0, "after clearing the short frame");
+
+    // Correct HEIGHT, taken by the next early SOF
+    write_checked(ADDR_SIZE, size, "SIZE with the frame's HEIGHT");
+    request_update(ready);
+    f = prepare_frame(0, 1'b1);
+    frame_ready[f] = ready;
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    wait_started(f);
+    $display("frame %0d started early at cycle %0d with the corrected HEIGHT pending", f, frame_sof_cycle[f]);
+    expect_taken(40, $sformatf("HEIGHT update at the early SOF of frame %0d", f));
+    check_sticky(5'b00100, "early SOF that takes the update");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
+
+    // Frames on the corrected HEIGHT
+    for (int k = 0; k < 2; k++) begin
+      f = prepare_frame(0, 1'b1);
+      frame_vblank[f] = VBLANK_MIN;
+      frame_exact[f] = 1'b1;
+      submit_frame(f);
+    end
+    wait_all_checked();
+    check_sticky(5'b0, "frames after the HEIGHT update");
+  endtask
+
+  // Fabric clock time from t to the next hclk rising edge, in (0, HCLK_PERIOD]
+  function automatic real fabric_phase(input real t);
+    real x = hclk_rise_time - t;
+    while (x <= 0.0) x += HCLK_PERIOD;
+    while (x > HCLK_PERIOD) x -= HCLK_PERIOD;
+    return x;
+  endfunction
+
+  // Read STATUS in back-to-back transfers and find the fabric edge at which a bit first reads 1
+  task automatic watch_status(input int bit_index, input int transfers, output longint rise_edge, output logic [4:0] seen);
+    rise_edge = -1;
+    seen = 5'd0;
+    @(negedge hclk);
+    ahb_data_phase = 1'b1;
+    address_phase(1'b0, ADDR_STATUS, SIZE_WORD, TRANS_NONSEQ);
+    for (int k = 0; k < transfers; k++) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("STATUS watch: hreadyout %b hresp %b", hreadyout, hresp));
+      seen |= hrdata[12:8];
+      if (hrdata[bit_index] === 1'b1 && rise_edge < 0) rise_edge = hcycle;
+      if (k + 1 < transfers) address_phase(1'b0, ADDR_STATUS, SIZE_WORD, TRANS_NONSEQ);
+      else bus_idle();
+    end
+    @(posedge hclk);
+    ahb_data_phase = 1'b0;
+  endtask
+
+  // Write STATUS so that the data phase ends at the given fabric edge
+  task automatic clear_at(input longint fabric_edge, input logic [31:0] mask);
+    do @(negedge hclk); while (hcycle < fabric_edge - 2);
+    if (hcycle != fabric_edge - 2) fail($sformatf("STATUS clear for fabric edge %0d is late", fabric_edge));
+    ahb_data_phase = 1'b1;
+    address_phase(1'b1, ADDR_STATUS, SIZE_WORD, TRANS_NONSEQ);
+    @(negedge hclk);
+    bus_idle();
+    hwdata = mask;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) fail($sformatf("STATUS clear: hreadyout %b hresp %b", hreadyout, hresp));
+    @(posedge hclk);
+    ahb_data_phase = 1'b0;
+  endtask
+
+  // Sticky LONG_FRAME events at spread clock phases, each cleared around its arrival
+  task automatic sticky_sweep();
+    localparam int SWEEP = 24;
+    int repeat_cycles = -1;
+    longint repeat_edges = 0;
+    longint event_cycle;
+    longint set_edge;
+    longint clear_edge;
+    longint rise_edge;
+    logic [4:0] seen;
+    logic [31:0] value;
+    real target;
+    real phase;
+    real distance;
+    real best_distance;
+    int best;
+    int pixels;
+    int offset;
+    int collisions = 0;
+
+    // Find after how many core cycles both clocks repeat their phase
+    for (int n = 1; n <= 4000 && repeat_cycles < 0; n++) begin
+      real span = n * period_ns;
+      longint edges = longint'(span / HCLK_PERIOD);
+      if (span - edges * HCLK_PERIOD < 0.0005 && span - edges * HCLK_PERIOD > -0.0005) begin
+        repeat_cycles = n;
+        repeat_edges = edges;
+      end
+    end
+    if (repeat_cycles < 0) begin
+      fail("core and fabric clocks never return to the same phase");
+      return;
+    end
+    $display("sticky sweep: clock phases repeat every %0d core cycles (%0d fabric cycles)", repeat_cycles, repeat_edges);
+
+    for (int k = 0; k < SWEEP; k++) begin
+      pixels = ((k / 6) % 2) + 1;
+      offset = (k % 6) - 3;
+
+      // Pick the cycle whose pixel phase is nearest the target
+      // The targets follow the golden ratio so that every group of six
+      // offsets is spread over the whole fabric period.
+      target = (real'(k) + 0.5) * 0.618034;
+      target = HCLK_PERIOD * (target - real'(int'(target - 0.5)));
+      @(negedge clk);
+      best = 8;
+      best_distance = HCLK_PERIOD;
+      for (int n = 8; n < 72; n++) begin
+        phase = fabric_phase($realtime + n * period_ns);
+        distance = (phase > target) ? phase - target : target - phase;
+        if (distance > HCLK_PERIOD / 2.0) distance = HCLK_PERIOD - distance;
+        if (distance < best_distance) begin
+          best_distance = distance;
+          best = n;
+        end
+      end
+      phase = fabric_phase($realtime + best * period_ns);
+      event_cycle = cycle + best;
+
+      // Provoke the event and find the edge at which STATUS shows it
+      stray_cycle = event_cycle;
+      stray_pixels = pixels;
+      while (cycle < event_cycle - 3) @(negedge clk);
+      watch_status(ERR_LONG_FRAME, 16, rise_edge, seen);
+      if (rise_edge < 0) begin
+        fail($sformatf("sticky sweep %0d: LONG_FRAME from %0d stray pixel(s) at phase %0.2f ns was lost", k, pixels, phase));
+        continue;
+      end
+      if (seen !== 5'b01000) fail($sformatf("sticky sweep %0d: sticky errors %b, expected LONG_FRAME alone", k, seen));
+      write_word(ADDR_STATUS, 32'h0000_0800);
+      check_sticky(5'b0, $sformatf("sticky sweep %0d, cleared", k));
+
+      // Repeat the event at the same phase and clear around its arrival
+      stray_cycle = event_cycle + repeat_cycles;
+      stray_pixels = pixels;
+      set_edge = rise_edge + repeat_edges;
+      clear_edge = set_edge + offset;
+      clear_at(clear_edge, 32'h0000_0800);
+      do @(negedge hclk); while (hcycle < set_edge + 2 || hcycle < clear_edge + 2);
+      read_word(ADDR_STATUS, value);
+      $display("sticky sweep %0d: %0d stray pixel(s) %0.2f ns before a fabric edge, clear %0d cycles from the event, LONG_FRAME %b",
+               k, pixels, phase, offset, value[ERR_LONG_FRAME]);
+      if (offset == 0) collisions++;
+      if (offset <= 0 && value[ERR_LONG_FRAME] !== 1'b1) begin
+        fail($sformatf("sticky sweep %0d: LONG_FRAME lost to a clear %0d fabric cycles from the event", k, offset));
+      end
+      if (offset > 0 && value[ERR_LONG_FRAME] !== 1'b0) begin
+        fail($sformatf("sticky sweep %0d: LONG_FRAME survives a clear %0d fabric cycles after the event", k, offset));
+      end
+      if (value[12:8] & ~5'b01000) fail($sformatf("sticky sweep %0d: STATUS %h shows other errors", k, value));
+      write_word(ADDR_STATUS, 32'h0000_1F00);
+      check_sticky(5'b0, $sformatf("sticky sweep %0d, end", k));
+    end
+    $display("sticky sweep: %0d events, %0d clears in the event's own fabric cycle", 2 * SWEEP, collisions);
+  endtask
+
+  // Provoke one LONG_FRAME event a few cycles from now
+  task automatic stray_event(input string what);
+    @(negedge clk);
+    stray_cycle = cycle + 4;
+    stray_pixels = 1;
+    wait_status(ERR_LONG_FRAME, 1'b1, what);
+  endtask
+
+  // Sticky bits through a core reset alone and a fabric reset
+  task automatic sticky_resets();
+    int f;
+    int damaged;
+    stray_event("LONG_FRAME before a core reset");
+    core_reset_hold(10);
+    $display("core reset with LONG_FRAME set at cycle %0d", cycle);
+    wait_status(1, 1'b1, "core in reset");
+    check_sticky(5'b01000, "during a core reset alone");
+    core_reset_end();
+    wait_status(1, 1'b0, "core out of reset");
+    check_sticky(5'b01000, "after a core reset alone");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
+
+    // One toggle since the last core reset, which the next one returns to 0
+    f = prepare_frame(0, 1'b1);
+    submit_frame(f);
+    wait_checked(f);
+    stray_event("LONG_FRAME after a core reset");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
+    check_sticky(5'b0, "before a core reset with a toggle set");
+    core_reset_hold(10);
+    core_reset_end();
+    wait_status(1, 1'b0, "core out of reset");
+    repeat (10) @(posedge hclk);
+    check_sticky(5'b0, "after a core reset that returns a toggle to 0");
+
+    // Fabric reset clears the sticky bits
+    damaged = prepare_frame(0, 1'b0);
+    frame_short_row[damaged] = 2;
+    frame_short_length[damaged] = slot_width[0] - 9;
+    submit_frame(damaged);
+    wait_sent(damaged);
+    stray_event("LONG_FRAME after a short line");
+    check_sticky(5'b01001, "short line and stray pixel before a fabric reset");
+    fabric_reset_clears_errors("after a short line and a stray pixel");
+    f = prepare_frame(0, 1'b1);
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    wait_all_checked();
+    check_sticky(5'b0, "frame after the fabric reset");
   endtask
 
   task automatic test_update();
@@ -1186,7 +1494,7 @@ module nr_demosaic_tb;
     submit_frame(f);
     wait_started(f);
 
-    // Core reset in mid-handshake, with a SOF during the reset and stray pixels after it
+    // Core reset with an update pending, a SOF during the reset and stray pixels after it
     wait_not_pending();
     write_settings(1);
     request_update(ready);
@@ -1206,7 +1514,9 @@ module nr_demosaic_tb;
     if (value[0] !== 1'b1) fail($sformatf("STATUS right after the core reset reads %h, pending should be 1", value));
     wait_status(1, 1'b0, "core out of reset");
 
-    // Active settings stay without a further update
+    // Pending update taken by the first SOF after the release
+    wait_started(f);
+    expect_taken(40, "update pending across a core reset");
     f = prepare_frame(1, 1'b1);
     frame_vblank[f] = VBLANK_MIN;
     frame_exact[f] = 1'b1;
@@ -1222,24 +1532,107 @@ module nr_demosaic_tb;
     core_reset_assert();
     $display("core reset asserted in frame %0d at cycle %0d", f, cycle);
     wait_status(1, 1'b1, "core in reset");
-    wait_status(0, 1'b1, "pending after a core reset");
-    expect_read(ADDR_CTRL, staged_value(0, set_mem[SETTINGS_WORDS][31:0]), '1, "CTRL during the core reset");
-    expect_error(1'b1, ADDR_CTRL, SIZE_WORD, 32'h0, "CTRL while the core reset keeps pending");
-    expect_read(ADDR_CTRL, staged_value(0, set_mem[SETTINGS_WORDS][31:0]), '1, "CTRL after a refused write");
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending during a core reset in mid-frame");
+    write_checked(ADDR_CTRL, set_mem[SETTINGS_WORDS][31:0], "CTRL written during a core reset");
+    expect_read(ADDR_CTRL, staged_value(0, set_mem[SETTINGS_WORDS][31:0]), '1, "CTRL written during a core reset");
 
     // SOF in the first cycle that the core accepts, two clk edges after the release
     f = prepare_frame(1, 1'b1);
     core_reset_release(f, 2);
-    read_word(ADDR_STATUS, value);
-    $display("STATUS right after the second core reset: %h", value);
-    if (value[0] !== 1'b1 && value[2] !== 1'b1) fail($sformatf("STATUS right after the core reset reads %h", value));
+    expect_read(ADDR_STATUS, 32'h0, 32'h1, "pending right after a core reset in mid-frame");
+    write_checked(ADDR_SIZE, set_mem[SETTINGS_WORDS + 1][31:0], "SIZE written right after a core reset");
     wait_checked(f);
-    wait_not_pending();
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending after the frame behind a core reset");
     check_sticky(5'b0, "after the core reset in mid-frame");
 
-    // Errors in the first cycles after a core reset are recorded
+    // One-cycle core reset between frames, SOF in the first accepted cycle
+    repeat (20) @(negedge clk);
+    core_reset_hold(1);
+    $display("one-cycle core reset at cycle %0d, active settings %s", cycle, slot_name[1]);
+    f = prepare_frame(1, 1'b1);
+    core_reset_release(f, 2);
+    wait_checked(f);
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending after a one-cycle core reset");
+
+    // One-cycle core reset in mid-frame
+    f = prepare_frame(1, 1'b0);
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    while (frame_pixels_sent[f] < 3 * width + 7) @(negedge clk);
+    core_reset_hold(1);
+    $display("one-cycle core reset in frame %0d at cycle %0d", f, cycle);
+    f = prepare_frame(1, 1'b1);
+    core_reset_release(f, 2);
+    wait_checked(f);
+
+    // Twelve-cycle core reset, SOF in the first accepted cycle
+    repeat (20) @(negedge clk);
+    core_reset_hold(12);
+    $display("twelve-cycle core reset ends at cycle %0d", cycle + 1);
+    f = prepare_frame(1, 1'b1);
+    core_reset_release(f, 2);
+    wait_checked(f);
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending after a twelve-cycle core reset");
+    check_sticky(5'b0, "after the short core resets");
+
+    // Settings of update_a acknowledged
+    write_settings(2);
+    request_update(ready);
+    f = prepare_frame(2, 1'b1);
+    frame_ready[f] = ready;
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    wait_checked(f);
+    wait_not_pending();
+
+    // Stage SIZE and five EXP words of phase_gbrg, then a core reset without UPDATE
+    write_words(1, 1, 1, "uncommitted SIZE");
+    write_words(1, 6, 10, "uncommitted EXP");
     core_reset_assert();
-    repeat (10) @(negedge clk);
+    $display("core reset asserted with settings half staged at cycle %0d", cycle);
+    wait_status(1, 1'b1, "core in reset");
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending during a core reset with settings half staged");
+    write_words(1, 0, 0, "CTRL during a core reset");
+    write_words(1, 2, 5, "NOISE during a core reset");
+
+    // Frame on the committed settings, the rest of the staging written while it runs
+    f = prepare_frame(2, 1'b1);
+    core_reset_release(f, 40);
+    write_words(1, 11, 21, "EXP right after a core reset");
+    check_staging(1, "staging after a core reset");
+    wait_checked(f);
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending after the frame on committed settings");
+
+    // Commit the staged settings
+    request_update(ready);
+    f = prepare_frame(1, 1'b1);
+    frame_ready[f] = ready;
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    wait_checked(f);
+    wait_not_pending();
+    check_sticky(5'b0, "after the uncommitted settings");
+
+    // Fabric reset alone returns staging to its defaults
+    fabric_reset_pulse("alone");
+    check_defaults("staging after a fabric reset alone");
+    f = prepare_frame(1, 1'b1);
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    wait_checked(f);
+
+    // A later core reset alone keeps the active settings
+    core_reset_hold(20);
+    $display("core reset with default staging at cycle %0d", cycle);
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending during a core reset with default staging");
+    f = prepare_frame(1, 1'b1);
+    core_reset_release(f, 30);
+    wait_checked(f);
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending after a core reset with default staging");
+    check_defaults("staging after a core reset");
+
+    // Errors in the first cycles after a core reset are recorded
+    core_reset_hold(10);
     junk = prepare_frame(1, 1'b0);
     frame_rows[junk] = 1;
     frame_short_row[junk] = 0;
@@ -1251,7 +1644,7 @@ module nr_demosaic_tb;
     wait_all_checked();
     check_sticky(5'b00101, "line of one pixel and short frame right after a core reset");
     write_word(ADDR_STATUS, 32'h0000_1F00);
-    wait_not_pending();
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending after the core resets");
     wait_status(2, 1'b0, "frame active after the frames");
     check_sticky(5'b0, "after the core resets");
   endtask
@@ -1375,6 +1768,148 @@ module nr_demosaic_tb;
     wait_all_checked();
     check_sticky(5'b00110, "long line and short frame after the earlier fabric reset");
     fabric_reset_clears_errors("after a long line and a short frame");
+  endtask
+
+  // Program a case right after the hresetn release, rst_n following the given number of cycles later
+  task automatic power_up_program(input int slot, input int delay);
+    longint ready;
+    longint release_cycle;
+    logic [31:0] value;
+    int f;
+    release_cycle = cycle + delay;
+    if (rst_n) $display("fabric reset released at cycle %0d, after the core reset", cycle);
+    else $display("fabric reset released at cycle %0d, core reset to follow %0d cycles later", cycle, delay);
+    fork
+      begin
+        if (!rst_n) begin
+          do @(negedge clk); while (cycle < release_cycle);
+          rst_n = 1'b1;
+          $display("core reset released at cycle %0d", cycle);
+        end
+        repeat (3) @(negedge clk);
+        core_quiet = 1'b0;
+      end
+      begin
+        read_word(ADDR_STATUS, value);
+        if (value[0] !== 1'b0 || value[12:8] !== 5'd0) fail($sformatf("STATUS after power-up reads %h", value));
+        if (rst_n === 1'b0 && value[1] !== 1'b1) fail($sformatf("STATUS reads %h while the core reset is asserted", value));
+        check_defaults("staging after power-up");
+        expect_read(ADDR_UPDATE, 32'h0, '1, "pending after power-up");
+        write_words(slot, 0, SETTINGS_WORDS - 1, "settings after power-up");
+        expect_read(ADDR_UPDATE, 32'h0, '1, "pending before the first UPDATE");
+        write_checked(ADDR_UPDATE, 32'h1, "first UPDATE after power-up");
+        if (rst_n) $display("UPDATE written at cycle %0d, after the core reset", cycle);
+        else $display("UPDATE written at cycle %0d, during the core reset", cycle);
+        @(posedge clk);
+        @(negedge clk);
+        ready = cycle;
+      end
+    join
+
+    // First frame on the written settings
+    f = prepare_frame(slot, 1'b1);
+    frame_ready[f] = ready;
+    submit_frame(f);
+    wait_started(f);
+    expect_taken(40, $sformatf("first update after power-up, frame %0d", f));
+    wait_checked(f);
+    check_sticky(5'b0, "first frame after power-up");
+  endtask
+
+  // Assert both resets together, then release hresetn first
+  task automatic power_up_again(input int slot, input int delay);
+    wait_all_checked();
+    @(negedge hclk);
+    core_quiet = 1'b1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    $display("both resets asserted at cycle %0d", cycle);
+    fabric_reset_hold();
+    @(negedge hclk);
+    hresetn = 1'b1;
+    power_up_program(slot, delay);
+  endtask
+
+  // Assert both resets together, then release rst_n first
+  task automatic power_up_core_first(input int slot, input int fabric_cycles);
+    wait_all_checked();
+    @(negedge hclk);
+    core_quiet = 1'b1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    $display("both resets asserted at cycle %0d, core reset released first", cycle);
+    fabric_reset_hold();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (fabric_cycles) @(negedge hclk);
+    hresetn = 1'b1;
+    power_up_program(slot, 0);
+  endtask
+
+  task automatic test_power_up();
+    longint ready;
+    int f;
+
+    // Power-up from time zero, then with varied core reset releases
+    power_up_program(0, 30);
+    power_up_again(1, 0);
+    power_up_again(0, 3);
+    power_up_again(1, 12);
+    power_up_again(0, 24);
+    power_up_again(1, 250);
+    power_up_core_first(0, 5);
+
+    // Both resets together return the active WIDTH to 1280, so lines of 40 pixels are short
+    wait_all_checked();
+    @(negedge hclk);
+    core_quiet = 1'b1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    $display("both resets asserted at cycle %0d, no update to follow", cycle);
+    fabric_reset_hold();
+    @(negedge hclk);
+    hresetn = 1'b1;
+    core_reset_end();
+    f = prepare_frame(0, 1'b0);
+    submit_frame(f);
+    wait_sent(f);
+
+    // Let the last line's error cross to the fabric side before the clear
+    repeat (20) @(negedge clk);
+    check_sticky(5'b00001, "frame of 40-pixel lines on the reset settings");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
+    write_settings(0);
+    request_update(ready);
+    f = prepare_frame(0, 1'b1);
+    frame_ready[f] = ready;
+    frame_vblank[f] = H_MIN;
+    submit_frame(f);
+    wait_checked(f);
+    check_sticky(5'b00100, "SOF before the 960 lines of the reset HEIGHT");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
+
+    // Core reset alone raises no request and refuses no staging write
+    core_reset_hold(10);
+    $display("core reset alone at cycle %0d", cycle);
+    wait_status(1, 1'b1, "core in reset");
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending during a core reset alone");
+    write_words(1, 0, 10, "staging during a core reset alone");
+    f = prepare_frame(0, 1'b1);
+    core_reset_release(f, 30);
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending right after a core reset alone");
+    write_words(1, 11, SETTINGS_WORDS - 1, "staging right after a core reset alone");
+    check_staging(1, "staging written around a core reset");
+    wait_checked(f);
+
+    // Commit the settings written around the reset
+    request_update(ready);
+    f = prepare_frame(1, 1'b1);
+    frame_ready[f] = ready;
+    frame_vblank[f] = VBLANK_MIN;
+    submit_frame(f);
+    wait_all_checked();
+    wait_not_pending();
+    check_sticky(5'b0, "after the power-ups");
   endtask
 
   task automatic test_ahb();
@@ -1538,8 +2073,14 @@ module nr_demosaic_tb;
     hresetn = 1'b1;
     @(negedge clk);
     monitor_enable = 1'b1;
-    rst_n = 1'b1;
-    repeat (4) @(negedge clk);
+
+    // Release the core reset, which the power-up test does itself
+    if (test_name == "power_up") begin
+      core_quiet = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+      repeat (4) @(negedge clk);
+    end
 
     // Load the cases of this test
     case (test_name)
@@ -1551,7 +2092,8 @@ module nr_demosaic_tb;
       "gaps": case_names = '{"phase_rggb", "odd_width_a", "phase_gbrg", "odd_width_b"};
       "errors": case_names = '{"phase_grbg"};
       "update": case_names = '{"update_a", "update_b"};
-      "core_reset": case_names = '{"phase_grbg", "phase_gbrg"};
+      "core_reset": case_names = '{"phase_grbg", "phase_gbrg", "update_a"};
+      "power_up": case_names = '{"update_a", "update_b"};
       "fabric_reset": case_names = '{"update_a", "update_b"};
       "ahb": case_names = '{"update_a"};
       default: fail($sformatf("unknown test %s", test_name));
@@ -1567,6 +2109,7 @@ module nr_demosaic_tb;
       "errors": test_errors();
       "update": test_update();
       "core_reset": test_core_reset();
+      "power_up": test_power_up();
       "fabric_reset": test_fabric_reset();
       "ahb": test_ahb();
       default: fail($sformatf("unknown test %s", test_name));
