@@ -164,12 +164,13 @@ ci:
 
 # Whole flow and sign-off
 # The flow must finish, then every check runs and the target fails if any of them did.
+# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that moves the main figures.
 # The scan shift runs on the handed-off netlist and still cross-checks the stitching log of placement.
 signoff:
 	$(MAKE) $(FINAL_STAGE)
 	failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
-	signoff run $(CONFIG) --out build/signoff || failed="$$failed signoff-run"; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff || failed="$$failed signoff-run"; \
 	for target in model-test check-floorplan xcheck rules-report clock-report; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
