@@ -46,10 +46,10 @@ the layout check that shows the fix works.
        still reads GRBG and pending is 0, so every later frame is wrong
        without an error.
      - high
-     - The synchronized core-in-reset bit raises the update request, so the
-       first start of frame after a core reset reloads the staged settings.
+     - Replaced by the fix of case 14 below. A core reset alone keeps the
+       active settings, so staging and active copies cannot drift apart.
      - ``core_reset``: non-default settings, ``rst_n`` pulse in mid-frame,
-       the next frame checked against the staged settings
+       the next frame checked against the acknowledged settings
    * - 4
      - A fabric reset during a pending update changes the staging flops
        within a nanosecond while the core still sees the request for two
@@ -135,3 +135,84 @@ the layout check that shows the fix works.
 Two points were not taken as faults: the scaling shift of the noise table and
 the exact gradient and tie rules. Both were left open by the architecture and
 are fixed in "nr_demosaic specification".
+
+Second review
+-------------
+
+A second reading of the architecture against the requirements found five more
+cases, all in the settings, reset and error crossings. Each held for the
+architecture as written. Cases 12, 14 and 15 also held for the first RTL,
+which raised the update request on a core reset and returned the active
+settings to their reset values. Cases 13 and 16 did not, because every
+accepted start of frame already took a pending update and each error already
+crossed as a held toggle. The fixes are in "nr_demosaic specification",
+sections "Settings and update", "Resets" and "Clock domains and crossings",
+and in the reference model's settings control.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - The request that a core reset raises keeps pending at 1 until a frame
+       arrives, so every staging write gets ERROR and a driver that sets up
+       the block before starting the sensor waits forever.
+     - high
+     - A core reset raises no request. Software can program the block
+       whenever pending reads 0, before the first frame too.
+     - ``power_up``: both resets, released in either order and up to 250
+       cycles apart, every write OKAY before the first frame, which runs on
+       the written settings. Staging writes during and after a core reset
+   * - 13
+     - With HEIGHT larger than the sensor's frames, every start of frame
+       arrives with a frame in flight, so an update that needs a start with
+       no frame in flight is never taken and HEIGHT cannot be corrected.
+     - high
+     - Every accepted start of frame takes a pending update. One that ends a
+       frame early abandons it first and then counts as a start with no
+       frame in flight.
+     - ``errors``: HEIGHT 16 against frames of 12 lines, corrected by an
+       update that the next early start of frame takes, with the following
+       frames checked
+   * - 14
+     - A core reset while software is part way through staging a new set
+       activates a mix of old and new values, and a fabric reset followed
+       by a core reset replaces acknowledged settings with defaults.
+     - high
+     - The active settings and the acknowledge are reset only while both
+       resets are asserted together, through a settings reset synchronizer
+       on the OR of the pins. Only an UPDATE write starts a copy.
+     - ``core_reset``: half a set staged, core reset alone, the next frame
+       checked against the old set. Fabric reset then core reset, the frame
+       checked against the acknowledged set. ``power_up``: reset values
+       after both resets
+   * - 15
+     - A start of frame in the first cycles after a short core reset comes
+       before the request has crossed twice, so the frame runs on the reset
+       values with wrong colours and line-length errors.
+     - high
+     - As for case 14. The settings survive the core reset, so no reload is
+       needed.
+     - ``core_reset``: one-cycle resets between frames and in mid-frame and
+       a 12-cycle reset, each with a start of frame in the first accepted
+       cycle, every frame checked against the acknowledged settings
+   * - 16
+     - A one-cycle error pulse sampled by a synchronizer on the 20 ns
+       ``hclk`` is missed about a third of the time, and the architecture
+       does not say where the sticky bits live or what the resets and a
+       simultaneous clear do to them.
+     - medium
+     - Each error toggles a ``clk`` bit held for four cycles, longer than two
+       ``hclk`` periods, and the sticky bit lives on ``hclk``. A new event
+       wins over a simultaneous clear. A core reset alone keeps the bits and
+       a fabric reset clears them.
+     - ``errors``: 24 error events spread over the ``hclk`` phase, and 24
+       clears placed from three cycles before to two after an event, each
+       required to leave the bit as the rule says. Bits kept through a core
+       reset and cleared by a fabric reset
+

@@ -1078,13 +1078,21 @@ timing against the input's plus LAT. You select a run with ``+test=NAME``.
    * - errors
      - each error in turn (including a pixel inside H_MIN and a start of
        frame one cycle before V_MIN), its sticky bit, W1C clearing and a
-       correct next frame
+       correct next frame, a too-large HEIGHT corrected by an update taken
+       at an early start of frame, and error events and clears swept over
+       the ``hclk`` phase
    * - update
      - settings updates on consecutive frames with software polling pending,
        an update meeting a start of frame, and ERROR on writes while pending
    * - core_reset
-     - ``rst_n`` alone in mid-frame and in mid-handshake, the reload of the
-       staged settings, and a start of frame in the first cycle after release
+     - ``rst_n`` alone in mid-frame, in mid-handshake and with settings half
+       staged, one-cycle resets with a start of frame in the first accepted
+       cycle, and every following frame checked against the committed
+       settings
+   * - power_up
+     - both resets released in either order, software programming the block
+       before the first frame, staging writes during a core reset, and the
+       reset values after both resets
    * - fabric_reset
      - ``hresetn`` alone while pending, a start of frame within two core
        cycles of it, unchanged active settings, and a write and a read in the
