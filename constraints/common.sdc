@@ -51,9 +51,6 @@ set_output_delay {*}$fabric_arrival -min 0.0 $ahb_outputs
 # hresetn is released on an hclk edge by the fabric, so it takes the AHB budget and its recovery and removal are checked.
 set_input_delay {*}$fabric_arrival -max 10.0 [get_ports hresetn]
 set_input_delay {*}$fabric_arrival -min 0.0 [get_ports hresetn]
-# hresetn also reaches the settings reset synchronizer on clk, through its OR with rst_n. Only the assertion matters
-# there, since the release is synchronized again, so the path gets the core reset's bound after the fabric's 10 ns.
-set_max_delay [expr {10.0 + $reset_bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 # Scan chains
 # Chains 0 to 6 shift on clk and chain 7 on hclk.

@@ -186,7 +186,7 @@ and in the reference model's settings control.
      - high
      - The active settings and the acknowledge are reset only while both
        resets are asserted together, through a settings reset synchronizer
-       on the OR of the pins. Only an UPDATE write starts a copy.
+       on the OR of the two resets. Only an UPDATE write starts a copy.
      - ``core_reset``: half a set staged, core reset alone, the next frame
        checked against the old set. Fabric reset then core reset, the frame
        checked against the acknowledged set. ``power_up``: reset values

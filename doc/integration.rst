@@ -33,11 +33,13 @@ Each clock domain has its own reset, and either may be asserted alone:
   release must be synchronous to ``hclk``, as the AMBA convention requires,
   and it must be held low for at least two ``hclk`` cycles.
 
-The active settings return to their reset values only while both pins are
-low together. Assert both at power-up, overlapping for at least two ``hclk``
-cycles, and release them in either order. Keep at least 2 ns between the
-release of one pin and the assertion of the other, because the block ORs them
-into its settings reset. Software can program the block as soon as
+The active settings return to their reset values only while both resets are
+asserted together. Assert both at power-up, overlapping for at least two
+``hclk`` cycles, and release them in either order. The block ORs ``rst_n``
+with a flag that ``hresetn`` clears and the first ``hclk`` edge after its
+release sets, so keep a rising ``rst_n`` at least 2 ns from a falling
+``hresetn``, and a falling ``rst_n`` at least 2 ns from the first ``hclk``
+rising edge after a rising ``hresetn``. Software can program the block as soon as
 ``hresetn`` is released, before the sensor sends its first frame.
 
 In the shift mode ``test_mode`` is high. ``rst_n`` then acts directly on every

@@ -629,17 +629,20 @@ loses settings that it has committed.
        Error events while ``hresetn`` is asserted and in the first four
        ``hclk`` cycles after release are not recorded.
    * - both
-     - While both pins are low at the same time, the settings reset is
-       asserted. It is the OR of the two pins, released through its own
-       two-stage synchronizer on ``clk``, and it returns the active settings
-       and the acknowledge to their reset values. With the staging registers
-       loading theirs after the ``hresetn`` release, both copies then agree.
+     - While both resets are asserted at the same time, the settings reset
+       is asserted. It is the OR of ``rst_n`` and a fabric-reset flag, a
+       register that ``hresetn`` clears at once and the first ``hclk`` edge
+       after release sets again. It is released through its own two-stage
+       synchronizer on ``clk`` and returns the active settings and the
+       acknowledge to their reset values. With the staging registers loading
+       theirs at that same ``hclk`` edge, both copies then agree.
 
 Both resets must be asserted together at power-up, overlapping for at least
-two ``hclk`` cycles, and released in either order. When one reset pin is
-released while the other is asserted, the two edges must be at least 2 ns
-apart, because the OR of the pins could otherwise glitch low and reset the
-settings.
+two ``hclk`` cycles, and released in either order. Because the settings reset
+is an OR, a rising ``rst_n`` must be kept at least 2 ns away from a falling
+``hresetn``, and a falling ``rst_n`` at least 2 ns away from the first
+``hclk`` rising edge after a rising ``hresetn``. Otherwise the OR could glitch
+low and reset the settings.
 
 With ``test_mode`` high, the core and settings reset synchronizers pass
 ``rst_n`` straight through, and ``hresetn`` is kept out of the settings reset,
@@ -683,9 +686,10 @@ uses one of three schemes.
    * - ``rst_n``
      - into ``clk``
      - reset synchronizer (asynchronous assert, synchronous release)
-   * - ``rst_n`` and ``hresetn`` together
-     - into ``clk``
-     - settings reset synchronizer on the OR of the two pins
+   * - fabric-reset flag (``hresetn`` until the first ``hclk`` edge after
+       release)
+     - ``hclk`` to ``clk``
+     - settings reset synchronizer on its OR with ``rst_n``
 
 The sticky error bits are held on ``hclk``. Because each toggle level lasts
 four ``clk`` cycles, longer than two ``hclk`` periods, no event is lost
@@ -700,8 +704,9 @@ passed the two synchronizer flops.
 
 ``hresetn`` needs no synchronizer in the fabric domain because its release is
 already synchronous to ``hclk`` (the AMBA convention). Its recovery and
-removal are timed against ``hclk`` at both corners. In the core domain it
-reaches only the settings reset synchronizer.
+removal are timed against ``hclk`` at both corners. It never reaches the core
+domain itself. Only the fabric-reset flag, an ``hclk`` register, does, and
+only at the settings reset synchronizer.
 
 Clock gating and scan
 ---------------------

@@ -20,6 +20,7 @@ module ahb_slave (
   input  wire         frame_active,
   input  wire [4:0]   err_toggle,
   output reg          req,
+  output reg          fabric_ready,
 
   output reg  [1:0]   staging_cfa,
   output reg          staging_nr_enable,
@@ -146,6 +147,16 @@ module ahb_slave (
   // Gate with hresetn so that staging holds its value while the reset is
   // asserted and only changes at the first edge after release.
   wire load_enable = load_defaults & hresetn;
+
+  // Flag the fabric reset for the settings reset
+  // A register of its own, not load_defaults or the pin, so that only the
+  // settings reset synchronizer sees it in the core domain.
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      fabric_ready <= 1'b0;
+    else
+      fabric_ready <= 1'b1;
+  end
 
   // Track the data phase
   reg       write_phase;

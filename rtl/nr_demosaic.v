@@ -47,15 +47,17 @@ module nr_demosaic #(
     .rst_n_out (core_rst_n)
   );
 
-  // Settings reset, asserted only while both reset pins are low
+  // Settings reset, asserted only while both resets are
   // The active settings and the update handshake must survive a core reset
-  // alone. In test mode the fabric reset is left out, so rst_n controls every
-  // core flop during scan and hresetn never reaches the core domain.
+  // alone. The fabric side flags its reset from hresetn until the first hclk
+  // edge after release. In test mode the flag is left out, so rst_n controls
+  // every core flop during scan.
+  wire fabric_ready;
   wire settings_rst_n;
 
   reset_sync u_settings_reset (
     .clk       (clk),
-    .rst_n_in  (rst_n | (hresetn & ~test_mode)),
+    .rst_n_in  (rst_n | fabric_ready | test_mode),
     .test_mode (test_mode),
     .rst_n_out (settings_rst_n)
   );
@@ -99,6 +101,7 @@ module nr_demosaic #(
     .frame_active        (frame_active),
     .err_toggle          (err_toggle),
     .req                 (req),
+    .fabric_ready        (fabric_ready),
     .staging_cfa         (staging_cfa),
     .staging_nr_enable   (staging_nr_enable),
     .staging_width       (staging_width),

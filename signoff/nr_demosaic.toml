@@ -89,9 +89,9 @@ reason = "Staging registers are copied into the active settings only when the sy
 # Core and settings resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n", "u_ahb.fabric_ready"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the reset_sync synchronizer on clk. The settings reset, the OR of rst_n and hresetn, is asserted only while both are low and is released through its own reset_sync on clk"
+reason = "rst_n is asserted asynchronously and released through the reset_sync synchronizer on clk. The settings reset, the OR of rst_n and the fabric-reset flag that hresetn clears, is asserted only while both resets are and is released through its own reset_sync on clk"
 
 # Core reset in test mode
 [[crossing]]
