@@ -2,6 +2,7 @@
 
 set previous_stage finish
 source flow/setup_corners.tcl
+source flow/useful_skew.tcl
 set block [ord::get_db_block]
 
 # Extract both corners and time on them
@@ -62,6 +63,9 @@ proc eco_round {round} {
         unset_dont_touch [get_nets $critical]
     }
     repair_timing -setup -few_cells -setup_margin 0
+    if {[worst_slack -max -corner slow] < 0} {
+        delay_late_captures 0.05
+    }
     repair_timing -hold -hold_margin 0
 
     set changed {}
