@@ -143,11 +143,17 @@ module patch_weight #(
         end
 
         // Add, scale down by 256 and saturate at 63
-        wire [21:0] product = s1_sum + s1_carry;
+        // Only bits 21:8 of the product are used. They are added twice, with
+        // and without the carry out of the low byte, and that carry selects
+        // one, since a 22-bit ripple add missed the period at the slow corner.
+        wire [8:0]  low_sum        = s1_sum[7:0] + s1_carry[7:0];
+        wire [13:0] high_sum       = s1_sum[21:8] + s1_carry[21:8];
+        wire [13:0] high_sum_carry = s1_sum[21:8] + s1_carry[21:8] + 14'd1;
+        wire [13:0] product        = low_sum[8] ? high_sum_carry : high_sum;
         reg  [5:0]  s2_index;
 
         always @(posedge clk_s2) begin
-          s2_index <= (product[21:14] != 8'd0) ? 6'd63 : product[13:8];
+          s2_index <= (product[13:6] != 8'd0) ? 6'd63 : product[5:0];
         end
 
         // Look up the weight
