@@ -36,7 +36,7 @@ report_clock_skew -clock hclk
 # Repair setup, then hold
 # Hold is repaired with a margin at the fast corner, which keeps routing
 # detours and extraction from opening new misses.
-repair_timing -setup -setup_margin [flow_env SETUP_SLACK_MARGIN 0.05]
+repair_timing -setup -setup_margin [flow_env CTS_SETUP_SLACK_MARGIN 0.6]
 repair_timing -hold -hold_margin [flow_env HOLD_SLACK_MARGIN 0.1]
 
 # Legalize with the padding rules

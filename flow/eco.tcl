@@ -17,9 +17,79 @@ proc extract_corners {stem} {
     }
 }
 
+# Keep and2_0 clear of npc.2
+# On its left side, in its own frame, the NPC of sky130_fd_sc_hd__and2_0
+# steps 0.16 um in from the cell edge above y = 1.345 um. Where a neighbour's
+# NPC meets the shared edge across that step, the merged layer keeps a notch
+# of 0.16 um against the 0.27 um of npc.2. The sides below do so (from the
+# kit's GDS, each in the cell's own frame). Such an and2_0 becomes an and2_1,
+# which has the same width and no step.
+set npc_notch_sides {
+    L {a2111oi_0 a21bo_1 a21boi_1 a21boi_2 a222oi_1 a311oi_1 a32oi_1 and3b_1 buf_1
+       clkbuf_1 decap_* dfbbn_* dfbbp_1 dfsbp_* dfstp_* dlclkp_* dlrbn_* dlrbp_*
+       dlrtn_* dlrtp_* dlxbn_* dlxbp_1 dlxtn_* dlxtp_1 nand4bb_2 o21ai_0 sdfbbn_* sdfbbp_1}
+    R {a2111oi_0 a21boi_0 a222oi_1 a311oi_1 a32oi_1 buf_1 clkbuf_1 decap_12 o21ai_0
+       o21ai_1 sdfrbp_1}
+}
+
+# Name the side of a cell, in its own frame, that lies on a placed side
+proc own_side {inst side} {
+    if {[$inst getOrient] in {MY R180}} {
+        return [expr {$side eq "L" ? "R" : "L"}]
+    }
+    return $side
+}
+
+proc npc_notch_facing {inst side} {
+    expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0" && [own_side $inst $side] eq "L"}
+}
+
+proc npc_notch_partner {inst side} {
+    set name [[$inst getMaster] getName]
+    foreach pattern [dict get $::npc_notch_sides [own_side $inst $side]] {
+        if {[string match sky130_fd_sc_hd__$pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Find and2_0 cells that abut a partner on their stepped side
+proc npc_hazards {} {
+    set rows [dict create]
+    foreach inst [$::block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set hazards {}
+    dict for {y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        foreach left [lrange $cells 0 end-1] right [lrange $cells 1 end] {
+            lassign $left left_x0 left_x1 left_inst
+            lassign $right right_x0 right_x1 right_inst
+            if {$left_x1 != $right_x0} {
+                continue
+            }
+            if {[npc_notch_facing $right_inst L] && [npc_notch_partner $left_inst R]} {
+                lappend hazards $right_inst
+            }
+            if {[npc_notch_facing $left_inst R] && [npc_notch_partner $right_inst L]} {
+                lappend hazards $left_inst
+            }
+        }
+    }
+    return [lsort -unique $hazards]
+}
+
 # Count what is left to repair
+# The functional constraints hold scan_en at 0, which leaves its tree out of
+# the slew count and of repair. Sign-off counts it in every mode, so the
+# case analysis is lifted while slews are counted and repaired.
 proc failing_checks {} {
+    unset_case_analysis [get_ports scan_en]
     set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 [get_ports scan_en]
+    incr count [llength [npc_hazards]]
     if {[worst_slack -max -corner slow] < 0} {
         incr count
     }
@@ -31,9 +101,10 @@ proc failing_checks {} {
 
 # Repair, legalize and reroute once
 # Timing margins are zero, so only failing checks are repaired. Slew repair
-# comes first and leaves the nets of paths within 0.2 ns of failing alone,
+# comes first and leaves the nets of paths within 0.5 ns of failing alone,
 # because its buffers put 2 ns onto such a path that setup repair did not
-# win back. Every cell that did not change is locked while the new ones are
+# win back (with a window of 0.2 ns, two buffers still cost 0.2 ns in
+# run 10). Every cell that did not change is locked while the new ones are
 # legalized, so its wires stay valid, and only the nets of changed cells
 # are routed again.
 proc eco_round {round} {
@@ -45,7 +116,7 @@ proc eco_round {round} {
 
     global_route -start_incremental
     set critical {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0.2 \
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0.5 \
             -group_path_count 500 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
             set net [get_nets -quiet -of_objects $pin]
@@ -58,7 +129,9 @@ proc eco_round {round} {
     if {[llength $critical] > 0} {
         set_dont_touch [get_nets $critical]
     }
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     if {[llength $critical] > 0} {
         unset_dont_touch [get_nets $critical]
     }
@@ -86,6 +159,17 @@ proc eco_round {round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+
+    # Swap and2_0 cells off npc.2
+    set and2 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+    set hazards [npc_hazards]
+    foreach inst $hazards {
+        $inst swapMaster $and2
+        if {$inst ni $changed} {
+            lappend changed $inst
+        }
+    }
+    puts "eco: round $round, [llength $hazards] and2_0 cells swapped for npc.2"
 
     set freed 0
     foreach inst $changed {

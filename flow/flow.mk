@@ -16,8 +16,15 @@ export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 150
 
 # Timing repair after the tree and on the global routes
+# Setup lost about 0.65 ns from the placement estimate after the tree to the
+# routed extraction (run 10), so the tree stage repairs to a margin of that
+# size. The repair on global routes keeps to failing paths.
+export CTS_SETUP_SLACK_MARGIN = 0.6
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
+# On global routes a 0.1 ns hold margin asked for padding at 407 ends in
+# packed rows, and making room for it took 0.38 ns of setup (run 10).
+export ROUTE_HOLD_SLACK_MARGIN = 0.02
 
 # Routing
 # Pairs of layer and capacity share taken off in global routing, none by
@@ -26,4 +33,4 @@ export ROUTE_LAYER_ADJUSTMENTS =
 
 # ECO
 # Rounds of repair and rerouting, each ended by extraction, while checks fail.
-export ECO_ROUNDS = 3
+export ECO_ROUNDS = 4

@@ -9,6 +9,39 @@
 # between gated branches, which this gives back. A scan input whose hold
 # would be too short gets a delay cell of its own, since the shift runs at
 # 50 ns. Returns the new cells.
+# Tell whether a register reaches a port through buffers alone
+proc port_register {inst} {
+    set nets {}
+    foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            lappend nets $net
+        }
+    }
+    for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+                return 1
+            }
+            foreach pin [get_pins -quiet -of_objects $net] {
+                set cell [get_cells -of_objects $pin]
+                if {![string match *buf* [get_property $cell ref_name]]} {
+                    continue
+                }
+                foreach other [get_pins -of_objects $cell -filter "direction != internal"] {
+                    set other_net [get_nets -quiet -of_objects $other]
+                    if {$other_net ne "" && $other_net ni $nets} {
+                        lappend next $other_net
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
 proc delay_late_captures {margin} {
     set groups [dict create]
     set scan_pads {}
@@ -24,6 +57,13 @@ proc delay_late_captures {margin} {
             continue
         }
         set need [expr {$margin - [$path_end slack] * 1e9}]
+
+        # Leave port registers alone, since their clock arrival sets the
+        # port budgets
+        if {[port_register $inst]} {
+            puts "useful skew: $name is a port register"
+            continue
+        }
 
         # Measure the room on both sides
         set room 1e9
@@ -70,13 +110,24 @@ proc delay_late_captures {margin} {
         puts "useful skew: [get_full_name $pin] behind a delay cell"
     }
 
-    # Insert one buffer per group
+    # Insert one buffer per group, at its registers' centroid
+    # A clkbuf_8 keeps the clock-pin slew under 150 ps at the typical corner,
+    # where a clkbuf_2 on five registers reached 313 ps.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     dict for {net pins} $groups {
-        set cell [expr {[llength $pins] > 8 ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_2"}]
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
-            -buffer_name skew_buffer -net_name skew_net]
-        lappend buffers $buffer
-        puts "useful skew: [llength $pins] clock pins of $net behind $cell"
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $pins]
+        set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+        lappend buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+            -location $location -buffer_name skew_buffer -net_name skew_net]
+        puts "useful skew: $count clock pins of $net behind a clkbuf_8"
     }
     return $buffers
 }
