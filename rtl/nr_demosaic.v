@@ -57,7 +57,7 @@ module nr_demosaic #(
 
   reset_sync u_settings_reset (
     .clk       (clk),
-    .rst_n_in  (rst_n | fabric_ready | test_mode),
+    .rst_n_in  (rst_n | (fabric_ready & ~test_mode)),
     .test_mode (test_mode),
     .rst_n_out (settings_rst_n)
   );

@@ -1910,6 +1910,28 @@ module nr_demosaic_tb;
     wait_all_checked();
     wait_not_pending();
     check_sticky(5'b0, "after the power-ups");
+
+    // In test mode the core reset alone also returns the settings to their reset values
+    test_mode = 1'b1;
+    core_reset_hold(4);
+    $display("core reset alone in test mode at cycle %0d", cycle);
+    core_reset_end();
+    test_mode = 1'b0;
+    f = prepare_frame(0, 1'b0);
+    submit_frame(f);
+    wait_sent(f);
+    repeat (20) @(negedge clk);
+    check_sticky(5'b00001, "frame of 40-pixel lines after a core reset in test mode");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
+    write_settings(0);
+    request_update(ready);
+    f = prepare_frame(0, 1'b1);
+    frame_ready[f] = ready;
+    frame_vblank[f] = H_MIN;
+    submit_frame(f);
+    wait_checked(f);
+    check_sticky(5'b00100, "SOF before the 960 lines of the reset HEIGHT after test mode");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
   endtask
 
   task automatic test_ahb();
