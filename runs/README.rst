@@ -131,11 +131,21 @@ without taps and fill.
      - 4 (deck)
      - 409,171
      - 009_make_signoff_fixed.rst
+   * - 10 settings reset, make signoff --record
+     - 08d4cf2
+     - sign-off
+     - +0.240
+     - 0
+     - +0.059
+     - 2 and 3 (both routes), cleared
+     - 0 (deck)
+     - 416,322
+     - 010_settings_reset.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
 by ``make signoff``; run 9 rebuilt from run 8's power grid with the flow of its
 commit.
 
-``layout.png`` is the routed layout of run 9 (finishing stage), drawn by
+``layout.png`` is the routed layout of run 10 (finishing stage), drawn by
 ``flow/layout_picture.py``.
