@@ -42,6 +42,14 @@ so the add is now split at bit 8 with a carry select (commit of this record).
 Flow changes measured on the way
 --------------------------------
 
+The trials are rows 10a to 10g of the run table. 10b passed the sign-off's
+slack (+0.173 ns) and crossings but left 340 scan-enable SCE slews and clock
+pins at 313 ps behind its clkbuf_2 skew buffers, which became clkbuf_8. 10f
+missed setup at sign-off (-0.078 ns through two ECO slew buffers) with 32 slew
+pins, and its DRC run had no npc.2 marker. 10g met setup (+0.090 ns) but put a
+skew buffer on a port register (clk port skew 0.604 ns against 0.5 ns), so
+port registers are now left alone.
+
 .. list-table::
    :header-rows: 1
 

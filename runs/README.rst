@@ -131,6 +131,76 @@ without taps and fill.
      - 4 (deck)
      - 409,171
      - 009_make_signoff_fixed.rst
+   * - 10a first layout of the settings reset
+     - 6590c60
+     - route (stopped)
+     - -3.740 (global route)
+     - -39.51
+     - -0.042
+     - 243 edges (second route)
+     - -
+     - -
+     - 010_settings_reset.rst
+   * - 10b fabric-reset register, useful skew
+     - 0d34999
+     - ECO, sign-off slack, electrical, clocks, crossings
+     - +0.173
+     - 0
+     - +0.045
+     - 0
+     - 0 (router)
+     - -
+     - 010_settings_reset.rst
+   * - 10c leaf clock-slew repair after the tree
+     - 0d34999 + trial
+     - finishing
+     - -0.729
+     - -8.544
+     - +0.040
+     - 0
+     - -
+     - -
+     - 010_settings_reset.rst
+   * - 10d carry select, first global route overflow
+     - 3ddbbcc (working tree)
+     - route (failed)
+     - -
+     - -
+     - -
+     - 33 edges (first route)
+     - -
+     - -
+     - 010_settings_reset.rst
+   * - 10e tree margin 0.6 ns, route hold margin 0.1 ns
+     - 3ddbbcc (working tree)
+     - route (stopped)
+     - -0.403 (after repair)
+     - -2.055
+     - -0.026
+     - -
+     - -
+     - -
+     - 010_settings_reset.rst
+   * - 10f route hold margin 0.02 ns
+     - 3ddbbcc (working tree)
+     - ECO, sign-off slack, electrical, drc
+     - -0.078
+     - -0.078
+     - +0.045
+     - 0
+     - 0 (deck)
+     - -
+     - 010_settings_reset.rst
+   * - 10g ECO window 0.5 ns, four rounds (10f's finish)
+     - 3ddbbcc (working tree)
+     - ECO, sign-off slack, electrical, clocks
+     - +0.090
+     - 0
+     - +0.032
+     - -
+     - -
+     - -
+     - 010_settings_reset.rst
    * - 10 settings reset, make signoff --record
      - 08d4cf2
      - sign-off
@@ -146,6 +216,10 @@ Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
 by ``make signoff``; run 9 rebuilt from run 8's power grid with the flow of its
 commit.
+
+Trials 10a to 10g ran on the way to run 10 and are described in its record;
+"working tree" means the named commit with the flow change of the row, which
+was committed in 08d4cf2 where it was kept.
 
 ``layout.png`` is the routed layout of run 10 (finishing stage), drawn by
 ``flow/layout_picture.py``.

@@ -33,7 +33,7 @@ project's own checks, except where another run is named. Records are in
 | Clock insertion delay, slow corner | <= 3.5 ns | 5.755 ns | `make clock-report` | **open** |
 | Clock skew, slow corner, macros included | <= 0.6 ns | 0.804 ns (useful skew of the ECO included) | `make clock-report` | **open** |
 | Clock-pin slew, typical corner (sign-off) | <= 150 ps | 409 ps on 1,013 of 6,335 pins | sign-off clocks | **open** |
-| Slew, capacitance, fanout (sign-off) | Liberty and SDC | 15 slew pins and 1 load pin on ECO buffer nets | sign-off electrical | **open** |
+| Slew, capacitance, fanout (sign-off) | Liberty and SDC | 15 slew pins on ECO buffer nets (worst 2.845 ns) | sign-off electrical | **open** |
 | Antenna (sign-off) | clean | 1 net (ratio 440.6 against 400) | sign-off antenna | **open** |
 | Static IR drop, 3 mW per SRAM | <= 3% | 0.050%, power 97.5 mW | sign-off ir, power | met |
 | Rule 1, clock trunks on met3 and met4 | 0 | 1 (a 2.86 um met2 wire) | `make rules-report` | **open** |
@@ -45,7 +45,7 @@ project's own checks, except where another run is named. Records are in
 | Outline | rectangle about 1.5:1 | die 2,507.46 x 1,653.76 um (1.52:1) | sign-off placement | met |
 | Scan | eight chains, balanced within 10% | 8 chains shift correctly, 714 to 803 flops (11.1%) | `make scan-sim` | balance **open** |
 | Coverage | 90% lines and branches | 99.9% and 99.1% | sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (30 of 30 at fdfa6de in CI, with the test-mode test) | sign-off mutants | met |
 | Equivalence | proved | sign-off equiv and rtl pass; own job proves the placed netlist | sign-off, `make equiv` | **open** (own job, routed) |
 
 ## What is closed and what is open
