@@ -147,8 +147,8 @@ without taps and fill.
      - +0.173
      - 0
      - +0.045
-     - 0
-     - 0 (router)
+     - -
+     - -
      - -
      - 010_settings_reset.rst
    * - 10c leaf clock-slew repair after the tree
@@ -157,7 +157,7 @@ without taps and fill.
      - -0.729
      - -8.544
      - +0.040
-     - 0
+     - -
      - -
      - -
      - 010_settings_reset.rst
@@ -187,7 +187,7 @@ without taps and fill.
      - -0.078
      - -0.078
      - +0.045
-     - 0
+     - -
      - 0 (deck)
      - -
      - 010_settings_reset.rst
