@@ -2,8 +2,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# Ceiling at twice the planned 38,000 cells
-cells = 76000
+# Ceiling at twice the planned 26,000 cells
+cells = 52000
 
 # Slow, typical and fast corners
 [[corner]]
@@ -87,3 +87,9 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 3.0
 [[goal]]
 figure = "bench_mpix_per_s"
 min = 78.0
+
+# Outline fixed at RTL freeze, die 2,507.46 x 1,653.76 um at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4140000
+max = 4150000
