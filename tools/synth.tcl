@@ -43,8 +43,8 @@ read_lef -library $cell_lef $sram_lef
 
 # Bar cells
 # Probe and low-power cells have no place in this block, and the plain clock gate would let synthesis add gates
-# without a test enable.
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+# without a test enable. The NPC of and2_0 steps out on one side and breaks npc.2 beside some neighbours.
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__and2_0}
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 
 # Keep registers
