@@ -40,8 +40,9 @@ source $kit_dir/setRC.tcl
 
 # Keep cells out of use
 # Probe cells carry metal on every layer, and the low-power cells need
-# supplies that this block does not have.
-set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*_16}
+# supplies that this block does not have. The NPC of and2_0 steps out on one
+# side and breaks npc.2 beside some neighbours, so no repair step may use it.
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*_16 sky130_fd_sc_hd__and2_0}
 
 # Save a stage as database and DEF
 proc save_stage {stage} {
