@@ -123,11 +123,8 @@ lset north_segments end 2 $core_x1
 lset south_segments end 2 $core_x1
 set core_width [expr {$core_x1 - $core_x0}]
 
-# Size the band from the logic
-# Placeable area is the core less the macros and the blockages, which is the
-# band plus one strip beside each macro's pin edge. The band takes what the
-# synthesized cells need at the target utilization beyond the strips, plus a
-# halo at each macro row.
+# Count the logic
+# The outline is fixed, so the cell area only feeds the utilization report.
 set cell_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
@@ -137,7 +134,6 @@ foreach inst [$block getInsts] {
         incr cell_count
     }
 }
-set strip_area [expr {10 * $strip * $macro_height}]
 
 # Size the halo for the band's east-west wires
 # The band has only met1 and met3 along it, and the wires between the raw
@@ -146,14 +142,21 @@ set strip_area [expr {10 * $strip * $macro_height}]
 # each side add free routing along the macro edges. They are blocked for
 # cells, so the rows and the utilization stay as they were.
 set band_halo [flow_env BAND_HALO 21.76]
-set band_needed [expr {($cell_area / $target_utilization - $strip_area) / $core_width + 2 * $band_halo}]
 
+# Take the fixed outline
+# The outline was fixed at RTL freeze from the 46% utilization of the frozen
+# netlist, so a later netlist change cannot move it. The band height is the
+# one figure that the outline leaves free, and the die is checked below.
+set band_height [flow_env BAND_HEIGHT 255.30]
+lassign [flow_env DIE_SIZE {2507.46 1653.76}] die_width_fixed die_height_fixed
 # Align the macro tops
 # SRAM top edges about 0.8 um above a multiple of 6.9 um routed best on this
 # kit, so both rows keep that phase and the band is a multiple of 6.9 um.
 set top_period 6.9
 set top_phase 0.8
-set band_height [expr {ceil($band_needed / $top_period - 1e-9) * $top_period}]
+if {abs($band_height / $top_period - round($band_height / $top_period)) > 1e-6} {
+    error "floorplan: band height $band_height um is not a multiple of $top_period um"
+}
 set core_y0 $die_margin_y
 set south_y0 [expr {$core_y0 + $corridor - 1.0}]
 set south_top [expr {$top_phase + ceil(($south_y0 + $macro_height - $top_phase) / $top_period - 1e-9) * $top_period}]
@@ -163,9 +166,13 @@ set north_top [expr {$north_y0 + $macro_height}]
 set core_y1 [expr {$core_y0 + ceil(($north_top + $corridor - $core_y0) / $row_height - 1e-9) * $row_height}]
 set die_x1 [expr {$core_x1 + $die_margin_x}]
 set die_y1 [expr {$core_y1 + $die_margin_y}]
+if {abs($die_x1 - $die_width_fixed) > 0.005 || abs($die_y1 - $die_height_fixed) > 0.005} {
+    error [format "floorplan: die %.2f x %.2f um differs from the fixed %.2f x %.2f um" \
+        $die_x1 $die_y1 $die_width_fixed $die_height_fixed]
+}
 
 puts [format "floorplan: %d cells, %.0f um2 of standard cells" $cell_count $cell_area]
-puts [format "floorplan: band %.2f um needed, %.2f um used" $band_needed $band_height]
+puts [format "floorplan: band %.2f um, fixed" $band_height]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
     $core_width [expr {$core_y1 - $core_y0}] $die_x1 $die_y1 [expr {$core_width / ($core_y1 - $core_y0)}]]
 

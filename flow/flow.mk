@@ -1,6 +1,12 @@
 # Layout settings by stage
 
 # Floorplan
+# The outline is fixed at RTL freeze: die 2,507.46 x 1,653.76 um, which at
+# the floorplan's margins is a core of 2,498.26 x 1,642.88 um. The band
+# height is what the fixed outline leaves between the macro rows.
+export DIE_SIZE = 2507.46 1653.76
+export BAND_HEIGHT = 255.30
+# The utilization is reported against this figure; it no longer sizes the band.
 # The halo is a free routing lane along each macro row. Rows and the
 # utilization do not change with it.
 export CORE_UTILIZATION = 0.46

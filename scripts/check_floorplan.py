@@ -17,7 +17,8 @@ ASPECT = (1.4, 1.65)
 CORRIDOR = (9.0, 15.0)
 STRIP = (19.0, 21.0)
 CHAIN_COUNT = 8
-CHAIN_SPREAD = 10.0
+CHAIN_EXCESS = 10.0
+DIE = (2507.46, 1653.76)
 TOP_PERIOD = 6.9
 TOP_PHASE = 0.8
 
@@ -287,8 +288,12 @@ def check_scan(layout, lef):
                f"ends on {last}")
         lengths.append(len(chain))
         domains.append(next(iter(roots)) if len(roots) == 1 else None)
-    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
-    report("chain balance", f"{min(lengths)} to {max(lengths)} flops, {spread:.1f}%", spread <= CHAIN_SPREAD)
+    # Test time follows the longest chain, so it is held to the mean length
+    # (all scan flops over the chain count). A shorter chain costs no time.
+    mean = sum(lengths) / len(lengths)
+    excess = 100.0 * (max(lengths) - mean) / mean
+    report("chain balance", f"longest {max(lengths)} flops, {excess:.1f}% above the mean of {mean:.1f} "
+           f"(shortest {min(lengths)})", excess <= CHAIN_EXCESS)
     report("chain clocks", f"{domains.count('clk')} on clk, {domains.count('hclk')} on hclk",
            domains.count("clk") == 7 and domains.count("hclk") == 1)
     scan_flops = [name for name, c in layout.components.items()
@@ -319,7 +324,9 @@ def main():
         width, height = core[2] - core[0], core[3] - core[1]
         report("core", f"{width:.2f} x {height:.2f} um, aspect {width / height:.3f}",
                ASPECT[0] <= width / height <= ASPECT[1])
-        report("die", f"{layout.die[2] - layout.die[0]:.2f} x {layout.die[3] - layout.die[1]:.2f} um", True)
+        die = (layout.die[2] - layout.die[0], layout.die[3] - layout.die[1])
+        report("die", f"{die[0]:.2f} x {die[1]:.2f} um", all(abs(a - b) < 0.005 for a, b in zip(die, DIE)),
+               f"fixed at {DIE[0]:.2f} x {DIE[1]:.2f} um")
         macro_area = union_area(macros)
         blocked = union_area(macros + layout.placement_blockages) - macro_area
         placeable = width * height - macro_area - blocked
