@@ -50,7 +50,7 @@ define pnr_stage
 	$(call hashed,$(FLOW_BUILD)/$(1).sha,flow/$(1).tcl $(SETUP) $(SDC_FILES) $(KIT_STAMP) $(2) $(3),$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/$(1).log,$(FLOW_BUILD)/$(1).odb)
 endef
 
-.PHONY: kit synth floorplan pdn place cts route finish eco views bench mutants early equiv \
+.PHONY: kit synth floorplan pdn place cts route finish eco views update-views bench mutants early equiv \
         check-floorplan xcheck scan-sim rules-report clock-report model-test ci signoff clean versions
 
 # Run-time kit with the manufacturability rules
@@ -90,15 +90,25 @@ eco: finish
 	$(call pnr_stage,eco,$(FLOW_BUILD)/finish.odb,$(STAGE_SETTINGS) $(ROUTE_HOOK) $(STREAM_SCRIPTS) flow/useful_skew.tcl)
 
 # Hand-off views of the last routed database
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model and each mode's constraints are written in a session of their own.
 FINAL_STAGE ?= $(if $(wildcard flow/eco.tcl),eco,finish)
 export VIEWS_DIR ?= build/views
-views_corner = VIEWS_CORNER=$(1) VIEWS_FROM=$(FLOW_BUILD)/$(FINAL_STAGE).odb $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$(1).log
+VIEWS_SESSIONS  := slow fast func shift
+VIEWS_SCRIPTS   := flow/views.tcl flow/merge_gds.py scripts/prune_gds.py scripts/scan_listing.py scripts/scan_chains.py
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss_100C_1v60.lib $(TOP)_ff_n40C_1v95.lib
+views_session = VIEWS_SESSION=$(1) VIEWS_FROM=$(FLOW_BUILD)/$(FINAL_STAGE).odb $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$(1).log
 
 views: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS_DIR)
-	$(call hashed,$(VIEWS_DIR)/views.sha,flow/views.tcl $(SDC_FILES) $(KIT_STAMP) $(FLOW_BUILD)/$(FINAL_STAGE).odb,$(call views_corner,slow); $(call views_corner,fast),$(VIEWS_DIR)/$(TOP)_ff_n40C_1v95.lib)
+	$(call hashed,$(VIEWS_DIR)/views.sha,$(VIEWS_SCRIPTS) $(SDC_FILES) $(KIT_STAMP) $(FLOW_BUILD)/$(FINAL_STAGE).odb,$(foreach session,$(VIEWS_SESSIONS),$(call views_session,$(session));) python3 scripts/scan_listing.py $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_scan_chains.json,$(VIEWS_DIR)/$(TOP)_scan_chains.json)
 	python3 scripts/check_views.py $(VIEWS_DIR)
+	python3 scripts/check_reserved_tracks.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_BUILD)/$(FINAL_STAGE).def
+
+# Copy the abstract and both timing models into views/ for a commit
+# The sign-off then holds the committed copies equal to the ones that make views builds from the same checkout.
+update-views: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # Testbench on the RTL
 bench:

@@ -116,3 +116,16 @@ workload = "test=workload"
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "The slave treats NONSEQ and SEQ transfers alike, so only htrans[1] decides whether a transfer is taken."
+
+# Hand-off views, committed under views/ from make update-views
+[[rebuilt]]
+committed = "views/nr_demosaic.lef"
+built = "build/views/nr_demosaic.lef"
+
+[[rebuilt]]
+committed = "views/nr_demosaic_ss_100C_1v60.lib"
+built = "build/views/nr_demosaic_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/nr_demosaic_ff_n40C_1v95.lib"
+built = "build/views/nr_demosaic_ff_n40C_1v95.lib"
