@@ -195,3 +195,13 @@ versions:
 
 clean:
 	rm -rf build/synth build/flow build/kit $(KIT_STAMP) build/signoff_* build/equiv $(VIEWS_DIR)
+
+# Pictures of the placement by unit and of the clock tree as built
+# The script draws with the klayout Python module, which $(PYTHON_EXE) carries.
+PICTURES_DIR ?= build/pictures
+.PHONY: pictures
+pictures: $(FINAL_STAGE)
+	@mkdir -p $(PICTURES_DIR)
+	$(or $(PYTHON_EXE),python3) scripts/draw_pictures.py --lef $(KIT_DIR)/lef \
+	  --placement $(FLOW_BUILD)/place.def $(PICTURES_DIR)/placement.png \
+	  --clock $(FLOW_BUILD)/$(FINAL_STAGE).def $(PICTURES_DIR)/clock_tree.png
