@@ -45,6 +45,19 @@ proc port_register {inst} {
 proc delay_late_captures {margin} {
     set groups [dict create]
     set scan_pads {}
+
+    # Find the earliest clock pin
+    # The delayed pin must stay inside the 0.6 ns skew budget of the clock
+    # tree, counted from the earliest sink with the buffer's own delay.
+    set earliest 1e9
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    set skew_budget [flow_env CLOCK_SKEW_BUDGET 0.6]
+    set buffer_delay 0.35
     foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
             -group_path_count 500 -endpoint_path_count 1] {
         if {![$path_end is_check]} {
@@ -62,6 +75,13 @@ proc delay_late_captures {margin} {
         # port budgets
         if {[port_register $inst]} {
             puts "useful skew: $name is a port register"
+            continue
+        }
+
+        # Keep the skew inside its budget
+        set skew_room [expr {$earliest + $skew_budget - [get_property $clock_pin arrival_max_rise] - $buffer_delay}]
+        if {$skew_room < 0} {
+            puts [format "useful skew: %s would take the clock skew over %.2f ns" $name $skew_budget]
             continue
         }
 
