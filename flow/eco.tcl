@@ -4,6 +4,7 @@ set previous_stage finish
 source flow/setup_corners.tcl
 source flow/useful_skew.tcl
 set block [ord::get_db_block]
+set diode sky130_fd_sc_hd__diode_2
 
 # Extract both corners and time on them
 proc extract_corners {stem} {
@@ -17,86 +18,108 @@ proc extract_corners {stem} {
     }
 }
 
-# Keep and2_0 clear of npc.2
-# On its left side, in its own frame, the NPC of sky130_fd_sc_hd__and2_0
-# steps 0.16 um in from the cell edge above y = 1.345 um. Where a neighbour's
-# NPC meets the shared edge across that step, the merged layer keeps a notch
-# of 0.16 um against the 0.27 um of npc.2. The sides below do so (from the
-# kit's GDS, each in the cell's own frame). Such an and2_0 becomes an and2_1,
-# which has the same width and no step.
-set npc_notch_sides {
-    L {a2111oi_0 a21bo_1 a21boi_1 a21boi_2 a222oi_1 a311oi_1 a32oi_1 and3b_1 buf_1
-       clkbuf_1 decap_* dfbbn_* dfbbp_1 dfsbp_* dfstp_* dlclkp_* dlrbn_* dlrbp_*
-       dlrtn_* dlrtp_* dlxbn_* dlxbp_1 dlxtn_* dlxtp_1 nand4bb_2 o21ai_0 sdfbbn_* sdfbbp_1}
-    R {a2111oi_0 a21boi_0 a222oi_1 a311oi_1 a32oi_1 buf_1 clkbuf_1 decap_12 o21ai_0
-       o21ai_1 sdfrbp_1}
-}
-
-# Name the side of a cell, in its own frame, that lies on a placed side
-proc own_side {inst side} {
-    if {[$inst getOrient] in {MY R180}} {
-        return [expr {$side eq "L" ? "R" : "L"}]
-    }
-    return $side
-}
-
-proc npc_notch_facing {inst side} {
-    expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0" && [own_side $inst $side] eq "L"}
-}
-
-proc npc_notch_partner {inst side} {
-    set name [[$inst getMaster] getName]
-    foreach pattern [dict get $::npc_notch_sides [own_side $inst $side]] {
-        if {[string match sky130_fd_sc_hd__$pattern $name]} {
-            return 1
+# Find and2_0 cells
+# Synthesis and every repair keep and2_0 out of use, because its NPC breaks
+# npc.2 beside some neighbours, so one in the database comes from a stale
+# netlist or a lost dont_use.
+proc and2_0_cells {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
+            lappend cells [$inst getName]
         }
     }
-    return 0
+    return $cells
 }
 
-# Find and2_0 cells that abut a partner on their stepped side
-proc npc_hazards {} {
-    set rows [dict create]
-    foreach inst [$::block getInsts] {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+# Refuse a finished design with and2_0
+set stale [and2_0_cells]
+if {[llength $stale] > 0} {
+    error "eco: [llength $stale] and2_0 cells in the finished design, such as [lindex $stale 0]"
+}
+
+# Hold the clock trunks to met3 and met4
+# The trunk list is taken again before every route, because useful skew and
+# repair can turn a leaf net into a trunk. The clock layer rule is given
+# again too, since a detailed route sets its own layer range.
+proc hold_clock_trunks {} {
+    source $::kit_dir/rules/clock_layers.tcl
+    set ::clock_trunk_nets [clock_trunk_nets]
+    set route_hook [flow_env ROUTE_HOOK {}]
+    if {$route_hook ne ""} {
+        uplevel #0 [list source $route_hook]
     }
-    set hazards {}
-    dict for {y cells} $rows {
-        set cells [lsort -integer -index 0 $cells]
-        foreach left [lrange $cells 0 end-1] right [lrange $cells 1 end] {
-            lassign $left left_x0 left_x1 left_inst
-            lassign $right right_x0 right_x1 right_inst
-            if {$left_x1 != $right_x0} {
+}
+
+# List trunk wire off met3 and met4
+# As in the rules report, vias and shapes up to 1.5 um are pin landings, and
+# every longer shape of a trunk net on another layer is one miss.
+proc trunk_layer_misses {} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set misses {}
+    foreach name [clock_trunk_nets] {
+        set wire [[$::block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
                 continue
             }
-            if {[npc_notch_facing $right_inst L] && [npc_notch_partner $left_inst R]} {
-                lappend hazards $right_inst
-            }
-            if {[npc_notch_facing $left_inst R] && [npc_notch_partner $right_inst L]} {
-                lappend hazards $left_inst
+            set layer [[$shape getTechLayer] getName]
+            set length [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}]
+            if {$layer ni {met3 met4} && $length > 1.5} {
+                lappend misses [list $name $layer $length]
             }
         }
     }
-    return [lsort -unique $hazards]
+    return $misses
 }
 
 # Count what is left to repair
-# The functional constraints hold scan_en at 0, which leaves its tree out of
-# the slew count and of repair. Sign-off counts it in every mode, so the
-# case analysis is lifted while slews are counted and repaired.
-proc failing_checks {} {
-    unset_case_analysis [get_ports scan_en]
-    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    set_case_analysis 0 [get_ports scan_en]
-    incr count [llength [npc_hazards]]
-    if {[worst_slack -max -corner slow] < 0} {
-        incr count
+# The functional constraints hold scan_en and test_mode at 0, which leaves
+# their trees out of the slew count. Sign-off counts slew and load with no
+# case analysis, so it is lifted while they are counted and repaired.
+set case_ports {scan_en test_mode}
+
+proc count_misses {} {
+    unset_case_analysis [get_ports $::case_ports]
+    set misses [dict create \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count]]
+    set_case_analysis 0 [get_ports $::case_ports]
+    dict set misses antenna [check_antennas -report_file $::flow_build/eco_antenna.rpt]
+    dict set misses trunk [llength [trunk_layer_misses]]
+    dict set misses and2_0 [llength [and2_0_cells]]
+    dict set misses setup [expr {[worst_slack -max -corner slow] < 0}]
+    dict set misses hold [expr {[worst_slack -min -corner fast] < 0}]
+    return $misses
+}
+
+proc miss_total {misses keys} {
+    set total 0
+    foreach key $keys {
+        incr total [dict get $misses $key]
     }
-    if {[worst_slack -min -corner fast] < 0} {
-        incr count
+    return $total
+}
+
+proc miss_text {misses} {
+    set words {}
+    dict for {key count} $misses {
+        lappend words "$key $count"
     }
-    return $count
+    return [join $words {, }]
+}
+
+# Route in detail under the clock layers
+proc route_detail {} {
+    hold_clock_trunks
+    detailed_route -output_drc $::flow_build/eco_drc.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
 
 # Repair, legalize and reroute once
@@ -104,9 +127,10 @@ proc failing_checks {} {
 # comes first and leaves the nets of paths within 0.5 ns of failing alone,
 # because its buffers put 2 ns onto such a path that setup repair did not
 # win back (with a window of 0.2 ns, two buffers still cost 0.2 ns in
-# run 10). Every cell that did not change is locked while the new ones are
-# legalized, so its wires stay valid, and only the nets of changed cells
-# are routed again.
+# run 10). A miss left on such a net is then repaired all the same, since
+# the stage must not end with one. Every cell that did not change is locked
+# while the new ones are legalized, so its wires stay valid, and only the
+# nets of changed cells are routed again. Returns the count of changed cells.
 proc eco_round {round} {
     set block $::block
     set before [dict create]
@@ -129,12 +153,17 @@ proc eco_round {round} {
     if {[llength $critical] > 0} {
         set_dont_touch [get_nets $critical]
     }
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports $::case_ports]
     repair_design
-    set_case_analysis 0 [get_ports scan_en]
     if {[llength $critical] > 0} {
         unset_dont_touch [get_nets $critical]
     }
+    set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$left > 0} {
+        puts "eco: round $round, $left slew and load misses on nets near failing paths"
+        repair_design
+    }
+    set_case_analysis 0 [get_ports $::case_ports]
     repair_timing -setup -few_cells -setup_margin 0
     if {[worst_slack -max -corner slow] < 0} {
         delay_late_captures 0.05
@@ -160,17 +189,6 @@ proc eco_round {round} {
         $inst setPlacementStatus PLACED
     }
 
-    # Swap and2_0 cells off npc.2
-    set and2 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
-    set hazards [npc_hazards]
-    foreach inst $hazards {
-        $inst swapMaster $and2
-        if {$inst ni $changed} {
-            lappend changed $inst
-        }
-    }
-    puts "eco: round $round, [llength $hazards] and2_0 cells swapped for npc.2"
-
     set freed 0
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
@@ -187,15 +205,41 @@ proc eco_round {round} {
     }
     puts "eco: round $round, [llength $changed] new or resized cells, wires of $freed nets freed"
 
-    set ::clock_trunk_nets [clock_trunk_nets]
-    set route_hook [flow_env ROUTE_HOOK {}]
-    if {$route_hook ne ""} {
-        uplevel #0 [list source $route_hook]
-    }
+    hold_clock_trunks
     global_route -end_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -output_drc $::flow_build/eco_drc.rpt \
-        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    if {[llength $changed] > 0} {
+        route_detail
+        repair_routed_antennas
+    }
+    return [llength $changed]
+}
+
+# Repair antennas on the detailed routes
+# Repair on the global routes of an incremental session puts jumpers and
+# diodes on hundreds of nets that the round did not touch, while the
+# detailed router cures most violations itself. Only a violation left on
+# the detailed routes gets a diode here, without a margin.
+proc repair_routed_antennas {} {
+    if {[check_antennas] > 0} {
+        repair_antennas $::diode
+        route_detail
+    }
+}
+
+# Route trunks with wire off met3 and met4 again
+proc reroute_trunks {misses} {
+    global_route -start_incremental
+    set names [lsort -unique [lmap miss $misses {lindex $miss 0}]]
+    foreach name $names {
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $names] clock trunk nets routed again"
+    hold_clock_trunks
+    global_route -end_incremental
+    route_detail
 }
 
 # Time the routed design
@@ -209,15 +253,48 @@ report_corners eco_before $flow_build/eco_before_report.txt
 remove_fillers
 set rounds [flow_env ECO_ROUNDS 3]
 for {set round 1} {$round <= $rounds} {incr round} {
-    set failing [failing_checks]
-    puts "eco: $failing failing checks before round $round"
-    if {$failing == 0} {
+    set misses [count_misses]
+    puts "eco: before round $round, [miss_text $misses]"
+    if {[miss_total $misses {slew capacitance setup hold}] == 0} {
         break
     }
-    eco_round $round
+    if {[eco_round $round] == 0} {
+        break
+    }
     extract_corners eco_round$round
 }
-check_antennas -report_file $flow_build/eco_antenna.rpt
+
+# Clean up after the rounds
+# Rerouted nets can break an antenna ratio again, the last round's buffers
+# can miss slew on their extracted wires, and a trunk can be left with wire
+# on met1 or met2. Each pass repairs what is left and routes again, while
+# something is left and the last pass changed something, up to
+# ECO_CLEANUP_PASSES times.
+set passes [flow_env ECO_CLEANUP_PASSES 3]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    set misses [count_misses]
+    puts "eco: before cleanup $pass, [miss_text $misses]"
+    if {[miss_total $misses {slew capacitance antenna trunk}] == 0} {
+        break
+    }
+    set changed 0
+    if {[miss_total $misses {slew capacitance}] > 0} {
+        incr changed [eco_round cleanup$pass]
+    }
+    if {[dict get $misses trunk] > 0} {
+        reroute_trunks [trunk_layer_misses]
+        incr changed
+    }
+    if {[check_antennas] > 0} {
+        repair_routed_antennas
+        incr changed
+    }
+    if {$changed == 0} {
+        puts "eco: cleanup $pass found nothing to change"
+        break
+    }
+    extract_corners eco_cleanup$pass
+}
 
 # Fill again
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -231,7 +308,20 @@ write_verilog $flow_build/eco.v
 
 extract_corners eco
 report_corners eco $flow_build/eco_report.txt
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses left"
+
+# Fail on what is left
+# The database, DEF and netlist are saved above, so a failed stage can still
+# be read.
+set misses [count_misses]
+foreach miss [trunk_layer_misses] {
+    lassign $miss name layer length
+    puts [format "eco: clock trunk %s keeps %.2f um of %s" $name $length $layer]
+}
+puts "eco: left after the last check, [miss_text $misses]"
+set left [miss_total $misses {slew capacitance antenna trunk and2_0}]
+if {$left > 0} {
+    error "eco: $left slew, load, antenna, clock layer or and2_0 misses left"
+}
 
 # Stream out the layout
 set env(QT_QPA_PLATFORM) offscreen

@@ -76,9 +76,11 @@ def rule_clock_layers(layout, lef):
             if wire["layer"] in TRUNK_LAYERS:
                 continue
             for layer, x0, y0, x1, y1 in wire_shapes(layout, lef, {**wire, "vias": []}, lef.layer_widths):
-                if max(x1 - x0, y1 - y0) > LANDING_LENGTH:
+                # Compare on the database grid, so that a shape of exactly the landing length passes
+                length = round(max(x1 - x0, y1 - y0) * layout.dbu) / layout.dbu
+                if length > LANDING_LENGTH:
                     violations += 1
-                    print(f"  clock trunk {name}: {layer} wire of {max(x1 - x0, y1 - y0):.2f} um")
+                    print(f"  clock trunk {name}: {layer} wire of {length:.2f} um")
     print(f"report_rules: rule 1, {len(trunks)} clock trunk nets")
     return violations
 
