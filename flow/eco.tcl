@@ -122,6 +122,110 @@ proc route_detail {} {
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
 
+# Split a clock net at its largest driver
+# A copy of the driver beside the farther half of the loads takes them over,
+# on the same input, so the polarity stays. The old net's wire goes, since
+# its loads changed. The tree's nets are held from repair, so the hold is
+# lifted for the edit and put back.
+proc split_clock_net {inst output} {
+    set net [$output getNet]
+    set box [$inst getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load_box [$iterm getBBox]
+            lappend loads [list [expr {abs([$load_box xMin] - $x0) + abs([$load_box yMin] - $y0)}] $iterm]
+        }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set far [lmap entry [lrange $loads [expr {[llength $loads] / 2}] end] {lindex $entry 1}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        set load_box [$iterm getBBox]
+        incr sum_x [$load_box xMin]
+        incr sum_y [$load_box yMin]
+    }
+    set name "[$inst getName]_split"
+    set copy [odb::dbInst_create $::block [$inst getMaster] $name]
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set input_net [$input getNet]
+    set held [list [$input_net isDoNotTouch] [$net isDoNotTouch]]
+    $input_net setDoNotTouch 0
+    $net setDoNotTouch 0
+    [$copy findITerm [[$input getMTerm] getName]] connect $input_net
+    set copy_net [odb::dbNet_create $::block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $input_net setDoNotTouch [lindex $held 0]
+    $net setDoNotTouch [lindex $held 1]
+    $copy_net setDoNotTouch [lindex $held 1]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts "eco: [$inst getName] at its largest size, [llength $far] of its loads moved to $name"
+}
+
+# Size up clock drivers that miss the slew limit
+# Repair leaves clock nets alone, and the tree stage sizes its taps and
+# leaves on estimated wires, where two downsized taps came out at 0.88 and
+# 0.97 ns once routed (trial 11f). Each clock inverter, buffer or gate whose
+# net has a pin over the 0.75 ns limit at the slow corner goes one size up
+# within its family, and an inverter or buffer at its largest size splits
+# its net.
+proc repair_clock_slew {} {
+    set sizes {clkinv {1 2 4 8 16} clkbuf {1 2 4 8 16} sdlclkp {1 2 4}}
+    set resized 0
+    foreach inst [$::block getInsts] {
+        if {![regexp {^sky130_fd_sc_hd__(clkinv|clkbuf|sdlclkp)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+            continue
+        }
+        set output [$inst findITerm [expr {$family eq "sdlclkp" ? "GCLK" : ($family eq "clkinv" ? "Y" : "X")}]]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} {
+                continue
+            }
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [get_property $pin $property]
+                if {$slew ne "" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+        if {$worst <= 0.75} {
+            continue
+        }
+        set ladder [dict get $sizes $family]
+        set index [lsearch -exact $ladder $size]
+        if {$index < 0 || $index + 1 >= [llength $ladder]} {
+            if {$family ne "sdlclkp"} {
+                split_clock_net $inst $output
+                incr resized
+            }
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${family}_[lindex $ladder [expr {$index + 1}]]]
+        incr resized
+    }
+    puts "eco: $resized clock drivers sized up for slew"
+    return $resized
+}
+
 # Repair, legalize and reroute once
 # Timing margins are zero, so only failing checks are repaired. Slew repair
 # comes first and leaves the nets of paths within 0.5 ns of failing alone,
@@ -154,6 +258,7 @@ proc eco_round {round} {
         set_dont_touch [get_nets $critical]
     }
     unset_case_analysis [get_ports $::case_ports]
+    repair_clock_slew
     repair_design
     if {[llength $critical] > 0} {
         unset_dont_touch [get_nets $critical]
@@ -320,7 +425,10 @@ foreach miss [trunk_layer_misses] {
 puts "eco: left after the last check, [miss_text $misses]"
 set left [miss_total $misses {slew capacitance antenna trunk and2_0}]
 if {$left > 0} {
-    error "eco: $left slew, load, antenna, clock layer or and2_0 misses left"
+    unset_case_analysis [get_ports $case_ports]
+    report_check_types -max_slew -max_capacitance -violators > $flow_build/eco_limits.rpt
+    set_case_analysis 0 [get_ports $case_ports]
+    error "eco: $left slew, load, antenna, clock layer or and2_0 misses left (eco_limits.rpt, eco_antenna.rpt)"
 }
 
 # Stream out the layout
