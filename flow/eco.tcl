@@ -259,6 +259,9 @@ proc eco_round {round} {
     }
     unset_case_analysis [get_ports $::case_ports]
     repair_clock_slew
+    if {$round eq "1"} {
+        delay_early_sinks [flow_env CLOCK_SKEW_SPREAD 0.55]
+    }
     repair_design
     if {[llength $critical] > 0} {
         unset_dont_touch [get_nets $critical]

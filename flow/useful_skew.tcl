@@ -151,3 +151,55 @@ proc delay_late_captures {margin} {
     }
     return $buffers
 }
+
+# Hold back the earliest clock sinks
+# The lightest tap and leaves of the scripted tree bring a few registers in
+# up to 0.74 ns before the latest (trial 11f), which is all of the skew miss.
+# Registers that arrive more than the budget before the latest get a clock
+# buffer of their own in front of their clock pins, one for each leaf net.
+# Port registers are left alone, since their arrival sets the port budgets.
+# Returns the new cells.
+proc delay_early_sinks {budget} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        if {[get_property $pin lib_pin_name] eq "clk1"} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            lappend arrivals [list $pin $arrival]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+    set groups [dict create]
+    foreach entry $arrivals {
+        lassign $entry pin arrival
+        if {$arrival >= $latest - $budget} {
+            continue
+        }
+        set inst [get_cells -of_objects $pin]
+        if {[port_register $inst]} {
+            puts "clock skew: [get_full_name $inst] is a port register"
+            continue
+        }
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffers {}
+    dict for {net pins} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $pins]
+        set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+        lappend buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pins \
+            -location $location -buffer_name early_hold -net_name early_hold_net]
+        puts [format "clock skew: %d clock pins of %s behind a clkbuf_2" $count $net]
+    }
+    return $buffers
+}
