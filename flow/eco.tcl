@@ -179,9 +179,13 @@ proc split_clock_net {inst output} {
 # Repair leaves clock nets alone, and the tree stage sizes its taps and
 # leaves on estimated wires, where two downsized taps came out at 0.88 and
 # 0.97 ns once routed (trial 11f). Each clock inverter, buffer or gate whose
-# net has a pin over the 0.75 ns limit at the slow corner goes one size up
-# within its family, and an inverter or buffer at its largest size splits
-# its net.
+# net has a pin over 0.72 ns at the slow corner goes one size up within its
+# family (the sign-off's extraction put hclk leaf pins at 0.757 ns that this
+# stage's own put under 0.75 ns). A net that drives register clock pins is
+# held to 0.2 ns at the slow corner, which is about 140 ps at the typical
+# corner where the clock-pin limit is 150 ps. An inverter or buffer at its
+# largest size splits its net.
+set leaf_slew_limit [flow_env CLOCK_LEAF_SLEW 0.2]
 proc repair_clock_slew {} {
     set sizes {clkinv {1 2 4 8 16} clkbuf {1 2 4 8 16} sdlclkp {1 2 4}}
     set resized 0
@@ -195,10 +199,14 @@ proc repair_clock_slew {} {
             continue
         }
         set worst 0.0
+        set limit 0.72
         foreach iterm [$net getITerms] {
             set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             if {$pin eq ""} {
                 continue
+            }
+            if {[$iterm isInputSignal] && [get_property $pin is_register_clock]} {
+                set limit $::leaf_slew_limit
             }
             foreach property {slew_max_rise slew_max_fall} {
                 set slew [get_property $pin $property]
@@ -207,7 +215,7 @@ proc repair_clock_slew {} {
                 }
             }
         }
-        if {$worst <= 0.75} {
+        if {$worst <= $limit} {
             continue
         }
         set ladder [dict get $sizes $family]

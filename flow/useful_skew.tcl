@@ -157,6 +157,8 @@ proc delay_late_captures {margin} {
 # up to 0.74 ns before the latest (trial 11f), which is all of the skew miss.
 # Registers that arrive more than the budget before the latest get a clock
 # buffer of their own in front of their clock pins, one for each leaf net.
+# It is a clkbuf_8, because a clkbuf_2 on 16 registers reached 342 ps of
+# clock-pin slew at the typical corner (run 12 trial).
 # Port registers are left alone, since their arrival sets the port budgets.
 # Returns the new cells.
 proc delay_early_sinks {budget} {
@@ -197,9 +199,9 @@ proc delay_early_sinks {budget} {
         }
         set count [llength $pins]
         set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
-        lappend buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pins \
+        lappend buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
             -location $location -buffer_name early_hold -net_name early_hold_net]
-        puts [format "clock skew: %d clock pins of %s behind a clkbuf_2" $count $net]
+        puts [format "clock skew: %d clock pins of %s behind a clkbuf_8" $count $net]
     }
     return $buffers
 }
