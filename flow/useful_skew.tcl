@@ -160,6 +160,7 @@ proc delay_late_captures {margin} {
 # It is a clkbuf_8, because a clkbuf_2 on 16 registers reached 342 ps of
 # clock-pin slew at the typical corner (run 12 trial).
 # Port registers are left alone, since their arrival sets the port budgets.
+# Clock nets are held from repair, so the hold is lifted for the insertion.
 # Returns the new cells.
 proc delay_early_sinks {budget} {
     set arrivals {}
@@ -199,8 +200,12 @@ proc delay_early_sinks {budget} {
         }
         set count [llength $pins]
         set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+        set db_net [$::block findNet $net]
+        set held [$db_net isDoNotTouch]
+        $db_net setDoNotTouch 0
         lappend buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
             -location $location -buffer_name early_hold -net_name early_hold_net]
+        $db_net setDoNotTouch $held
         puts [format "clock skew: %d clock pins of %s behind a clkbuf_8" $count $net]
     }
     return $buffers
