@@ -92,6 +92,8 @@ proc count_misses {} {
         capacitance [sta::max_capacitance_violation_count]]
     set_case_analysis 0 [get_ports $::case_ports]
     dict set misses antenna [check_antennas -report_file $::flow_build/eco_antenna.rpt]
+    detailed_route -check_only -output_drc $::flow_build/eco_drc.rpt -verbose 0
+    dict set misses route [drt::detailed_route_num_drvs]
     dict set misses trunk [llength [trunk_layer_misses]]
     dict set misses and2_0 [llength [and2_0_cells]]
     dict set misses setup [expr {[worst_slack -max -corner slow] < 0}]
@@ -181,11 +183,10 @@ proc split_clock_net {inst output} {
 # 0.97 ns once routed (trial 11f). Each clock inverter, buffer or gate whose
 # net has a pin over 0.72 ns at the slow corner goes one size up within its
 # family (the sign-off's extraction put hclk leaf pins at 0.757 ns that this
-# stage's own put under 0.75 ns). A net that drives register clock pins is
-# held to 0.2 ns at the slow corner, which is about 140 ps at the typical
-# corner where the clock-pin limit is 150 ps. An inverter or buffer at its
-# largest size splits its net.
-set leaf_slew_limit [flow_env CLOCK_LEAF_SLEW 0.2]
+# stage's own put under 0.75 ns). An inverter or buffer at its largest size
+# splits its net. Holding the leaf nets to 0.2 ns here as well resized 76
+# clock cells, moved 400 more and left the next round congested (run 12
+# trial), so the typical-corner pin slew is left to the tree stage.
 proc repair_clock_slew {} {
     set sizes {clkinv {1 2 4 8 16} clkbuf {1 2 4 8 16} sdlclkp {1 2 4}}
     set resized 0
@@ -204,9 +205,6 @@ proc repair_clock_slew {} {
             set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             if {$pin eq ""} {
                 continue
-            }
-            if {[$iterm isInputSignal] && [get_property $pin is_register_clock]} {
-                set limit $::leaf_slew_limit
             }
             foreach property {slew_max_rise slew_max_fall} {
                 set slew [get_property $pin $property]
@@ -382,15 +380,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
 # Clean up after the rounds
 # Rerouted nets can break an antenna ratio again, the last round's buffers
-# can miss slew on their extracted wires, and a trunk can be left with wire
-# on met1 or met2. Each pass repairs what is left and routes again, while
-# something is left and the last pass changed something, up to
-# ECO_CLEANUP_PASSES times.
+# can miss slew on their extracted wires, a trunk can be left with wire on
+# met1 or met2, and a detailed route can stop with violations left. Each
+# pass repairs what is left and routes again, while something is left and
+# the last pass changed something, up to ECO_CLEANUP_PASSES times.
 set passes [flow_env ECO_CLEANUP_PASSES 3]
 for {set pass 1} {$pass <= $passes} {incr pass} {
     set misses [count_misses]
     puts "eco: before cleanup $pass, [miss_text $misses]"
-    if {[miss_total $misses {slew capacitance antenna trunk}] == 0} {
+    if {[miss_total $misses {slew capacitance antenna trunk route}] == 0} {
         break
     }
     set changed 0
@@ -403,6 +401,10 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
     if {[check_antennas] > 0} {
         repair_routed_antennas
+        incr changed
+    }
+    if {$changed == 0 && [dict get $misses route] > 0} {
+        route_detail
         incr changed
     }
     if {$changed == 0} {
@@ -434,12 +436,12 @@ foreach miss [trunk_layer_misses] {
     puts [format "eco: clock trunk %s keeps %.2f um of %s" $name $length $layer]
 }
 puts "eco: left after the last check, [miss_text $misses]"
-set left [miss_total $misses {slew capacitance antenna trunk and2_0}]
+set left [miss_total $misses {slew capacitance antenna trunk route and2_0}]
 if {$left > 0} {
     unset_case_analysis [get_ports $case_ports]
     report_check_types -max_slew -max_capacitance -violators > $flow_build/eco_limits.rpt
     set_case_analysis 0 [get_ports $case_ports]
-    error "eco: $left slew, load, antenna, clock layer or and2_0 misses left (eco_limits.rpt, eco_antenna.rpt)"
+    error "eco: $left slew, load, antenna, clock layer, routing or and2_0 misses left (eco_limits.rpt, eco_antenna.rpt, eco_drc.rpt)"
 }
 
 # Stream out the layout
