@@ -23,7 +23,7 @@ export DESIGN_TOP    := $(TOP)
 
 SDC_FILES  := $(sort $(wildcard constraints/*.sdc))
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RULES      := $(sort $(wildcard flow/rules/*))
+RULES      := $(sort $(wildcard flow/rules/*.tcl flow/rules/*.py))
 KIT_STAMP  := build/kit.sha
 SETUP      := $(sort $(wildcard flow/setup*.tcl))
 
