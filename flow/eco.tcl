@@ -238,7 +238,9 @@ proc repair_clock_slew {} {
 # because its buffers put 2 ns onto such a path that setup repair did not
 # win back (with a window of 0.2 ns, two buffers still cost 0.2 ns in
 # run 10). A miss left on such a net is then repaired all the same, since
-# the stage must not end with one. Every cell that did not change is locked
+# the stage must not end with one. Slew and load keep 3% in hand, because the
+# sign-off's extraction put 27 data pins at 0.766 ns that this stage's own
+# put under the 0.75 ns limit (run 12 trial). Every cell that did not change is locked
 # while the new ones are legalized, so its wires stay valid, and only the
 # nets of changed cells are routed again. Returns the count of changed cells.
 proc eco_round {round} {
@@ -268,14 +270,14 @@ proc eco_round {round} {
     if {$round eq "1"} {
         delay_early_sinks [flow_env CLOCK_SKEW_SPREAD 0.55]
     }
-    repair_design
+    repair_design -slew_margin 3 -cap_margin 3
     if {[llength $critical] > 0} {
         unset_dont_touch [get_nets $critical]
     }
     set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     if {$left > 0} {
         puts "eco: round $round, $left slew and load misses on nets near failing paths"
-        repair_design
+        repair_design -slew_margin 3 -cap_margin 3
     }
     set_case_analysis 0 [get_ports $::case_ports]
     repair_timing -setup -few_cells -setup_margin 0
@@ -420,6 +422,20 @@ add_global_connection -net vccd1 -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net vssd1 -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
 check_placement -verbose
+
+# Give clock nets names of their own
+# The tree script names a cell's output net after the cell, and the
+# sign-off's extraction left 379 such nets without parasitics (run 12
+# trial), so every net that shares its name with a cell gets a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from their cells"
 
 save_stage eco
 write_verilog $flow_build/eco.v
