@@ -126,9 +126,11 @@ the layout check that shows the fix works.
        synthesis recipe can give 1.8 times the cells of an area recipe, so
        the count that sets CANDIDATES depends on the recipe.
      - medium
-     - ``cells`` stays at 76,000, a ceiling at twice the estimate. The count
-       that sets CANDIDATES is the sign-off's logic-cell figure from the
-       first synthesis with the flow's own settings.
+     - ``cells`` is a ceiling at twice the planned size. The count that
+       sets CANDIDATES is the sign-off's logic-cell figure from the first
+       synthesis with the flow's own settings. That synthesis gave 26,040
+       cells at the maximum CANDIDATES, so the plan now takes about 26,000
+       cells and the ceiling is 52,000.
      - Run 1 in ``runs/`` (first synthesis), which records the count and
        keeps CANDIDATES at 8, the value nearest the estimate
 

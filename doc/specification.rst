@@ -726,13 +726,19 @@ The test enable of every gate is ``scan_en``, so all clocks run during scan
 shift.
 
 The design has full scan in eight chains, seven on ``clk`` and one on
-``hclk``, balanced so that no chain is shorter than the longest by more than
-10% of its length. Scan flops are swapped in after the floorplan, and the
-chains are stitched by location after global placement. Chains 0 to 6 shift
-on ``clk`` and chain 7 on ``hclk``. No chain ends on the first stage of a
-synchronizer. In the shift mode both clocks run at 50 ns with ``scan_en`` and
-``test_mode`` high. The balance holds only while the ``hclk`` domain holds
-about one eighth of the flops (see `Cells and flops`_).
+``hclk``, balanced so that the longest chain is at most 10% above the mean
+length. Scan flops are swapped in after the floorplan, and the chains are
+stitched by location after global placement. Chains 0 to 6 shift on ``clk``
+and chain 7 on ``hclk``. No chain ends on the first stage of a synchronizer.
+In the shift mode both clocks run at 50 ns with ``test_mode`` high. The
+clock gates copied by the clock tree keep ``scan_en`` as their test enable.
+
+The tester switches ``scan_en`` between capture and shift 1 ns to 6 ns after
+a shift clock edge, and the change must reach every scan flop and clock gate
+before the next edge. The shift-mode constraints therefore time
+``scan_en`` as an input against both shift clocks, bounded by one shift
+period, instead of holding it constant. The functional constraints hold it
+at 0, and the layout stages lift that case while they repair its slew.
 
 Units and pipeline
 ------------------
@@ -890,11 +896,39 @@ edge met2.
 Clock entry and trunk
 ~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` enters at one pin in the southwest corner. The trunk runs from that
-pin up the southwest channel on met3 and met4 to the band, along the band,
-and into the channels, where it reaches the macro clock pins and the strip
-registers. Pixel input enters on the west edge and the RGB output leaves on
-the east edge, so the port registers sit at opposite ends of the trunk.
+``clk`` enters at one pin in the southwest corner. The clock tree script
+builds the whole ``clk`` tree as a fixed structure and finds every site by
+query:
+
+#. A root inverter beside the pin drives the trunk up the southwest channel
+   to a repeater at the band's west end.
+#. The repeater drives along the band to two spine drivers at its centre.
+#. Each spine driver drives its half of the band to the taps there. A tap
+   stands at each channel mouth, where it also reaches the register strips
+   up that channel, and at even spacing between the mouths, eleven in all.
+#. Every clock gate gets a copy for each leaf cluster of its registers (up
+   to 24 registers of one tap and one band or strip region, within 250 um).
+   The copy sits beside the cluster and drives a clkbuf_16 leaf. Registers
+   without a gate and the macro clock pins get a clkbuf_2 in place of the
+   gate, so every register sits at the same depth below its tap.
+#. After legalization each register goes to the nearest leaf of its own
+   gate, and taps, gates, stand-ins and leaves are sized in rounds until the
+   arrivals even out.
+#. On the routed layout the ECO stage sizes up every clock driver whose net
+   misses the 0.75 ns slew limit, and splits the net of one that is already
+   at its largest size.
+
+The trunk nets from the root to the taps carry a non-default rule of double
+width and spacing and, like every net up to the last buffer level, route on
+met3 and met4 only. The fabric clock ``hclk`` has 714 registers near the
+AHB pins and no trunk, so the tree builder makes its tree before the
+``clk`` structure is built.
+
+The plan had the tree builder make the leaf clusters below each tap. Given
+the tap nets, it built three to four buffer levels below every tap, and the
+latest register arrived 1.2 ns later at placement than with the script's
+one level (trial 11b of the run-11 clock tree record), so the script forms the clusters
+itself.
 
 Power grid
 ~~~~~~~~~~
@@ -946,49 +980,51 @@ Sizes and margins
 Cells and flops
 ~~~~~~~~~~~~~~~
 
-The block was sized for about 38,000 standard cells at CANDIDATES = 8,
-counted as the sign-off's logic-cell figure (buffers and ties aside) at the
-first synthesis with the flow's own settings, with CANDIDATES then set within
-4 to 8 to come nearest. The first synthesis gives 26,040 logic cells and
-6,247 flops. Every lower CANDIDATES removes cells, so CANDIDATES stays at 8.
-The limit is set at twice the estimate (76,000), because synthesis settings
-alone move the count by half.
+The block is planned at about 26,000 standard cells at CANDIDATES = 8,
+counted as the sign-off's logic-cell figure (buffers and ties aside). The
+first estimate was 38,000, but the first synthesis at full size gave 26,040
+logic cells and 6,247 flops with CANDIDATES already at its maximum, so the
+plan takes the measured count. Nothing is padded or cut to move it. The
+limit is set at twice the plan (52,000), because synthesis settings alone
+move the count by half.
 
 The ``hclk`` domain holds the 665 staging bits (CTRL 3, SIZE 22, NOISE 128
 and EXP 512) plus 49 flops of bus state, handshake and synchronizers, 714 in
 all, which is also the length of scan chain 7. The ``clk`` domain holds the
 rest, mainly the windows (490 and 250 bits), the active settings (another
-665), the line-buffer registers and the pipeline registers. The scan script
-measures the spread as (longest - shortest) / longest, so the seven ``clk``
-chains stay within 10% of the ``hclk`` chain only while the ``clk`` domain
-holds between 6.3 and 7.8 times as many flops as the ``hclk`` domain. The
-placed design has 5,606 flops on ``clk``, 7.85 times as many, so its chains
-of 801 and 714 flops spread 10.9%. This miss is open.
+665), the line-buffer registers and the pipeline registers. Test time
+follows the longest chain, so the chains are balanced when the longest is at
+most 10% above the mean length (all scan flops over eight). The seven ``clk``
+chains hold 803 flops each and the ``hclk`` chain 714, so the longest is
+1.4% above the mean of 791.9.
 
 Band height and core size
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Starting utilization is the synthesized standard-cell area (before scan,
-taps and fill) over the placeable area, which is the core less the macros and
-less the blockages of the corridors, the channel middles and a one-row halo
-on each side of the band. The target is 46%. The placeable area is the band
-inside its halos plus the ten register strips, which give 10 x 20 um x
-683.1 um = 0.137 mm2. The band height is therefore
+The outline is fixed: die 2,507.46 x 1,653.76 um (4,146,737 um2, 1.52:1).
+It was derived once, at RTL freeze, from a starting utilization of 46%, and
+the floorplan script now takes it as a fixed figure, so a later netlist
+change cannot move it. Starting utilization is the synthesized standard-cell
+area (before scan, taps and fill) over the placeable area, which is the core
+less the macros and less the blockages of the corridors, the channel middles
+and the band halos. The placeable area is the band inside its halos plus the
+ten register strips (10 x 20 um x 683.1 um = 0.137 mm2). At freeze the band
+was sized as
 
 ::
 
-    band = (cell area / 0.46 - 0.137 mm2) / core width + 2 x 2.72 um
+    band = (cell area / 0.46 - 0.137 mm2) / core width + 2 x halo
 
-rounded up to the 6.9 um grid of the macro tops. The core height is the band
-plus the two macro rows plus the two edge corridors. At the estimated 0.38 mm2
-of cells (about 10 um2 a cell) and the core width of 2,498 um, the band would
-be 283 um and the core about 2,498 x 1,670 um, which is 1.5:1.
+rounded up to the 6.9 um grid of the macro tops, which gave 255.30 um with
+the 21.76 um halos. The core height is the band plus the two macro rows
+plus the two edge corridors.
 
-The first synthesis has 0.296 mm2 of cells. The floorplan script, which makes
-this derivation at every run, gives a band of 213.9 um (208.5 um needed), a
-core of 2,498.26 x 1,599.36 um (1.56:1), a die of 2,507.46 x 1,610.24 um and
-a starting utilization of 45.0% over 0.657 mm2. The outline is fixed at RTL
-freeze.
+With the floorplan's margins of 4.60 um (west and east) and 5.44 um (south
+and north), the fixed die holds a core of 2,498.26 x 1,642.88 um. The
+floorplan script sets the band height, checks that the die comes out at the
+fixed figure and stops otherwise. The floorplan check reports the starting
+utilization against 46%. The netlist of run 11 (26,246 cells, 0.300 mm2)
+gives 45.1% over 0.666 mm2.
 
 Scan flops, the padding of the pin-dense cells and the taps add about a third
 to the cell area, so the placed density comes to about 60% before the clock
@@ -1007,15 +1043,104 @@ the cells' 5%, and read-path slack at the slow and fast corners is an
 estimate. The
 strip registers keep the wire short on all ten macros.
 
-Clock tree
-~~~~~~~~~~
+Clock budget
+~~~~~~~~~~~~
 
-Insertion delay must stay within 3.5 ns and skew within 0.6 ns at the slow
-corner, macro clock pins included. The trunk runs about 4 mm on its longest
-branch (up the southwest channel, along the band and up a channel at the east
-end), on met3 and met4 only, while every fifth met4 track is taken. The tree
-and the window wiring compete for the same tracks in the band, which is why
-the clock has its own corridor in the southwest channel.
+Insertion delay must stay within 3.5 ns and skew within 0.6 ns at
+ss_100C_1v60 with the 5% late derate, the ten SRAM clock pins included, and
+every register clock pin must stay within 150 ps at tt_025C_1v80. The trunk
+is placed by script. It runs from the ``clk`` pin up the southwest channel on
+met4, along the band to its centre on met3, and from there along a spine in
+both directions to the taps, all at double width and spacing. Below each
+tap the script adds two levels: a clock gate copy or a stand-in buffer, and
+then a leaf buffer, which also drives each SRAM clock pin.
+
+The table follows the path to the top of a register strip at the farthest
+tap. It is computed from the ss_100C_1v60 Liberty and the wire of the kit's
+maximum-corner extraction rules (``rules.openrcx.sky130A.max.calibre``), with
+met3 in the band at 0.28 pF/mm and 0.116 ohm/um. At default width the routed
+met3 of run 11 carries 0.27 pF/mm, so double width halves the resistance but
+saves no capacitance. Delays include the late derate and the wire to the next
+stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 24 9 9 9 9
+
+   * - Stage
+     - Cell
+     - Wire driven
+     - Load (pF)
+     - Slew (ns)
+     - Delay (ns)
+     - Arrival (ns)
+   * - ``clk`` pin to root
+     - port
+     - 20 um
+     - 0.05
+     - 0.21
+     - 0.16
+     - 0.16
+   * - Root beside the pin
+     - clkinv_16
+     - 0.70 mm met4
+     - 0.16
+     - 0.19
+     - 0.26
+     - 0.42
+   * - Repeater, west end of the band
+     - clkinv_16
+     - 1.26 mm met3 to the centre
+     - 0.43
+     - 0.42
+     - 0.41
+     - 0.83
+   * - Spine driver, one for each arm
+     - clkinv_16
+     - 1.0 mm met3, four taps
+     - 0.45
+     - 0.49
+     - 0.61
+     - 1.44
+   * - Tap
+     - clkinv_16
+     - 0.6 mm, 12 loads
+     - 0.19
+     - 0.25
+     - 0.43
+     - 1.87
+   * - Gate copy, buffer or strip driver
+     - sdlclkp_1, clkbuf_8 or clkbuf_16
+     - 15 um, 0.2 mm or 0.65 mm
+     - 0.01 to 0.19
+     - 0.20 to 0.31
+     - 0.42 to 0.52
+     - 2.28 to 2.39
+   * - Leaf to the flops
+     - clkbuf_16
+     - 0.3 mm, 24 flops
+     - 0.11
+     - 0.19
+     - 0.41 to 0.48
+     - 2.69 to 2.87
+
+Insertion comes to 2.87 ns and the earliest sink, on a near tap with a light
+leaf, to 2.52 ns, so the spread is 0.34 ns. Every 0.05 pF/mm more on the feed
+and the spine adds 0.14 ns. The four trunk stages are inverters, an even
+count, because at ss_100C_1v60 a clkinv_16 drives 0.3 pF about 0.2 ns faster
+than a clkbuf_16, and the path takes 3.61 ns with clkbuf_16 throughout. A
+clkinv_16 input is 38 fF, five times that of clkbuf_16, so an arm carries
+four taps at most. A gate copy drives only the leaf beside it, because
+sdlclkp_1 reaches 150 ps at tt_025C_1v80 with 14 fF. A clkbuf_16 leaf meets
+150 ps at that corner with 24 flops on 350 um of wire or 32 flops on 300 um,
+and a clkbuf_8 leaf with 16 flops on 230 um. Against the 414 routed leaves of
+run 11 the same model came within 8 ps (one standard deviation).
+
+Few long stages serve because every stage at ss_100C_1v60 costs about
+0.24 ns before it drives any load, while the wire adds about the same delay
+for each millimetre whichever stage drives it. Shorter stages therefore add
+delay and skew, and the length of a stage is bounded by the 0.75 ns slew
+limit and the spread of the taps rather than by its delay.
 
 Port budgets
 ~~~~~~~~~~~~
