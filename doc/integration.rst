@@ -4,31 +4,116 @@ nr_demosaic integration notes
 ``nr_demosaic`` is delivered as a hard block for the camera ISP. It sits
 between the defect-correction block on its west side and colour correction on
 its east side, with the AHB-Lite fabric and the test controller to the south.
-The block is flat, with ten SRAM macros in two rows and its logic in a band
-between them. The abstract LEF gives its outline. Signals use met1 to met4,
-and met5 carries only power. The design itself is described in "nr_demosaic
-specification" and its ports and registers in "nr_demosaic ports and
-registers".
+The block is flat, with ten SRAM macros in two rows of five and its logic in a
+band between them. Signals use met1 to met4, and met5 carries only the supply
+straps. The design itself is described in "nr_demosaic specification" and its
+ports and registers in "nr_demosaic ports and registers".
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-``clk`` (78 MHz) enters at one pin in the southwest corner and comes from the
-chip's clock generator. The block builds its own tree with insertion delay at
-most 3.5 ns and skew at most 0.6 ns at the slow corner. Its port budgets are
-given from the mean clock arrival at the port registers, so you must balance
-the chip's clock to the block's mean insertion delay, which the Liberty
-models include in their arcs. ``hclk`` (50 MHz) is asynchronous to ``clk``.
-The block synchronizes every crossing itself, and its constraints bound each
-crossing path to one core period and check no hold between the clocks. The
-chip therefore needs no timing relation between them.
+The die is 2,507.46 x 1,653.76 um, fixed since RTL freeze, and the abstract
+LEF gives it with its origin at the lower left corner. Each interface has an
+edge of its own, and every pin sits on the block's boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 8 22 28
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position in run 12 (um)
+     - Neighbour
+   * - West
+     - ``pix_in_*`` (13)
+     - met3
+     - y 797.15 to 813.77
+     - defect-correction block, adjacent
+   * - East
+     - ``rgb_out_*`` (33)
+     - met3
+     - y 833.87 to 877.69
+     - colour correction, across a channel
+   * - South
+     - AHB-Lite with ``hclk`` and ``hresetn`` (88)
+     - met2
+     - x 987.78 to 1,113.96
+     - fabric, at the mouth of the south wide channel
+   * - South, west of the AHB group
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (18)
+     - met2
+     - x 942.70 to 982.40
+     - test controller
+   * - South, southwest corner
+     - ``clk``, ``rst_n``
+     - met2
+     - x 82.5 to 83.56
+     - clock generator and reset controller
+
+The pixel and RGB pins lie within the height of the band, so the two pixel
+interfaces face each other across the block. The positions are those of the
+abstract built in run 12, and ``views/nr_demosaic.lef`` always holds the
+current ones.
+
+Clocks
+------
+
+``clk`` (78 MHz, 12.82 ns) enters at its one pin in the southwest corner and
+comes from the chip's clock generator. The block builds its own tree from that
+pin, up the southwest channel on met3 and met4, along the band and into the
+channels, so the chip only has to bring the clock to the pin. ``hclk``
+(50 MHz, 20 ns) enters with the AHB group and is asynchronous to ``clk``. The
+block synchronizes every crossing itself, and its constraints bound each
+crossing path to one core period and check no hold between the clocks, so the
+chip needs no timing relation between them.
+
+The specification limits ``clk`` insertion delay to 3.5 ns and skew to 0.6 ns
+at the slow corner, macro clock pins included. The figures below are those of
+run 12, the release layout, on its extracted parasitics with the 5% late
+derate. The ``clk`` skew misses its limit by 0.021 ns, and the ``hclk``
+registers spread over 2.6 ns because the tree builder does not balance the
+gated ``hclk`` branches against the ungated registers. Both are open items of
+the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at ss_100C_1v60
+     - Limit
+     - ``clk``
+     - ``hclk``
+   * - Insertion delay, latest sink
+     - 3.5 ns (``clk``)
+     - 3.473 ns
+     - 3.991 ns
+   * - Earliest sink
+     - -
+     - 2.852 ns
+     - 1.362 ns
+   * - Skew, macros included
+     - 0.6 ns (``clk``)
+     - 0.621 ns
+     - 2.629 ns
+
+The port budgets are given from the mean clock arrival at the port registers.
+The timing models carry the insertion delay of both clocks
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins) and
+count it into every port arc, so your timing of the chip sees the block's tree
+without further settings. Balance the chip's clock to the block's mean
+insertion delay, which lies between those two figures.
+
+Resets
+------
 
 Each clock domain has its own reset, and either may be asserted alone:
 
-- ``rst_n`` resets the core. Assertion is asynchronous. Release is
-  synchronized inside the block, so you can release it at any time. The
-  active settings survive it, so the first frame after it runs on the
-  settings that software last committed.
+- ``rst_n`` resets the core. Assertion is asynchronous, and release is
+  synchronized inside the block, so you can release it at any time. Hold it
+  low for at least 10 ``clk`` cycles while ``hclk`` runs. The active settings
+  survive it, so the first frame after it runs on the settings that software
+  last committed.
 - ``hresetn`` resets the AHB slave and the staging registers directly. Its
   release must be synchronous to ``hclk``, as the AMBA convention requires,
   and it must be held low for at least two ``hclk`` cycles.
@@ -39,155 +124,324 @@ asserted together. Assert both at power-up, overlapping for at least two
 with a flag that ``hresetn`` clears and the first ``hclk`` edge after its
 release sets, so keep a rising ``rst_n`` at least 2 ns from a falling
 ``hresetn``, and a falling ``rst_n`` at least 2 ns from the first ``hclk``
-rising edge after a rising ``hresetn``. Software can program the block as soon as
-``hresetn`` is released, before the sensor sends its first frame.
+rising edge after a rising ``hresetn``. Software can program the block as soon
+as ``hresetn`` is released, before the sensor sends its first frame.
 
-In the shift mode ``test_mode`` is high. ``rst_n`` then acts directly on every
-core flop, and ``hresetn`` on the fabric side alone.
+In test mode (``test_mode`` high) the reset synchronizers pass ``rst_n``
+straight through, so ``rst_n`` acts directly on every core flop and the
+tester controls every reset in the ``clk`` domain. ``hresetn`` is then kept
+out of the settings reset and acts on the fabric side alone. Hold
+``test_mode`` low in functional operation.
 
-Ports and edges
----------------
+Port budgets
+------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 30 45
-
-   * - Edge
-     - Group
-     - Neighbour
-   * - West
-     - ``pix_in_*``
-     - defect-correction block, adjacent
-   * - East
-     - ``rgb_out_*``
-     - colour correction, across a channel
-   * - South
-     - AHB-Lite, ``hclk``, ``hresetn``
-     - fabric
-   * - South, west of the AHB group
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - test controller
-   * - Southwest corner
-     - ``clk``, ``rst_n``
-     - clock generator and reset controller
-
-The timing budget of each port is in the port table of "nr_demosaic ports and
-registers". Every port has a buffer at the boundary. The budgets assume a
-sky130_fd_sc_hd__buf_4 driving each input and a 10 fF load on each output,
-except the RGB outputs, which drive 40 fF across the channel. If your wiring
-differs, the budgets must be agreed again, because the block was closed
-against these figures. Hold at the input ports is checked at the fast corner
-with a zero minimum input delay.
-
-Views handed off
-----------------
-
-You get every view with ``make views``, which writes them into
-``build/views/``. The target runs after the ECO stage, or after finishing where
-the flow has no ECO script, and reads the last routed database
-(``build/flow/eco.odb``, else ``build/flow/finish.odb``).
+Input and output delays count from the mean clock arrival at the port
+registers. The budgets assume a sky130_fd_sc_hd__buf_4 driving each input and
+a 10 fF load on each output, except the RGB outputs, which drive 40 fF across
+the channel. Every port has a buffer at the boundary. If your drivers, loads
+or wiring differ, the budgets must be agreed again, because the block was
+closed against these figures. Hold at the input ports is checked at the fast
+corner with a zero minimum input delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 35 40
+   :widths: 30 12 22 36
 
-   * - View
-     - File
+   * - Ports
+     - Clock
+     - Budget outside the block
      - Notes
-   * - GDS
-     - ``build/views/nr_demosaic.gds``
-     - the layout streamed from the same database, with the SRAM layouts
-       merged in and the pin shapes on the drawing datatype as well
-   * - Abstract LEF
-     - ``build/views/nr_demosaic.lef``
-     - 154 signal pins and the supply pins ``vccd1`` and ``vssd1``; the met4
-       obstructions are the block's exact met4 shapes, so the reserved tracks
-       stay open
-   * - Liberty, slow corner
-     - ``build/views/nr_demosaic_ss_100C_1v60.lib``
-     - ss_100C_1v60, from the routed block with extracted parasitics
-   * - Liberty, fast corner
-     - ``build/views/nr_demosaic_ff_n40C_1v95.lib``
-     - ff_n40C_1v95, from the routed block with extracted parasitics
-   * - Scan-inserted netlist
-     - ``build/views/nr_demosaic.v``
-     - the routed netlist with the scan chains, without supply pins, for the
-       chip's simulation and test
-   * - SPEF
-     - ``build/views/nr_demosaic_slow.spef``,
-       ``build/views/nr_demosaic_fast.spef``
-     - extracted with the kit's maximum and minimum RC rules
-   * - SDC
-     - ``build/views/nr_demosaic.sdc``, ``constraints/func.sdc``,
-       ``constraints/shift.sdc``
-     - the functional constraints as applied to the Liberty models, and the
-       source files of both modes
-   * - Manufacturability rules
-     - ``flow/rules/apply_rules.tcl``, ``flow/rules/report_rules.py``
-     - the script that applies the rules to the kit, and the script that
-       reports them on the routed database
+   * - ``pix_in_*``
+     - ``clk``
+     - input delay 5.1 ns
+     - leaves 7.32 ns for the path to the input register
+   * - ``rgb_out_*``
+     - ``clk``
+     - output delay 5.8 ns, 40 fF
+     - leaves 6.62 ns for the output path
+   * - AHB inputs and ``hresetn``
+     - ``hclk``
+     - input delay 10 ns
+     - ``hresetn`` recovery and removal against ``hclk``
+   * - AHB outputs
+     - ``hclk``
+     - output delay 10 ns, 10 fF
+     - every output straight from a flop or a registered multiplexer
+   * - ``rst_n``
+     - none
+     - at most 10 ns of wire (25 ns in shift)
+     - no hold check, since release is synchronized
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - 20 ns in shift, 6 ns in functional mode
+     - chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+   * - ``scan_en``
+     - both
+     - 6 ns after the shift clock edge, in shift
+     - held low in functional mode
+   * - ``test_mode``
+     - none
+     - static
+     - held low in functional mode
 
-Each Liberty model is written in a session that loads only its own corner,
-because with both corners loaded the fast model takes the slow clock-to-output
-delays. The models are written from a copy of the functional constraints
-without the ``set_driving_cell`` line (``build/views/sdc/``), since the model
-would otherwise count the buf_4 driver of the clock ports into every arc. At
-the chip your own drivers take its place. The crossing bounds between ``clk``
-and ``hclk`` name an end clock, which a timing model cannot hold, so they are
-left out of the models. A port path that crosses between the clocks can
-therefore look tighter in the models than in the block's own sign-off.
-
-The target ends with ``scripts/check_views.py``. It fails when a view is
-missing or empty, when a copied constraint file still sets a driving cell, or
-when the pins of the abstract differ from the ports of the netlist.
-
-The SRAM Liberty model covers only the typical corner. Timing through the
-macros at the slow and fast corners is therefore an estimate, and so is any
-figure in the slow and fast Liberty views that passes through a macro.
-
-Scan
-----
-
-The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
-Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. The scan record
-in ``runs/`` gives the length of each chain. Clock gates are transparent while
-``scan_en`` is high.
-
-To shift, drive ``scan_en`` and ``test_mode`` high and run both clocks at
-50 ns. For capture, drop ``scan_en`` and keep ``test_mode`` high, so that the
-reset pins still act directly. No chain ends on the first stage of a
-synchronizer.
+The timing models give each port's own capacitance, which counts the wire
+from the pin to its boundary buffer, and its slew limit, derived from the
+block's 0.75 ns limit at that buffer. On the trial layout of run 15's record the capacitance reached 86 fF
+and the limit fell to 0.69 ns, both on the AHB address and write data inputs.
 
 Power
 -----
 
-The supply pins ``vccd1`` and ``vssd1`` are the ends of the block's east-west
-met5 stripes on its west and east edges. Connect both edges, because the IR
-analysis feeds the grid from both.
+The supply pins ``vccd1`` and ``vssd1`` are met5 straps that run across the
+whole block from the west edge to the east edge. The abstract gives each strap
+in full as a pin shape, so you can connect at either end. Connect both ends,
+because the IR analysis feeds the grid at the west and east pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Straps (y in um, run 12)
+     - ``vccd1``
+     - ``vssd1``
+   * - South macro row rings, 1.6 um
+     - 19.43, 691.27
+     - 16.03, 694.67
+   * - Band, 3.2 um, 40 um pitch each
+     - 731.2 to 891.2
+     - 751.2 to 911.2
+   * - North macro row rings, 1.6 um
+     - 957.83, 1,629.67
+     - 954.43, 1,633.07
+
+Each number is the lower edge of a strap. No other met5 lies in the block, so
+you may run the chip's own met5 between the straps, keeping the layer's
+spacing to them.
 
 The block holds its static IR drop within 3% of the supply on each rail,
-measured from its own pins with 3 mW in each macro. This is the block's share
-of the chip's budget. The drops of the levels add, so the chip grid up to the
-block's pins must stay within the chip's total limit less the block's 3%. The
-block's sign-off report gives its power at the workload activity.
+54 mV at 1.80 V, measured from its own pins with 3 mW in each macro. This is
+the block's share of the chip's budget. The drops of the levels add, so the
+chip grid up to the block's pins must stay within the chip's total limit less
+the block's 3%. Run 10 measured 0.050% at 97.5 mW on the workload activity,
+30 mW of which is the assumed macro power. Both figures are estimates, because
+the SRAM's power is assumed and not taken from a model.
 
 Reserved met4 tracks
 --------------------
 
-Every fifth met4 track across the whole block carries no wire of the block,
-power stripes included. The met4 tracks are 0.92 um apart, starting 0.46 um
-from the block's west edge, and the reserved ones are tracks 0, 5, 10 and so
-on, 4.6 um apart. You may route the chip's own nets on them. Over a macro the
-track crosses the SRAM's own met4, so the tracks are free only outside the
-macro outlines, which includes the full height of every channel and corridor.
-The routed database shows zero violations of this rule in the rule report.
+Every fifth met4 track across the block carries no wire of the block, power
+stripes included, and belongs to the chip. The kit's met4 tracks are 0.92 um
+apart, starting 0.46 um from the block's west edge. The reserved ones are
+tracks 0, 5, 10 and so on, at x = 0.46 + 4.6 k um for k = 0 to 544, which is
+545 tracks. You may route the chip's own nets on them.
+
+The abstract blocks met4 over the whole block except an opening of 0.55 um on
+each side of every reserved track. The opening takes one minimum-width (0.3 um)
+met4 wire centred on the track, because the blocked strips between openings
+are over 3 um wide and so need 0.4 um of spacing. Vias and wider wires on these
+tracks belong outside the block. Over a macro the track crosses the SRAM's own
+met4, so the abstract closes it there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Reserved tracks in the abstract of run 12
+     - Length
+   * - Open, outside the macros
+     - 286.509 mm, all of the length outside the macros
+   * - Closed, over the ten macros
+     - 614.790 mm
+
+A track that crosses no macro is open over the whole height. One that crosses
+a macro column is open in the corridor below the south row (y 0 to 14.6 um),
+in the band between the rows (y 697.7 to 953 um) and above the north row
+(y 1,636.1 to 1,653.76 um). ``scripts/check_reserved_tracks.py`` lists the
+open spans of every track from the abstract and fails if a track is closed
+outside a macro or open over one.
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The
+views give each chain with its clock, length and flops in shift order
+(``nr_demosaic_scan_chains.json``), written from the scan-inserted netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each (run 12)
+     - Notes
+   * - 0 to 6
+     - ``clk``
+     - 803
+     - none inverting
+   * - 7
+     - ``hclk``
+     - 714
+     - the whole ``hclk`` domain
+
+To shift, drive ``scan_en`` and ``test_mode`` high and run both clocks at
+50 ns. For capture, drop ``scan_en`` and keep ``test_mode`` high, so that the
+reset pins still act directly. Every clock gate is transparent while
+``scan_en`` is high. No chain ends on the first stage of a synchronizer. The
+chains differ in length by 11.1%, against the 10% of the specification,
+because the ``hclk`` domain holds fewer flops than each ``clk`` chain.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the last routed database, the ECO
+stage's (``build/flow/eco.odb``), into ``build/views/``. It checks them, and
+then copies the abstract and both timing models to ``views/``, where they are
+committed. The sign-off holds the committed copies equal to those just built
+(Liberty figures within 1%), so rebuild and commit them together with every
+layout that you hand off. Netlists, GDS, SPEF and SDC are built, not
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - View
+     - File
+     - Contents
+   * - Abstract LEF
+     - ``views/nr_demosaic.lef``
+     - 154 signal pins, the supply straps, and blockages on li1 to met4 over
+       the whole block except the reserved met4 tracks
+   * - Liberty, slow corner
+     - ``views/nr_demosaic_ss_100C_1v60.lib``
+     - ss_100C_1v60 with maximum RC parasitics
+   * - Liberty, fast corner
+     - ``views/nr_demosaic_ff_n40C_1v95.lib``
+     - ff_n40C_1v95 with minimum RC parasitics
+   * - GDS
+     - ``build/views/nr_demosaic.gds``
+     - the routed layout with the SRAM and cell layouts merged in, top cell
+       ``nr_demosaic`` alone
+   * - Scan-inserted netlist
+     - ``build/views/nr_demosaic.v``
+     - the routed netlist with the scan chains, without supply pins
+   * - Scan chains
+     - ``build/views/nr_demosaic_scan_chains.json``
+     - ports, clock, length and flops of each chain, and the pin values for
+       shift and capture
+   * - SPEF
+     - ``build/views/nr_demosaic_rcmax.spef``,
+       ``build/views/nr_demosaic_rcmin.spef``
+     - extracted with the kit's maximum and minimum RC rules
+   * - SDC
+     - ``build/views/nr_demosaic_func.sdc``,
+       ``build/views/nr_demosaic_shift.sdc``
+     - the block's constraints of each mode as signed off, with the port
+       budgets fixed to their reference registers
+   * - SDC of the models
+     - ``build/views/nr_demosaic_model.sdc``
+     - the functional constraints as the timing models were written from them
+
+The timing models are written one corner a session, because with both corners
+loaded the fast model takes the slow clock-to-output delays and hides hold at
+the chip. Each gives setup and hold on every input but the three named below,
+clock to output on every output, the insertion delay of both clocks, and each
+port's capacitance and slew limit. They come from the functional constraints
+with three changes:
+
+- The clock ports have no driving cell, since the model would count it into
+  every arc (0.231 ns on ``clk`` at the slow corner on the trial layout of run 15's record). Your own clock
+  driver takes its place. The other inputs keep the buf_4.
+- ``scan_en`` is not held low, so it gets setup and hold against both clocks
+  for your test modes. Its other arcs are unchanged by this.
+- The crossing bounds between ``clk`` and ``hclk`` name an end clock, which a
+  model cannot hold, so they are left out. A port path that crosses between
+  the clocks can therefore look tighter in the models than in the block's own
+  sign-off.
+
+``test_mode`` has no arcs, because it is held low in the functional mode and
+static in test, and ``htrans[0]`` has none because the slave never reads it.
+``rst_n`` has setup (recovery) against ``clk`` but no hold, because its
+release is synchronized. The models leave the clock uncertainty to you, and
+they give their delays and insertion without the block's 5% derate, so your
+own derate applies to them. Setup and hold already include the derate. In run
+11 the models agreed with the block's own timing within 9 ps on this basis.
+
+``make views`` fails when a view is missing or empty, when the abstract's pins
+or a model's pins differ from the netlist's ports, when a pin is off its edge
+or layer, when an input lacks a setup or hold arc, an output its
+clock-to-output arc or a clock its insertion, when the GDS has another top cell
+or lacks a macro's layout, when the scan listing misses a flop, and when a
+reserved track is closed outside the macros.
+
+Estimates
+---------
+
+The SRAM's Liberty model covers only the typical corner, and the constraints
+derate the macro by 10% instead of the cells' 5% to cover the slow and fast
+corners. Every figure that rests on that model is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Why it is an estimate
+   * - Read-path slack at ss_100C_1v60 and ff_n40C_1v95
+     - the macro's access time is the typical one, derated
+   * - The ``clk`` minimum period in the slow and fast models
+     - it is set by the block's internal paths, the macro read paths among
+       them
+   * - Static IR drop and the block's power
+     - each macro is counted at an assumed 3 mW
+
+No port arc of the models passes through a macro, because every port is
+registered at the boundary.
+
+What you provide and what the block guarantees
+----------------------------------------------
+
+The guarantees are those of a layout that passes the block's sign-off, and
+they hold for views rebuilt from that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - You provide
+     - The block guarantees
+   * - ``clk`` at 12.82 ns and ``hclk`` at 20 ns at their pins, with no
+       relation between them
+     - every crossing synchronized inside the block, each bounded to one core
+       period
+   * - input drive no weaker than a buf_4, output loads of at most 10 fF
+       (40 fF on ``rgb_out_*``), and the port budgets above
+     - setup and hold met at both corners within those budgets
+   * - both resets asserted together at power-up, with the spacing given
+       under Resets, and ``hresetn`` released on an ``hclk`` edge
+     - settings kept through a core reset alone, and no unknown control
+       output after reset
+   * - both ends of every met5 strap connected, within the chip's drop limit
+       less 3%
+     - at most 3% static drop inside the block with 3 mW per macro
+   * - no chip metal on met1 to met4 over the block except on the reserved
+       tracks
+     - every reserved met4 track free outside the macros
+   * - ``scan_en`` and ``test_mode`` held low in functional operation, and
+       the scan setup above in test
+     - eight chains that shift at 50 ns, none ending on a synchronizer
+   * - views rebuilt with ``make views`` from the layout that you hand off
+     - views that the checks above hold to the netlist's ports
 
 Rebuilding
 ----------
 
-You can rebuild the block from a clean checkout with the installed tools. Each layout target runs its own stage on the database of the
-one before, and skips a stage whose inputs have not changed. The build output
-goes to ``build/``, which is never committed.
+You can rebuild the block from a clean checkout with the installed tools.
+Each layout target runs its own stage on the database of the one before, and
+skips a stage whose inputs have not changed. The build output goes to
+``build/``, which is never committed.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +468,9 @@ goes to ``build/``, which is never committed.
      - GDS and the final database
    * - ``make eco``
      - the ECO step on the finished database
+   * - ``make views``
+     - the hand-off views from the last routed database, their checks, and
+       the committed copies in ``views/``
    * - ``make bench``
      - the testbench on the RTL
    * - ``make mutants``
@@ -228,8 +485,6 @@ goes to ``build/``, which is never committed.
      - the four-state simulation after reset
    * - ``make ci``
      - the continuous-integration sequence, through placement
-   * - ``make views``
-     - the hand-off views from the last routed database
    * - ``make rules-report``
      - the three manufacturability rules on the last routed DEF
    * - ``make clock-report``
