@@ -211,6 +211,86 @@ without taps and fill.
      - 0 (deck)
      - 416,322
      - 010_settings_reset.rst
+   * - 11a stock tree builder on this netlist (baseline)
+     - d305ab6
+     - ECO (failed: 45 slew, 4 load misses)
+     - -0.772
+     - -4.738
+     - +0.096
+     - -
+     - -
+     - -
+     - 011_clock_tree.rst
+   * - 11c to 11e own leaf level, clkbuf_16 trunk
+     - working tree
+     - placement, global route
+     - +0.075 (11d, global route)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - 011_clock_tree.rst
+   * - 11f budget structure, clkinv_16 trunk
+     - working tree, kept as 30910ad
+     - finishing
+     - +0.132
+     - 0
+     - +0.078
+     - 0
+     - 0 (router)
+     - -
+     - 011_clock_tree.rst
+   * - 11h taps split by region
+     - working tree
+     - finishing
+     - -0.406
+     - -3.418
+     - +0.073
+     - -
+     - 0 (router)
+     - -
+     - 011_clock_tree.rst
+   * - 11i taps held at clkinv_16, hclk first
+     - working tree
+     - finishing
+     - -1.177
+     - -13.308
+     - +0.082
+     - -
+     - 0 (router)
+     - -
+     - 011_clock_tree.rst
+   * - 11j routed sizing pass on 11f
+     - working tree
+     - ECO trial
+     - -
+     - -
+     - -
+     - -
+     - 73 (router)
+     - -
+     - 011_clock_tree.rst
+   * - 11k to 11m light tap merged, heavy taps split, repair margin kept off critical nets
+     - working tree
+     - routing (stopped or 6,560 router markers)
+     - -1.765 (11k)
+     - -39.231
+     - +0.053
+     - -
+     - 6,560 (11k)
+     - -
+     - 011_clock_tree.rst
+   * - 12 release layout, make signoff --record
+     - 86748cc
+     - sign-off
+     - +0.367
+     - 0
+     - -0.002
+     - 0
+     - 1 (deck, m3.7)
+     - 412,686
+     - 016_release.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
@@ -221,5 +301,10 @@ Trials 10a to 10g ran on the way to run 10 and are described in its record;
 "working tree" means the named commit with the flow change of the row, which
 was committed in 08d4cf2 where it was kept.
 
-``layout.png`` is the routed layout of run 10 (finishing stage), drawn by
-``flow/layout_picture.py``.
+Trials 11a to 11m ran on the way to run 11 and are described in its record;
+"working tree" means the named commit with the tree script of the row.
+
+``layout.png`` is the routed layout of run 12 (finishing stage), drawn by
+``flow/layout_picture.py``. ``placement.png`` (placement by unit) and
+``clock_tree.png`` (the clk tree as built, from the ECO stage) come from
+run 12 too, drawn by ``scripts/draw_pictures.py`` (``make pictures``).
