@@ -97,8 +97,15 @@ Own checks
 ----------
 
 - ``make clock-report``: insertion 3.473 ns (ok), skew 0.621 ns (miss).
-- ``make rules-report``: rules 1, 2 and 3 with 0 violations each (461
-  clock trunk nets).
+- ``make rules-report`` on the ECO stage's DEF, with what each rule
+  counted::
+
+      report_rules: rule 1, 485 clock trunk nets
+      report_rules: rule 2, 12981 padded cells
+      report_rules: rule 3, 74068 met4 shapes
+      RULE 1 clock trunks on met3 and met4: 0 violations
+      RULE 2 padding of pin-dense cells: 0 violations
+      RULE 3 reserved met4 tracks: 0 violations
 - ``make check-floorplan``: pass (utilization 45.1%, die at its fixed
   figure, longest chain 1.4% above the mean).
 - ``make scan-sim`` on the handed-off netlist: 8 of 8 chains shift.
