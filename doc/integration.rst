@@ -286,7 +286,8 @@ views give each chain with its clock, length and flops in shift order
      - the whole ``hclk`` domain
 
 To shift, drive ``scan_en`` and ``test_mode`` high and run both clocks at
-50 ns. For capture, drop ``scan_en`` and keep ``test_mode`` high, so that the
+50 ns, pulsed together. Switch ``scan_en`` between 1 ns and 6 ns after a
+shift clock edge, which is the window the shift-mode constraints time. For capture, drop ``scan_en`` and keep ``test_mode`` high, so that the
 reset pins still act directly. Every clock gate is transparent while
 ``scan_en`` is high. No chain ends on the first stage of a synchronizer. The
 chains differ in length by 11.1%, against the 10% of the specification,

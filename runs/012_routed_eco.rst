@@ -98,6 +98,21 @@ crowding there. The ECO stage now frees and reroutes only the nets of the
 cells that it changed, so a new buffer does not inherit a long detour, and
 its slew is checked on the extracted wire before the stage may end.
 
+Weaknesses found and not mended:
+
+- ``clock_trunk_nets`` and the rule report treat a trunk net that carries an
+  antenna diode as a leaf, so three such nets (``clk`` among them) are held
+  to met3 and met4 by neither; they lie on met3 and met4 today.
+- The route stage lifts the case on ``scan_en`` but not on ``test_mode``
+  for its repair, so the ECO stage finds the ``test_mode`` inverter net
+  (about 730 um up a channel strip) still to repair, and repairing it there
+  crowds the channel mouth.
+- The detours of the band centre come from congestion there (met3 at 97 to
+  101% of its tracks at x 1,160 to 1,360 um in trial 11a); the cure is in
+  placement density, which was not changed.
+- ``ECO_CLEANUP_PASSES`` is not in the layout settings file; the stage's
+  default of three applies.
+
 Not done: the sign-off's extraction is not the stage's own, so a miss can
 still appear at sign-off that the stage did not see (run 12's sign-off
 answers that for this layout).
