@@ -281,6 +281,36 @@ without taps and fill.
      - 6,560 (11k)
      - -
      - 011_clock_tree.rst
+   * - 12a ECO with clkbuf_2 hold-back buffers (release layout)
+     - cfc9e77
+     - ECO, sign-off clocks, electrical, antenna, slack
+     - +0.451
+     - 0
+     - +0.064
+     - -
+     - -
+     - -
+     - 012_routed_eco.rst
+   * - 12b ECO holding every clock leaf to 0.2 ns
+     - bbe3195
+     - ECO (failed: RSZ-3006, then GRT-0232 congestion)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 012_routed_eco.rst
+   * - 12c first sign-off attempt, stopped
+     - 0670351
+     - sign-off (parasitics failed on 379 clock nets)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016_release.rst
    * - 12 release layout, make signoff --record
      - 86748cc
      - sign-off
@@ -290,7 +320,7 @@ without taps and fill.
      - 0
      - 1 (deck, m3.7)
      - 412,686
-     - 016_release.rst
+     - 016_release.rst, 012_routed_eco.rst, 013_npc2_and2_0.rst, 014_scan_enable.rst, 015_views.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
@@ -302,6 +332,8 @@ Trials 10a to 10g ran on the way to run 10 and are described in its record;
 was committed in 08d4cf2 where it was kept.
 
 Trials 11a to 11m ran on the way to run 11 and are described in its record;
+trials 12a to 12c ran on the release layout and are described in the records
+of the ECO stage and of the release;
 "working tree" means the named commit with the tree script of the row.
 
 ``layout.png`` is the routed layout of run 12 (finishing stage), drawn by
