@@ -435,9 +435,15 @@ puts "cts: $moved registers handed to a nearer leaf after legalization, $removed
 # level in the first round and one step up when they arrive that much after
 # it: first the taps, then the gates and stand-ins, then the leaves.
 # Stand-ins may step down into the clock delay cells. A leaf never goes
-# below clkbuf_8, and one over 0.2 ns at the slow corner (about 140 ps at the
-# typical one) is sized up whatever its arrival. A cell moves in one
-# direction only, so the rounds settle.
+# below clkbuf_8, and steps down only where its register pins stay under
+# 0.18 ns at the slow corner: the sign-off's typical-corner pin slew is
+# about the slow one over 1.59 (1.54 to 1.69 on 3,444 clock pins of run 12),
+# so 150 ps there is about 0.23 ns here, and routed wire adds to the
+# estimate. In run 12, 12 leaves stepped down to clkbuf_8 on 18 to 24
+# registers broke 150 ps. A leaf over the bound is sized up whatever its
+# arrival. Every move goes in one direction only, so the rounds settle.
+# Leaves that are over the bound at clkbuf_16 once routed are split by the
+# ECO stage, each with a copy of its gate.
 set ladders {
     tap {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
     gate {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
@@ -445,12 +451,12 @@ set ladders {
         sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
     leaf {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 }
-set leaf_slew [flow_env CLOCK_LEAF_SLEW 0.2]
+set leaf_slew [flow_env CLOCK_LEAF_SLEW 0.18]
 set resized [dict create]
 set targets [dict create]
-proc resize_step {inst step level} {
+proc resize_step {inst step level {force 0}} {
     set key [$inst getName]
-    if {[dict exists $::resized $key] && [dict get $::resized $key] != $step} {
+    if {!$force && [dict exists $::resized $key] && [dict get $::resized $key] != $step} {
         return 0
     }
     set ladder [dict get $::ladders $level]
@@ -491,6 +497,18 @@ proc register_pins {net} {
     return $found
 }
 
+# Worst slew at the register pins of a leaf, which the wire puts above that
+# at the leaf's own output
+proc leaf_pin_slew {cell} {
+    set slew 0.0
+    foreach pin [register_pins [[output_pin $cell] getNet]] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [expr {max($slew, [get_property [get_pins $pin] $property])}]
+        }
+    }
+    return $slew
+}
+
 proc balance_level {cells level margin} {
     if {[llength $cells] == 0} {
         return [list 0 0]
@@ -499,7 +517,7 @@ proc balance_level {cells level margin} {
     foreach cell $cells {
         set output [output_pin $cell]
         set times [lmap pin [register_pins [$output getNet]] {get_property [get_pins $pin] arrival_max_rise}]
-        set slew [get_property [get_pins "[$cell getName]/[[$output getMTerm] getName]"] slew_max_rise]
+        set slew [expr {$level eq "leaf" ? [leaf_pin_slew $cell] : 0.0}]
         lappend arrivals [list $cell [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $slew]
     }
     if {![dict exists $::targets $level]} {
@@ -511,9 +529,16 @@ proc balance_level {cells level margin} {
     foreach entry $arrivals {
         lassign $entry cell arrival slew
         if {$level eq "leaf" && $slew > $::leaf_slew} {
-            incr changed [resize_step $cell 1 $level]
+            incr changed [resize_step $cell 1 $level 1]
         } elseif {$arrival < $median - $margin} {
-            incr changed [resize_step $cell -1 $level]
+            # A leaf steps down only where its pins stay under the bound;
+            # otherwise it goes back up and stays there
+            set stepped [resize_step $cell -1 $level]
+            if {$stepped && $level eq "leaf" && [leaf_pin_slew $cell] > $::leaf_slew} {
+                resize_step $cell 1 $level 1
+                set stepped 0
+            }
+            incr changed $stepped
         } elseif {$arrival > $median + $margin} {
             incr changed [resize_step $cell 1 $level]
         }
@@ -560,23 +585,40 @@ foreach net $trunk_nets {
 
 # Build the hclk tree
 # The fabric clock has 714 registers near the AHB pins and no trunk, so the
-# tree builder makes its whole tree, copying its gates where that helps.
-# The core clock's own tree is complete by now and is left alone.
-set hclk_net [[$block findBTerm hclk] getNet]
-set hclk_nets [list $hclk_net]
-foreach iterm [$hclk_net getITerms] {
-    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-        lappend hclk_nets [[[$iterm getInst] findITerm GCLK] getNet]
+# tree builder makes its whole tree, copying its gates where that helps and
+# balancing the gated branches against the free registers. Given the gate
+# outputs as nets of their own (-clk_nets), it balanced nothing across the
+# gates, and the free port registers came 1.8 ns before the gated ones
+# (run 12). The core clock's tree is complete by now, so every net of it is
+# left out. Leaves hold at most 20 registers within 150 um, and their pins
+# are bounded by the same 0.18 ns as the core clock's leaves.
+proc clock_nets_below {net} {
+    set found [list [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {__(sdlclkp|clkbuf|clkinv|clkdlybuf)} [[$inst getMaster] getName]]} {
+            set output [output_pin $inst]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                set found [concat $found [clock_nets_below [$output getNet]]]
+            }
+        }
     }
+    return $found
 }
-set_cts_config -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set core_nets [clock_nets_below $clk_net]
+puts "cts: [llength $core_nets] nets of the core clock tree left out of the hclk tree"
+lassign [flow_env HCLK_LEAF {20 150}] hclk_leaf_size hclk_leaf_span
+set_cts_config -skip_nets $core_nets \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 estimate_parasitics -placement
 clock_tree_synthesis -apply_ndr none -no_timing -clone_clock_gates \
-    -clk_nets [lmap net $hclk_nets {$net getName}] \
     -max_skew [flow_env CTS_MAX_SKEW 0.35] \
-    -max_sink_slew [flow_env CTS_SINK_SLEW 0.25] \
-    -sink_clustering_size [flow_env CTS_CLUSTER_SIZE 20] \
-    -sink_clustering_max_diameter [flow_env CTS_CLUSTER_DIAMETER 150]
+    -max_sink_slew [flow_env HCLK_SINK_SLEW 0.18] \
+    -sink_clustering_size $hclk_leaf_size \
+    -sink_clustering_max_diameter $hclk_leaf_span
 
 # Switch the constraints to propagated clocks
 set ::clock_tree_built 1
