@@ -39,11 +39,36 @@ report_corners global_route $flow_build/global_route_report.txt
 # Setup changes stay on failing paths, because sizing every cell moved so
 # many pins that the next route overflowed. Slew and load keep 20% in hand
 # for what extraction adds over the estimate, since with 10% the ECO still
-# found 140 misses to repair and its buffers cost setup (run 10).
+# found 140 misses to repair and its buffers cost setup (run 10), except
+# on nets near failing paths.
 # The functional constraints hold scan_en at 0, which would leave its tree
 # out of repair, while sign-off counts its slew in every mode.
+# Nets of paths within 0.3 ns of failing take no repair with the margin:
+# its buffers on such nets took one layout from -0.176 to -3.384 ns before
+# setup repair, which then ended at -4.27 ns (trial 13g; 11i and 11l lost
+# the same way). A miss left on those nets is the ECO stage's to repair. (A
+# second repair_design here, with no margin given and those nets free,
+# inserted 29,002 buffers and took setup to -40 ns: trial 13h.)
+set critical {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.3 \
+        -group_path_count 2000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            lappend critical [get_full_name $net]
+        }
+    }
+}
+set critical [lsort -unique $critical]
+puts "route: [llength $critical] nets on paths within 0.3 ns of failing kept from the margin"
 unset_case_analysis [get_ports scan_en]
+if {[llength $critical] > 0} {
+    set_dont_touch [get_nets $critical]
+}
 repair_design -slew_margin 20 -cap_margin 20
+if {[llength $critical] > 0} {
+    unset_dont_touch [get_nets $critical]
+}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -few_cells -setup_margin [flow_env SETUP_SLACK_MARGIN 0.05]
 repair_timing -hold -hold_margin [flow_env ROUTE_HOLD_SLACK_MARGIN 0.02]
