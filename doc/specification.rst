@@ -913,16 +913,38 @@ query:
    gate, so every register sits at the same depth below its tap.
 #. After legalization each register goes to the nearest leaf of its own
    gate, and taps, gates, stand-ins and leaves are sized in rounds until the
-   arrivals even out.
+   arrivals even out. A leaf steps down only where its register pins stay
+   under 0.18 ns at the slow corner on estimated wires, and one over that
+   is sized up whatever its arrival, because the typical-corner pin slew is
+   about the slow one over 1.59 (1.54 to 1.69 on the clock pins of run 12),
+   so the 150 ps bound is about 0.23 ns there.
 #. On the routed layout the ECO stage sizes up every clock driver whose net
-   misses the 0.75 ns slew limit, and splits the net of one that is already
-   at its largest size.
+   passes 0.70 ns at the input of a clock cell or 0.21 ns at a register or
+   macro clock pin. One already at its largest size that misses 0.70 ns is
+   split: a copy beside the farther half of its loads takes them over, a
+   tap's copy stays beside the tap in the band with the tap net's rule, and
+   a leaf's gate copy or stand-in is copied with the leaf, so every leaf
+   keeps a driver of its own. A copy is not split again. A clkbuf_16 leaf
+   over the register-pin bound is left as it is, since splitting such
+   leaves on the routed layout crowded the rows beside an SRAM corner until
+   routing failed.
+#. The ECO stage holds back registers that arrive more than 0.55 ns before
+   the latest behind a clock buffer of their own (clkbuf_8 for up to 12
+   registers, clkbuf_16 for more), port registers aside, unless more than a
+   fifth of the tree would need it.
 
 The trunk nets from the root to the taps carry a non-default rule of double
 width and spacing and, like every net up to the last buffer level, route on
-met3 and met4 only. The fabric clock ``hclk`` has 714 registers near the
-AHB pins and no trunk, so the tree builder makes its tree before the
-``clk`` structure is built.
+met3 and met4 only.
+
+The fabric clock ``hclk`` has 714 registers near the AHB pins and no trunk.
+Once the ``clk`` structure stands, the tree builder makes the whole ``hclk``
+tree with every net of the ``clk`` tree left out: it clusters the registers
+(up to 20 within 150 um, with their pins held to 0.18 ns at the slow corner
+on estimated wires), copies the gates where that helps, and balances the
+gated branches against the free registers. Given the gate outputs as nets
+of their own, it balanced nothing across the gates, and the free port
+registers came 1.8 ns before the gated ones (run 12).
 
 The plan had the tree builder make the leaf clusters below each tap. Given
 the tap nets, it built three to four buffer levels below every tap, and the

@@ -97,8 +97,41 @@ proc count_misses {} {
     dict set misses trunk [llength [trunk_layer_misses]]
     dict set misses and2_0 [llength [and2_0_cells]]
     dict set misses setup [expr {[worst_slack -max -corner slow] < 0}]
-    dict set misses hold [expr {[worst_slack -min -corner fast] < 0}]
+    dict set misses hold [expr {[worst_slack -min -corner fast] < 0 || [llength [port_hold_ends]] > 0}]
     return $misses
+}
+
+# Input ports keep a hold margin at the fast corner
+# The sign-off's extraction put the input pix_in_data[1] at -0.002 ns where
+# this stage's own gave +0.032 ns (run 12): a later capture clock is not
+# offset by a later launch there, and only port paths came within 0.05 ns.
+# Repair with that margin everywhere padded 123 endpoints in a second round
+# and crowded the rows beside an SRAM until routing failed (trial 13j), so
+# the margin is kept on the paths from input ports alone, each padded with
+# a delay cell at its register.
+set port_hold_margin [flow_env ECO_PORT_HOLD_MARGIN 0.06]
+
+proc port_hold_ends {} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -corner fast \
+            -slack_max $::port_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+        lappend ends [$path_end pin]
+    }
+    return $ends
+}
+
+proc pad_port_hold {} {
+    set padded 0
+    foreach pin [port_hold_ends] {
+        if {[get_cells -quiet -of_objects $pin] eq ""} {
+            continue
+        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins [list $pin] \
+            -buffer_name port_hold -net_name port_hold_net
+        puts "eco: [get_full_name $pin] behind a delay cell for its hold from a port"
+        incr padded
+    }
+    return $padded
 }
 
 proc miss_total {misses keys} {
@@ -124,12 +157,76 @@ proc route_detail {} {
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
 
+# A cell and net name that is not taken yet
+# A tap split in one round can miss again in the next, and its second copy
+# needs a name of its own (trial 13k).
+proc unused_name {base} {
+    set name $base
+    for {set index 2} {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {incr index} {
+        set name "$base$index"
+    }
+    return $name
+}
+
+# Find the clock cell that drives a net, and its output pin
+proc clock_output_pin {inst} {
+    foreach name {GCLK X Y} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Size up the clock cell that drives a net by one step
+# A split that shares the net ahead of it adds a load there, so the cell
+# that drives that net goes one size up where it can.
+proc upsize_clock_driver {net} {
+    set sizes {clkinv {1 2 4 8 16} clkbuf {1 2 4 8 16} sdlclkp {1 2 4}}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^sky130_fd_sc_hd__(clkinv|clkbuf|sdlclkp)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+            continue
+        }
+        set ladder [dict get $sizes $family]
+        set index [lsearch -exact $ladder $size]
+        if {$index >= 0 && $index + 1 < [llength $ladder]} {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${family}_[lindex $ladder [expr {$index + 1}]]]
+            puts "eco: [$inst getName] sized up ahead of a split"
+        }
+    }
+}
+
 # Split a clock net at its largest driver
 # A copy of the driver beside the farther half of the loads takes them over,
-# on the same input, so the polarity stays. The old net's wire goes, since
+# on the same input, so the polarity stays. A leaf's gate copy or stand-in
+# drives that leaf alone, and splitting the leaf under it put a second
+# clkbuf_16 on its output: under an sdlclkp_4 at its largest size the gate
+# then took 0.77 ns where it had taken 0.56, and the leaf's registers became
+# the latest of the tree (trial 13a). That cell is now copied too. A
+# split's copy is not split again: beside an SRAM corner the copies of two
+# leaves still missed, and their second splits crowded it until routing
+# failed (trial 13j). The old net's wire goes, since
 # its loads changed. The tree's nets are held from repair, so the hold is
 # lifted for the edit and put back.
 proc split_clock_net {inst output} {
+    if {[string match *_split [$inst getName]]} {
+        puts "eco: [$inst getName] is a split's copy and is not split again"
+        return
+    }
     set net [$output getNet]
     set box [$inst getBBox]
     set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -150,22 +247,66 @@ proc split_clock_net {inst output} {
         incr sum_x [$load_box xMin]
         incr sum_y [$load_box yMin]
     }
-    set name "[$inst getName]_split"
-    set copy [odb::dbInst_create $::block [$inst getMaster] $name]
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0]
+    if {$input eq ""} {
+        puts "eco: [$inst getName] has no driven input and is not split"
+        return
+    }
     set input_net [$input getNet]
+    # A tap's copy stays beside the tap, on the spine in the band: placed
+    # among its far loads, a copy of the tap at x 2020 um drew the spine into
+    # the channel below it, where incremental routing then overflowed nine
+    # times over (trial 13f)
+    set name [unused_name "[$inst getName]_split"]
+    set copy [odb::dbInst_create $::block [$inst getMaster] $name]
+    if {[string match *__clkinv_* [[$inst getMaster] getName]]} {
+        $copy setLocation [$box xMax] [$box yMin]
+    } else {
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    }
+    $copy setPlacementStatus PLACED
     set held [list [$input_net isDoNotTouch] [$net isDoNotTouch]]
     $input_net setDoNotTouch 0
     $net setDoNotTouch 0
-    [$copy findITerm [[$input getMTerm] getName]] connect $input_net
-    set copy_net [odb::dbNet_create $::block "[$net getName]_split"]
+    set copy_net [odb::dbNet_create $::block [unused_name "[$net getName]_split"]]
     $copy_net setSigType CLOCK
+    # A trunk net's copy keeps its wide rule: a spine copy without it left
+    # 208 slew misses below it after the next route (trial 13m)
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        $copy_net setNonDefaultRule $rule
+    }
     [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
     foreach iterm $far {
         $iterm disconnect
         $iterm connect $copy_net
+    }
+    # A leaf is the only load of its gate copy or stand-in, so that cell is
+    # copied with it, and each leaf keeps a driver of its own
+    set driver [clock_net_driver $input_net]
+    set sole [expr {[llength [lmap iterm [$input_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 1}]
+    if {$driver ne "NULL" && $sole && [regexp {__(sdlclkp|clkbuf|clkdlybuf)} [[$driver getMaster] getName]]} {
+        set driver_copy [odb::dbInst_create $::block [$driver getMaster] [unused_name "[$driver getName]_split"]]
+        $driver_copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $driver_copy setPlacementStatus PLACED
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set driver_input_net [$iterm getNet]
+                set driver_held [$driver_input_net isDoNotTouch]
+                $driver_input_net setDoNotTouch 0
+                [$driver_copy findITerm [[$iterm getMTerm] getName]] connect $driver_input_net
+                $driver_input_net setDoNotTouch $driver_held
+            }
+        }
+        set feed_net [odb::dbNet_create $::block [unused_name "[$input_net getName]_split"]]
+        $feed_net setSigType CLOCK
+        [$driver_copy findITerm [[[clock_output_pin $driver] getMTerm] getName]] connect $feed_net
+        [$copy findITerm [[$input getMTerm] getName]] connect $feed_net
+        $feed_net setDoNotTouch [lindex $held 0]
+        puts "eco: [$driver getName] copied with the split of [$inst getName]"
+    } else {
+        [$copy findITerm [[$input getMTerm] getName]] connect $input_net
+        upsize_clock_driver $input_net
     }
     $input_net setDoNotTouch [lindex $held 0]
     $net setDoNotTouch [lindex $held 1]
@@ -181,12 +322,17 @@ proc split_clock_net {inst output} {
 # Repair leaves clock nets alone, and the tree stage sizes its taps and
 # leaves on estimated wires, where two downsized taps came out at 0.88 and
 # 0.97 ns once routed (trial 11f). Each clock inverter, buffer or gate whose
-# net has a pin over 0.72 ns at the slow corner goes one size up within its
-# family (the sign-off's extraction put hclk leaf pins at 0.757 ns that this
-# stage's own put under 0.75 ns). An inverter or buffer at its largest size
-# splits its net. Holding the leaf nets to 0.2 ns here as well resized 76
-# clock cells, moved 400 more and left the next round congested (run 12
-# trial), so the typical-corner pin slew is left to the tree stage.
+# net has a pin over 0.70 ns at the slow corner goes one size up within its
+# family: the sign-off's extraction put hclk buffer inputs at 0.756 ns that
+# this stage's own put under 0.72 ns (run 12). A register's or macro's clock
+# pin (a clock pin of its view, clock gates aside) is held to 0.21 ns, since
+# repair puts clock buffers on data nets as well. The sign-off bounds
+# those pins to 150 ps at the typical corner, about 0.23 ns at the slow one
+# (the ratio was 1.54 to 1.69 on run 12's clock pins). An inverter or buffer
+# at its largest size splits its net where it misses 0.70 ns; one that only
+# misses the register-pin bound is left, because splitting ten leaves and
+# their gates on the routed layout, and again in the next round, crowded the
+# rows beside an SRAM corner until routing failed (trials 13f, 13j, 13m).
 proc repair_clock_slew {} {
     set sizes {clkinv {1 2 4 8 16} clkbuf {1 2 4 8 16} sdlclkp {1 2 4}}
     set resized 0
@@ -199,27 +345,38 @@ proc repair_clock_slew {} {
         if {$net eq "NULL"} {
             continue
         }
-        set worst 0.0
-        set limit 0.72
+        set over 0
+        set hard 0
         foreach iterm [$net getITerms] {
-            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set pin [get_pins -quiet "[$load getName]/[[$iterm getMTerm] getName]"]
             if {$pin eq ""} {
                 continue
             }
+            set limit 0.70
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {__sdlclkp} [[$load getMaster] getName]]} {
+                set limit 0.21
+            }
             foreach property {slew_max_rise slew_max_fall} {
                 set slew [get_property $pin $property]
-                if {$slew ne "" && $slew > $worst} {
-                    set worst $slew
+                if {$slew ne "" && $slew > $limit} {
+                    set over 1
+                    if {$limit > 0.5} {
+                        set hard 1
+                    }
                 }
             }
         }
-        if {$worst <= $limit} {
+        if {!$over} {
             continue
         }
         set ladder [dict get $sizes $family]
         set index [lsearch -exact $ladder $size]
         if {$index < 0 || $index + 1 >= [llength $ladder]} {
-            if {$family ne "sdlclkp"} {
+            if {$family ne "sdlclkp" && $hard} {
                 split_clock_net $inst $output
                 incr resized
             }
@@ -285,6 +442,7 @@ proc eco_round {round} {
         delay_late_captures 0.05
     }
     repair_timing -hold -hold_margin 0
+    pad_port_hold
 
     set changed {}
     foreach inst [$block getInsts] {
@@ -374,7 +532,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {[miss_total $misses {slew capacitance setup hold}] == 0} {
         break
     }
-    if {[eco_round $round] == 0} {
+    if {[catch {eco_round $round} changed]} {
+        puts $::errorInfo
+        error "eco: round $round stopped: $changed"
+    }
+    if {$changed == 0} {
         break
     }
     extract_corners eco_round$round
@@ -437,31 +599,131 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from their cells"
 
-save_stage eco
-write_verilog $flow_build/eco.v
+# Save and stream out the layout
+# The database, DEF and netlist are saved ahead of the extraction, which
+# drops the router's patches, so a failed stage can still be read.
+proc save_and_stream {} {
+    save_stage eco
+    write_verilog $::flow_build/eco.v
+    exec klayout -zz -r flow/merge_gds.py -rd def_file=$::flow_build/eco.def \
+        -rd gds_file=$::flow_build/${::design_top}_eco.gds -rd kit_dir=$::kit_dir >& $::flow_build/merge_gds_eco.log
+    puts "eco: wrote $::flow_build/${::design_top}_eco.gds"
+}
+
+# Find the holes in the routed metal that are under the minimum area
+# Returns one entry for each rectangle of a hole: layer, box in database
+# units and the hole's area.
+proc metal_holes {} {
+    set listing $::flow_build/eco_holes.txt
+    exec klayout -zz -r flow/find_holes.py -rd gds_file=$::flow_build/${::design_top}_eco.gds \
+        -rd out_file=$listing -rd top=$::design_top >& $::flow_build/find_holes.log
+    set dbu [$::block getDbUnitsPerMicron]
+    set holes {}
+    set handle [open $listing r]
+    foreach line [split [read $handle] "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 6} {
+            close $handle
+            error "eco: cannot read the hole listing line '$line'"
+        }
+        lassign $line layer x0 y0 x1 y1 area
+        lappend holes [list $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] $area]
+    }
+    close $handle
+    return $holes
+}
+
+# Fill each hole with a patch of the net that encloses it
+# A hole under the minimum area is too small to hold another net's wire
+# with its spacing, so the metal round it is one net's, and a patch of that
+# net on the hole's rectangle closes it. A hole that touches no wire, or the
+# wires of more than one net, is left and counted.
+proc fill_metal_holes {holes} {
+    set tech [ord::get_db_tech]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set filled 0
+    foreach hole $holes {
+        lassign $hole layer box area
+        lassign $box x0 y0 x1 y1
+        set owners {}
+        foreach net [$::block getNets] {
+            set wire [$net getWire]
+            if {$wire eq "NULL"} {
+                continue
+            }
+            set bounds [$wire getBBox]
+            if {$bounds eq "NULL" || $bounds eq ""} {
+                continue
+            }
+            if {[$bounds xMax] < $x0 || [$bounds xMin] > $x1 || [$bounds yMax] < $y0 || [$bounds yMin] > $y1} {
+                continue
+            }
+            $shapes begin $wire
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    if {$layer ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+                        continue
+                    }
+                } elseif {[[$shape getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+                    lappend owners $net
+                    break
+                }
+            }
+        }
+        set owners [lsort -unique $owners]
+        if {[llength $owners] != 1} {
+            puts "eco: $layer hole at $box touches [llength $owners] nets and is left"
+            continue
+        }
+        set net [lindex $owners 0]
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath [$tech findLayer $layer] ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+        $encoder end
+        puts "eco: $layer hole of $area um2 at $box filled with a patch of [$net getName]"
+        incr filled
+    }
+    return $filled
+}
+
+set env(QT_QPA_PLATFORM) offscreen
+save_and_stream
+set holes [metal_holes]
+if {[llength $holes] > 0 && [fill_metal_holes $holes] > 0} {
+    save_and_stream
+    set holes [metal_holes]
+}
+puts "eco: [llength $holes] metal holes under the minimum area left"
 
 extract_corners eco
 report_corners eco $flow_build/eco_report.txt
 
 # Fail on what is left
-# The database, DEF and netlist are saved above, so a failed stage can still
-# be read.
 set misses [count_misses]
+dict set misses holes [llength $holes]
 foreach miss [trunk_layer_misses] {
     lassign $miss name layer length
     puts [format "eco: clock trunk %s keeps %.2f um of %s" $name $length $layer]
 }
 puts "eco: left after the last check, [miss_text $misses]"
-set left [miss_total $misses {slew capacitance antenna trunk route and2_0}]
+set left [miss_total $misses {slew capacitance antenna trunk route and2_0 holes}]
 if {$left > 0} {
     unset_case_analysis [get_ports $case_ports]
     report_check_types -max_slew -max_capacitance -violators > $flow_build/eco_limits.rpt
     set_case_analysis 0 [get_ports $case_ports]
-    error "eco: $left slew, load, antenna, clock layer, routing or and2_0 misses left (eco_limits.rpt, eco_antenna.rpt, eco_drc.rpt)"
+    error "eco: $left slew, load, antenna, clock layer, routing, and2_0 or metal hole misses left (eco_limits.rpt, eco_antenna.rpt, eco_drc.rpt, eco_holes.txt)"
 }
-
-# Stream out the layout
-set env(QT_QPA_PLATFORM) offscreen
-exec klayout -zz -r flow/merge_gds.py -rd def_file=$flow_build/eco.def \
-    -rd gds_file=$flow_build/${design_top}_eco.gds -rd kit_dir=$kit_dir >& $flow_build/merge_gds_eco.log
-puts "eco: wrote $flow_build/${design_top}_eco.gds"

@@ -1,5 +1,24 @@
 # Useful skew for the last setup misses
 
+# Hold back a group of registers behind a clock buffer
+# The buffer goes in as a clkbuf_8, and one that drives more than 12
+# registers then becomes a clkbuf_16, which repair does not take itself.
+# Returns the master of the buffer.
+proc clock_holdback {pins location name} {
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+        -location $location -buffer_name $name -net_name ${name}_net]
+    set pin [lindex $pins 0]
+    set iterm [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+    set cell clkbuf_8
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [llength $pins] > 12} {
+            set cell clkbuf_16
+            [$other getInst] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+        }
+    }
+    return $cell
+}
+
 # Delay the clocks of late captures
 # A register that misses setup at the slow corner, while the paths that it
 # launches and every hold or removal check at its inputs have room, gets a
@@ -8,7 +27,7 @@
 # sizing cannot mend come from the spread of the derated insertion delay
 # between gated branches, which this gives back. A scan input whose hold
 # would be too short gets a delay cell of its own, since the shift runs at
-# 50 ns. Returns the new cells.
+# 50 ns. Returns a list with one entry for each inserted cell.
 # Tell whether a register reaches a port through buffers alone
 proc port_register {inst} {
     set nets {}
@@ -131,8 +150,9 @@ proc delay_late_captures {margin} {
     }
 
     # Insert one buffer per group, at its registers' centroid
-    # A clkbuf_8 keeps the clock-pin slew under 150 ps at the typical corner,
-    # where a clkbuf_2 on five registers reached 313 ps.
+    # A clkbuf_8 keeps the clock-pin slew under 150 ps at the typical corner
+    # on up to 12 registers, where a clkbuf_2 on five reached 313 ps; more
+    # registers get a clkbuf_16.
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     dict for {net pins} $groups {
         set sum_x 0
@@ -145,9 +165,9 @@ proc delay_late_captures {margin} {
         }
         set count [llength $pins]
         set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
-        lappend buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
-            -location $location -buffer_name skew_buffer -net_name skew_net]
-        puts "useful skew: $count clock pins of $net behind a clkbuf_8"
+        set cell [clock_holdback $pins $location skew_buffer]
+        lappend buffers $cell
+        puts "useful skew: $count clock pins of $net behind a $cell"
     }
     return $buffers
 }
@@ -157,11 +177,13 @@ proc delay_late_captures {margin} {
 # up to 0.74 ns before the latest (trial 11f), which is all of the skew miss.
 # Registers that arrive more than the budget before the latest get a clock
 # buffer of their own in front of their clock pins, one for each leaf net.
-# It is a clkbuf_8, because a clkbuf_2 on 16 registers reached 342 ps of
-# clock-pin slew at the typical corner (run 12 trial).
+# It is a clkbuf_8 on up to 12 registers and a clkbuf_16 on more, because a
+# clkbuf_2 on 16 registers reached 342 ps of clock-pin slew at the typical
+# corner (run 12 trial) and a clkbuf_8 on 21 to 24 reached 150 to 195 ps
+# (run 12).
 # Port registers are left alone, since their arrival sets the port budgets.
 # Clock nets are held from repair, so the hold is lifted for the insertion.
-# Returns the new cells.
+# Returns a list with one entry for each inserted cell.
 proc delay_early_sinks {budget} {
     set arrivals {}
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -174,6 +196,12 @@ proc delay_early_sinks {budget} {
         }
     }
     set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+    foreach entry $arrivals {
+        if {[lindex $entry 1] == $latest} {
+            puts [format "clock skew: latest clock pin %s at %.3f ns" [get_full_name [lindex $entry 0]] $latest]
+            break
+        }
+    }
     set groups [dict create]
     foreach entry $arrivals {
         lassign $entry pin arrival
@@ -186,6 +214,14 @@ proc delay_early_sinks {budget} {
             continue
         }
         dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    # The hold-back serves a few early registers. Where most of the tree is
+    # early, the latest sinks are the fault, and holding back the rest would
+    # only crowd the rows (trial 13a), so nothing is held back.
+    set early [tcl::mathop::+ 0 {*}[lmap pins [dict values $groups] {llength $pins}]]
+    if {$early > 0.2 * [llength $arrivals]} {
+        puts "clock skew: $early of [llength $arrivals] clock pins arrive over $budget ns before the latest, more than a fifth; none held back"
+        return {}
     }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set buffers {}
@@ -203,10 +239,10 @@ proc delay_early_sinks {budget} {
         set db_net [$::block findNet $net]
         set held [$db_net isDoNotTouch]
         $db_net setDoNotTouch 0
-        lappend buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
-            -location $location -buffer_name early_hold -net_name early_hold_net]
+        set cell [clock_holdback $pins $location early_hold]
+        lappend buffers $cell
         $db_net setDoNotTouch $held
-        puts [format "clock skew: %d clock pins of %s behind a clkbuf_8" $count $net]
+        puts [format "clock skew: %d clock pins of %s behind a %s" $count $net $cell]
     }
     return $buffers
 }
