@@ -203,10 +203,13 @@ def main():
 
     # Report balance and chain ends
     lengths = [len(chain) for chain, _, _ in chains.values()]
+    # Test time follows the longest chain, so it is given against the mean
+    # length, as the floorplan check judges it; this listing only reports it.
     if lengths and max(lengths) > 0:
-        balance = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+        mean = sum(lengths) / len(lengths)
+        excess = 100.0 * (max(lengths) - mean) / mean
         print(f"scan_chains: chains of {min(lengths)} to {max(lengths)} flops, "
-              f"balance (max-min)/max {balance:.1f}%")
+              f"longest {excess:.1f}% above the mean of {mean:.1f}")
     synchronizer_ends = [index for index, (chain, _, _) in chains.items()
                          if chain and SYNCHRONIZER_FIRST_STAGE.search(plain(chain[-1]))]
     print(f"scan_chains: {len(synchronizer_ends)} chains end on a synchronizer first stage"
