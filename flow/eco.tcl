@@ -400,7 +400,7 @@ proc repair_clock_slew {} {
 # put under the 0.75 ns limit (run 12 trial). Every cell that did not change is locked
 # while the new ones are legalized, so its wires stay valid, and only the
 # nets of changed cells are routed again. Returns the count of changed cells.
-proc eco_round {round} {
+proc eco_round {round {timing 1}} {
     set block $::block
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -437,12 +437,14 @@ proc eco_round {round} {
         repair_design -slew_margin 3 -cap_margin 3
     }
     set_case_analysis 0 [get_ports $::case_ports]
-    repair_timing -setup -few_cells -setup_margin 0
-    if {[worst_slack -max -corner slow] < 0} {
-        delay_late_captures 0.05
+    if {$timing} {
+        repair_timing -setup -few_cells -setup_margin 0
+        if {[worst_slack -max -corner slow] < 0} {
+            delay_late_captures 0.05
+        }
+        repair_timing -hold -hold_margin 0
+        pad_port_hold
     }
-    repair_timing -hold -hold_margin 0
-    pad_port_hold
 
     set changed {}
     foreach inst [$block getInsts] {
@@ -524,14 +526,25 @@ report_corners eco_before $flow_build/eco_before_report.txt
 # New buffers are timed on estimated wires until the round's extraction,
 # which can show slew misses on their own nets, so further rounds follow
 # while anything fails.
+#
+# Rounds stop once the slew and load misses no longer fall: in trial 13n
+# they went 282, 49, 18 and then up to 29, and that fourth round's changes
+# beside an SRAM corner left 541 routing violations.
 remove_fillers
 set rounds [flow_env ECO_ROUNDS 3]
+set previous_limits 1e9
 for {set round 1} {$round <= $rounds} {incr round} {
     set misses [count_misses]
     puts "eco: before round $round, [miss_text $misses]"
     if {[miss_total $misses {slew capacitance setup hold}] == 0} {
         break
     }
+    set limits [miss_total $misses {slew capacitance}]
+    if {$limits >= $previous_limits} {
+        puts "eco: round $round skipped, the slew and load misses did not fall"
+        break
+    }
+    set previous_limits $limits
     if {[catch {eco_round $round} changed]} {
         puts $::errorInfo
         error "eco: round $round stopped: $changed"
@@ -542,12 +555,45 @@ for {set round 1} {$round <= $rounds} {incr round} {
     extract_corners eco_round$round
 }
 
+# Route again the nets of the router's last violations
+# A detailed route that stops with violations is run again with the wires
+# of every net named in its report taken off, so that those nets are routed
+# anew from their global routes.
+proc reroute_drc_nets {} {
+    set names {}
+    set handle [open $::flow_build/eco_drc.rpt r]
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        lappend names [string map {\\ {}} $name]
+    }
+    close $handle
+    global_route -start_incremental
+    set freed 0
+    foreach name [lsort -unique $names] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr freed
+        }
+    }
+    puts "eco: wires of $freed nets in the router's violations taken off"
+    hold_clock_trunks
+    global_route -end_incremental
+    route_detail
+    return $freed
+}
+
 # Clean up after the rounds
 # Rerouted nets can break an antenna ratio again, the last round's buffers
 # can miss slew on their extracted wires, a trunk can be left with wire on
 # met1 or met2, and a detailed route can stop with violations left. Each
 # pass repairs what is left and routes again, while something is left and
-# the last pass changed something, up to ECO_CLEANUP_PASSES times.
+# the last pass changed something, up to ECO_CLEANUP_PASSES times. A pass
+# repairs slew and load alone, without the timing repairs of a round, so
+# that it changes as little as it can.
 set passes [flow_env ECO_CLEANUP_PASSES 3]
 for {set pass 1} {$pass <= $passes} {incr pass} {
     set misses [count_misses]
@@ -557,7 +603,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
     set changed 0
     if {[miss_total $misses {slew capacitance}] > 0} {
-        incr changed [eco_round cleanup$pass]
+        incr changed [eco_round cleanup$pass 0]
     }
     if {[dict get $misses trunk] > 0} {
         reroute_trunks [trunk_layer_misses]
@@ -568,8 +614,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         incr changed
     }
     if {$changed == 0 && [dict get $misses route] > 0} {
-        route_detail
-        incr changed
+        incr changed [reroute_drc_nets]
     }
     if {$changed == 0} {
         puts "eco: cleanup $pass found nothing to change"
