@@ -321,6 +321,46 @@ without taps and fill.
      - 1 (deck, m3.7)
      - 412,686
      - 016_release.rst, 012_routed_eco.rst, 013_npc2_and2_0.rst, 014_scan_enable.rst, 015_views.rst
+   * - 13a hclk tree builder with the clk nets skipped
+     - working tree on 78dfb8f
+     - ECO round 1 (stopped: 12,727 routing violations)
+     - -0.285 (finishing)
+     - -1.603
+     - +0.064
+     - 2 (global route, cleared)
+     - 0 (router, finishing)
+     - -
+     - 017_closure_run13.rst
+   * - 13g slew bounds and splits in the tree stage
+     - working tree
+     - finishing
+     - -4.151
+     - -351.5
+     - +0.049
+     - -
+     - 0 (router)
+     - -
+     - 017_closure_run13.rst
+   * - 13j 13a's tree, route repair off near-critical nets
+     - 182665b
+     - finishing; ECO stopped (722 routing violations)
+     - +0.019
+     - 0
+     - +0.089
+     - 0 after repair
+     - 0 (router, finishing)
+     - -
+     - 017_closure_run13.rst
+   * - 13n ECO splits only on 0.70 ns misses
+     - c6689a5
+     - ECO round 4 (stopped: 541 routing violations)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 017_closure_run13.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
@@ -335,6 +375,9 @@ Trials 11a to 11m ran on the way to run 11 and are described in its record;
 trials 12a to 12c ran on the release layout and are described in the records
 of the ECO stage and of the release;
 "working tree" means the named commit with the tree script of the row.
+Trials 13a to 13p started from run 12's placement and are described in the
+run-13 record, where the rows above are the ones that reached a stage of
+their own.
 
 ``layout.png`` is the routed layout of run 12 (finishing stage), drawn by
 ``flow/layout_picture.py``. ``placement.png`` (placement by unit) and

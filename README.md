@@ -20,6 +20,19 @@ each of four fixes to it (no input of the earlier stages changed), and
 is open is listed below; `signoff/pending` holds every open item with its
 figure, and the [release notes](doc/release_notes.rst) list the hand-off views.
 
+**The flow at HEAD is ahead of the release and does not close yet.** Run 13
+([record](runs/017_closure_run13.rst)) changed the tree, route and ECO
+stages at the cause of each release miss (commits 988e15f to b988daa). The
+stages up to finishing build a clean layout (setup +0.019 ns, hold
++0.089 ns, no router violation; a clean clone built the same databases to
+the byte), but the ECO stage on that layout did not converge in its last
+trial (13o): its rounds and cleanup passes kept changing cells beside the
+corner of SRAM `u_dm_lines.u_line4`, where incremental routing fails, and
+it was stopped in its second cleanup pass with 651 routing violations left.
+`make signoff` at HEAD is therefore expected to stop at the ECO stage; the
+stage saves its database before its last check, so what is left can be read. No sign-off ran on a layout of HEAD's flow; every figure
+below is still run 12's.
+
 ## Targets and measured results
 
 Figures come from run 12 at commit 86748cc: the whole `signoff run` on the
@@ -62,24 +75,38 @@ synthesis to GDS with a scripted clock tree, an ECO stage that ends clean or
 fails, and every hand-off view written and checked; the three
 manufacturability rules; the fixed outline and the scan balance.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its run-12 figure, and what run 13
+did about it (not yet through a sign-off):
 
 - Clock skew 0.621 ns against 0.6 ns (insertion 3.473 ns meets 3.5 ns). The
   eleven tap nets of the scripted tree arrive up to 0.4 ns apart, and the ECO
   stage's clkbuf_8 on the earliest registers holds them back by less than
   the clkbuf_2 of a trial that reached 0.569 ns but broke the clock-pin slew.
-- Clock-pin slew at the typical corner: 313 pins over 150 ps (worst 195 ps),
-  on leaves that the tree stage's sizing rounds made smaller.
+  Run 13: the finished layout of trial 13j spreads 2.711 to 3.442 ns before
+  the ECO stage.
+- Clock-pin slew at the typical corner: 313 pins over 150 ps (worst 195 ps)
+  on 16 drivers: 12 leaves that the sizing rounds had stepped down to
+  clkbuf_8 and could not step back, 3 ECO hold-back buffers, 2 clkbuf_16
+  leaves. Run 13: a leaf steps down only within 0.18 ns at the slow corner,
+  hold-backs above 12 registers use clkbuf_16, and the ECO sizes up clock
+  drivers whose register pins pass 0.21 ns. Up to 10 clkbuf_16 leaves stay
+  over that bound, since splitting them on the routed layout broke routing.
 - hclk port-register skew 1.823 ns at the slow corner: the tree builder,
-  given the hclk gate outputs as nets of their own, does not balance the
-  gated branches against the ungated registers. Building hclk before the clk
-  structure balanced it to 0.19 ns at placement (trial 11i) but was not
-  carried to a sign-off.
+  given the hclk gate outputs as nets of their own, did not balance the
+  gated branches against the ungated registers. Run 13: it builds the whole
+  hclk tree with the clk nets skipped; its estimate is 2.80 to 2.91 ns.
 - Electrical: 20 input pins of hclk tree buffers at up to 0.756 ns, where
   the ECO stage's own extraction put them under its 0.72 ns sizing margin.
+  Run 13: the ECO bound is 0.70 ns.
 - Hold: -0.002 ns at the fast corner on two pixel-input endpoints, where the
-  ECO stage's own extraction gave +0.032 ns.
+  ECO stage's own extraction gave +0.032 ns. Run 13: the ECO keeps input-port
+  hold paths 0.06 ns clear with a delay cell at the register.
 - DRC: one m3.7 marker (met3 hole under 0.2 um2) at (1422.34, 886.86) um.
+  Run 13: the ECO lists every met1 to met4 hole under the kit's minimum
+  from the streamed layout, patches it with the net round it, and fails if
+  one is left; the listing found this hole in run 12's layout and none after
+  the patch.
+- The ECO stage at HEAD does not converge (trial 13o, above).
 - The sign-off's size check reads `cells = 52000` as the planned count
   ("52000 planned", up to 78,000 allowed), while the limits file calls it a
   ceiling at twice the plan of 26,000; the check passes either way.
