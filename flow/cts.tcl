@@ -642,6 +642,22 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Give clock nets names of their own
+# The tree's nets are named after their driving cells, and a net that
+# shares its name with a cell is not annotated from the sign-off's
+# parasitics (379 such nets in run 12's first sign-off attempt, and every
+# scripted clock net of a finished layout in run 13), so each gets a suffix
+# here. The ECO stage does the same for the nets that it makes.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        incr renamed
+    }
+}
+puts "cts: $renamed nets renamed apart from their cells"
+
 estimate_parasitics -placement
 report_corners cts $flow_build/cts_report.txt
 report_clock_latency -clock clk
