@@ -152,6 +152,21 @@ Trials
        to 0.27 ns, on the strength of that reading
      - stopped in its second round when the reading was found invalid; the
        change was dropped
+   * - 13q, sign-off on the finished layout
+     - the tree stage renames every net that shares its cell's name; then
+       ``signoff run --only clocks,slack,electrical,parasitics`` on the
+       finished layout, as above
+     - the same layout as 13j (finishing setup +0.019 ns, hold +0.089 ns).
+       Parasitics passed, so the reading is valid. Clocks: every port-skew
+       item passed, hclk included; the typical-corner pin slew has 20 of
+       6,335 pins over 150 ps, worst 164.7 ps at
+       ``u_dm_lines.unpack4[22]`` (a leaf beside the SRAM corner). Slack:
+       every item passed before any ECO, setup +0.242 ns, hold +0.090 ns.
+       Electrical: 224 pins over 0.75 ns at the slow corner, 148 of them
+       inputs of gate copies and stand-ins on the tap nets (up to
+       1.013 ns), the rest on data nets (worst 1.329 ns). So the ECO's
+       reading of the tap loads was right, and 13p's change would have
+       left them failing.
 
 Weaknesses found
 ----------------
@@ -168,25 +183,27 @@ Weaknesses found
 - The 13g tree (slew bounds and splits in the tree stage) gave the best
   placement figures but made the route stage's margin repair buffer 2,242
   nets; why was not found.
-- A sign-off run on a finishing-stage layout cannot judge the scripted clk
-  tree, because its nets keep their cells' names until the ECO stage
-  renames them. The rename belongs in the tree stage.
+- A sign-off run on a finishing-stage layout could not judge the scripted
+  clk tree while its nets kept their cells' names until the ECO stage; the
+  tree stage renames them since 13q.
 
 Status
 ------
 
-At the end of run 13 the flow at HEAD (commit b988daa and the documents
-after it) builds the stages up to finishing clean and the same in a clean
-clone, but its ECO stage does not converge (13o), so ``make signoff`` stops
-there. No sign-off ran on a layout of this flow. Release 1.0 (run 12, commit
+At the end of run 13 the flow at HEAD builds the stages up to finishing
+clean (the same to the byte in a clean clone, checked before the rename of
+13q), but its ECO stage does not converge (13o), so ``make signoff`` is
+expected to stop there. No whole sign-off ran on a layout of this flow. Release 1.0 (run 12, commit
 86748cc) stays the released layout, and ``signoff/pending`` still lists its
 misses. The next steps, in order:
 
-#. Rename the tree's nets in the tree stage, so that a sign-off run on the
-   finishing layout reads the clk tree.
-#. Find why the ECO's extraction reads the tap loads at 0.80 to 1.06 ns,
-   and measure the finished layout with the sign-off's clocks and
-   electrical checks before deciding what the ECO must change in the tree.
+#. The tree stage renames its nets (13q, committed), so a sign-off run on
+   the finishing layout now reads the clk tree.
+#. Hold the tap loads under 0.75 ns in the tree stage itself, where the
+   balance rounds stepped taps down to clkinv_4 and clkinv_8 without a slew
+   bound, instead of splitting taps on the routed layout. The 13g bounds
+   did this but upset the route stage's repair; the cause of that is open.
 #. Keep new cells away from the SRAM corner at (2076.2, 697.7) um, or
-   lower the placement density there, so that ECO routes close.
+   lower the placement density there, so that ECO routes close; the 20
+   clock pins over 150 ps are beside it too.
 

@@ -375,7 +375,7 @@ Trials 11a to 11m ran on the way to run 11 and are described in its record;
 trials 12a to 12c ran on the release layout and are described in the records
 of the ECO stage and of the release;
 "working tree" means the named commit with the tree script of the row.
-Trials 13a to 13p started from run 12's placement and are described in the
+Trials 13a to 13q started from run 12's placement and are described in the
 run-13 record, where the rows above are the ones that reached a stage of
 their own.
 

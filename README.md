@@ -30,8 +30,13 @@ trial (13o): its rounds and cleanup passes kept changing cells beside the
 corner of SRAM `u_dm_lines.u_line4`, where incremental routing fails, and
 it was stopped in its second cleanup pass with 651 routing violations left.
 `make signoff` at HEAD is therefore expected to stop at the ECO stage; the
-stage saves its database before its last check, so what is left can be read. No sign-off ran on a layout of HEAD's flow; every figure
-below is still run 12's.
+stage saves its database before its last check, so what is left can be read. No whole sign-off ran on a layout of HEAD's flow; every
+figure below is still run 12's. The sign-off's clocks, slack, electrical and
+parasitics checks alone, on HEAD's finished layout before the ECO stage
+(trial 13q), passed every port-skew item (hclk included) and every slack
+item (setup +0.242 ns, hold +0.090 ns), found 20 of 6,335 clock pins over
+150 ps at the typical corner (worst 164.7 ps), and 224 pins over the
+0.75 ns slew limit, 148 of them on the tap nets.
 
 ## Targets and measured results
 
