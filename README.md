@@ -22,7 +22,7 @@ figure, and the [release notes](doc/release_notes.rst) list the hand-off views.
 
 **The flow at HEAD is ahead of the release and does not close yet.** Run 13
 ([record](runs/017_closure_run13.rst)) changed the tree, route and ECO
-stages at the cause of each release miss (commits 988e15f to b988daa). The
+stages at the cause of each release miss (commits 988e15f to 8aa9e03). The
 stages up to finishing build a clean layout (setup +0.019 ns, hold
 +0.089 ns, no router violation; a clean clone built the same databases to
 the byte), but the ECO stage on that layout did not converge in its last
