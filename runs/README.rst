@@ -361,6 +361,26 @@ without taps and fill.
      - -
      - -
      - 017_closure_run13.rst
+   * - 13o ECO rounds stop without gain, design-only cleanup
+     - b988daa
+     - ECO cleanup pass 2 (stopped: 651 routing violations)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 017_closure_run13.rst
+   * - 13q tree nets renamed; sign-off clocks, slack, electrical, parasitics on the finished layout
+     - 8aa9e03
+     - finishing (sign-off checks in part)
+     - +0.242 (sign-off; +0.019 flow)
+     - 0
+     - +0.090 (sign-off)
+     - 0 after repair
+     - 0 (router)
+     - -
+     - 017_closure_run13.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
@@ -380,6 +400,7 @@ run-13 record, where the rows above are the ones that reached a stage of
 their own.
 
 ``layout.png`` is the routed layout of run 12 (finishing stage), drawn by
-``flow/layout_picture.py``. ``placement.png`` (placement by unit) and
+``flow/layout_picture.py``; ``layout_run13q.png`` is the latest routed
+layout, trial 13q's finishing stage at commit 8aa9e03, drawn the same way. ``placement.png`` (placement by unit) and
 ``clock_tree.png`` (the clk tree as built, from the ECO stage) come from
 run 12 too, drawn by ``scripts/draw_pictures.py`` (``make pictures``).

@@ -23,9 +23,9 @@ figure, and the [release notes](doc/release_notes.rst) list the hand-off views.
 **The flow at HEAD is ahead of the release and does not close yet.** Run 13
 ([record](runs/017_closure_run13.rst)) changed the tree, route and ECO
 stages at the cause of each release miss (commits 988e15f to 8aa9e03). The
-stages up to finishing build a clean layout (setup +0.019 ns, hold
-+0.089 ns, no router violation; a clean clone built the same databases to
-the byte), but the ECO stage on that layout did not converge in its last
+stages up to finishing build a clean layout (trial 13j at commit 182665b:
+setup +0.019 ns, hold +0.089 ns, no router violation; a clean clone built
+the same databases to the byte), but the ECO stage on that layout did not converge in its last
 trial (13o): its rounds and cleanup passes kept changing cells beside the
 corner of SRAM `u_dm_lines.u_line4`, where incremental routing fails, and
 it was stopped in its second cleanup pass with 651 routing violations left.
@@ -33,7 +33,8 @@ it was stopped in its second cleanup pass with 651 routing violations left.
 stage saves its database before its last check, so what is left can be read. No whole sign-off ran on a layout of HEAD's flow; every
 figure below is still run 12's. The sign-off's clocks, slack, electrical and
 parasitics checks alone, on HEAD's finished layout before the ECO stage
-(trial 13q), passed every port-skew item (hclk included) and every slack
+(trial 13q at commit 8aa9e03, picture in
+[runs/layout_run13q.png](runs/layout_run13q.png)), passed every port-skew item (hclk included) and every slack
 item (setup +0.242 ns, hold +0.090 ns), found 20 of 6,335 clock pins over
 150 ps at the typical corner (worst 164.7 ps), and 224 pins over the
 0.75 ns slew limit, 148 of them on the tap nets.
@@ -118,7 +119,12 @@ did about it (not yet through a sign-off):
 
 Rows for electrical, slack and DRC were added to `signoff/pending` after run
 12 from its results; the release commit's pending file listed only clocks
-and the clock tree.
+and the clock tree. Every row still has a miss under it in run 12, the last
+whole sign-off. Trial 13q's partial reading of HEAD's finished layout, before
+the ECO stage, had nothing failing under the slack row and under the hclk
+part of the clocks row; those go once a whole sign-off of HEAD's flow
+confirms it. The ECO stage's failure to converge is no sign-off check, so it
+stands in the open list above and not in `signoff/pending`.
 
 The sign-off's record of the main figures, `runs/signoff.csv`, was written by
 run 12 (`--record`), so later runs are compared with it.
