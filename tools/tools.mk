@@ -9,6 +9,8 @@ SYNTH_REF    := gatesyn ref
 PNR          := laypnr
 # The router's own per-net layer command holds the clock trunks to met3 and met4.
 export ROUTE_HOOK := tools/hooks/route_clock_trunks.tcl
+# The router's own repair of routed layouts and mending of markers serve the ECO stage.
+export ECO_REPAIR_HOOK := tools/hooks/routed_repair.tcl
 
 # Four-state simulation
 SIM4         := poppy sim
