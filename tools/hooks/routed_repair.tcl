@@ -17,3 +17,11 @@ proc routed_repair {rules hold_margin} {
 proc mend_markers {} {
     return [finish_route]
 }
+
+# Route in detail with some nets first
+# laypnr's detailed_route -first_nets routes the nets named first and has
+# them give way last, on met1 to met4 as every stage does.
+proc route_first {nets drc_report} {
+    detailed_route -first_nets $nets -output_drc $drc_report \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
