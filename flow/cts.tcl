@@ -429,11 +429,15 @@ foreach entry $kept {
 puts "cts: $moved registers handed to a nearer leaf after legalization, $removed empty leaves removed"
 
 # Even out the levels below the spine
-# Registers under lightly loaded taps, gates and leaves arrive early and
-# those under heavy ones late. Each round sizes a cell one step down when
-# its registers arrive on average more than 50 ps before the median of its
+# Registers under lightly loaded gates and leaves arrive early and those
+# under heavy ones late. Each round sizes a cell one step down when its
+# registers arrive on average more than 50 ps before the median of its
 # level in the first round and one step up when they arrive that much after
-# it: first the taps, then the gates and stand-ins, then the leaves.
+# it: first the gates and stand-ins, then the leaves. Taps stay at
+# clkinv_16: stepped down to clkinv_4 and clkinv_8 by these rounds, four
+# taps drove their 28 to 51 gates at 0.77 to 0.93 ns at the sign-off's slow
+# corner against its 0.75 ns limit (trial 13q), and sized up again on the
+# routed layout they found no room beside them (trials 19 and 20).
 # Stand-ins may step down into the clock delay cells. A leaf never goes
 # below clkbuf_8, and steps down only where its register pins stay under
 # 0.18 ns at the slow corner: the sign-off's typical-corner pin slew is
@@ -442,10 +446,10 @@ puts "cts: $moved registers handed to a nearer leaf after legalization, $removed
 # estimate. In run 12, 12 leaves stepped down to clkbuf_8 on 18 to 24
 # registers broke 150 ps. A leaf over the bound is sized up whatever its
 # arrival. Every move goes in one direction only, so the rounds settle.
-# Leaves that are over the bound at clkbuf_16 once routed are split by the
-# ECO stage, each with a copy of its gate.
+# Leaves that are over the bound at clkbuf_16 once routed hand registers to
+# other leaves of their gate in the ECO stage, or are split there.
 set ladders {
-    tap {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+    tap {sky130_fd_sc_hd__clkinv_16}
     gate {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
     branch {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1
         sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
