@@ -6,6 +6,16 @@ source flow/useful_skew.tcl
 set block [ord::get_db_block]
 set diode sky130_fd_sc_hd__diode_2
 
+# Take the routed repair from the tool hook
+# The hook defines routed_repair (repair of slew, load, setup and hold on
+# the routed layout, with routing and extraction) and mend_markers (the
+# router's own mending of the markers that a detailed route left).
+set repair_hook [flow_env ECO_REPAIR_HOOK {}]
+if {$repair_hook eq "" || ![file readable $repair_hook]} {
+    error "eco: no routed repair hook to read (ECO_REPAIR_HOOK '$repair_hook')"
+}
+source $repair_hook
+
 # Extract both corners and time on them
 proc extract_corners {stem} {
     foreach {corner rules} {slow max fast min} {
@@ -89,7 +99,8 @@ proc count_misses {} {
     unset_case_analysis [get_ports $::case_ports]
     set misses [dict create \
         slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count]]
+        capacitance [sta::max_capacitance_violation_count] \
+        bounds [llength [slew_violating_nets]]]
     set_case_analysis 0 [get_ports $::case_ports]
     dict set misses antenna [check_antennas -report_file $::flow_build/eco_antenna.rpt]
     detailed_route -check_only -output_drc $::flow_build/eco_drc.rpt -verbose 0
@@ -318,131 +329,486 @@ proc split_clock_net {inst output} {
     puts "eco: [$inst getName] at its largest size, [llength $far] of its loads moved to $name"
 }
 
-# Size up clock drivers that miss the slew limit
-# Repair leaves clock nets alone, and the tree stage sizes its taps and
-# leaves on estimated wires, where two downsized taps came out at 0.88 and
-# 0.97 ns once routed (trial 11f). Each clock inverter, buffer or gate whose
-# net has a pin over 0.70 ns at the slow corner goes one size up within its
-# family: the sign-off's extraction put hclk buffer inputs at 0.756 ns that
-# this stage's own put under 0.72 ns (run 12). A register's or macro's clock
-# pin (a clock pin of its view, clock gates aside) is held to 0.21 ns, since
-# repair puts clock buffers on data nets as well. The sign-off bounds
-# those pins to 150 ps at the typical corner, about 0.23 ns at the slow one
-# (the ratio was 1.54 to 1.69 on run 12's clock pins). An inverter or buffer
-# at its largest size splits its net where it misses 0.70 ns; one that only
-# misses the register-pin bound is left, because splitting ten leaves and
-# their gates on the routed layout, and again in the next round, crowded the
-# rows beside an SRAM corner until routing failed (trials 13f, 13j, 13m).
-proc repair_clock_slew {} {
-    set sizes {clkinv {1 2 4 8 16} clkbuf {1 2 4 8 16} sdlclkp {1 2 4}}
-    set resized 0
+# Size clock drivers for slew
+# Repair leaves clock nets alone. Each clock net with a load over its bound
+# gets a larger size of its driver, the smallest one of the same cell
+# family that brings every load under the bound on the parasitics in hand.
+# Only the driver's master changes, so no net is added. Balancing in the
+# tree stage stepped four taps down to clkinv_4 and clkinv_8, and their
+# loads reached 0.77 to 0.93 ns at the sign-off's slow corner against the
+# 0.75 ns limit (trial 13q); an own bound on those taps in the tree stage
+# moved the routes beside an SRAM corner until global routing overflowed
+# there (trial 14b), so they are sized here.
+#
+# Bounds at the slow corner: a register's or macro's clock pin (a clock pin
+# of its view, clock gates aside) 0.23 ns, since the sign-off bounds those
+# pins to 150 ps at the typical corner, about 0.243 ns at the slow one (the
+# ratio was 1.54 to 1.69 on run 12's clock pins, and a leaf at 0.240 ns
+# read 148 ps on trial 13q's layout); every other pin 0.70 ns,
+# under the 0.75 ns limit, since the sign-off's extraction put hclk buffer
+# inputs at 0.756 ns that this stage's own put under 0.72 ns (run 12).
+# Clock inverters and buffers may take the 16 size that the tree uses;
+# other cells keep to the sizes that repair may use.
+set slew_bound_clock_pin [flow_env ECO_CLOCK_PIN_SLEW 0.23]
+set slew_bound [flow_env ECO_SLEW 0.70]
+
+proc load_slew_bound {iterm} {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {__sdlclkp} [[$load getMaster] getName]]} {
+        return $::slew_bound_clock_pin
+    }
+    return $::slew_bound
+}
+
+# Worst excess of a net's loads over their bounds, in ns (0 or less when all meet them)
+proc net_slew_excess {net} {
+    set worst -1e9
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+            continue
+        }
+        set bound [load_slew_bound $iterm]
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew ne "" && $slew - $bound > $worst} {
+                set worst [expr {$slew - $bound}]
+            }
+        }
+    }
+    return $worst
+}
+
+proc net_driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Nets with a load over its bound, worst first
+proc slew_violating_nets {{types {SIGNAL CLOCK}}} {
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni $types} {
+            continue
+        }
+        set excess [net_slew_excess $net]
+        if {$excess > 0} {
+            lappend found [list $excess $net]
+        }
+    }
+    return [lmap entry [lsort -real -decreasing -index 0 $found] {lindex $entry 1}]
+}
+
+# Larger sizes of a cell, smallest first
+proc larger_sizes {master_name} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master_name -> family size]} {
+        return {}
+    }
+    if {[regexp {__(fill|tap|decap|diode|conb|probe|lpflow)} $family]} {
+        return {}
+    }
+    set clock_cell [regexp {__(clkinv|clkbuf)$} $family]
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp "^${family}_(\[0-9\]+)\$" [$master getName] -> other] && $other > $size} {
+                if {$other >= 16 && !$clock_cell} {
+                    continue
+                }
+                lappend sizes [list $other [$master getName]]
+            }
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $sizes] {lindex $entry 1}]
+}
+
+# Try the larger sizes of one net's driver
+# Returns 1 when a size brings the net under its bounds, 0 when none does,
+# in which case the driver keeps the size that came nearest.
+proc size_driver {net} {
+    set driver [net_driver_iterm $net]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set inst [$driver getInst]
+    set original [[$inst getMaster] getName]
+    set best [list [net_slew_excess $net] $original]
+    foreach master [larger_sizes $original] {
+        replace_cell [$inst getName] [get_lib_cells */$master]
+        set excess [net_slew_excess $net]
+        if {$excess <= 0} {
+            puts [format "eco: %s %s -> %s for %s" [$inst getName] $original $master [$net getName]]
+            return 1
+        }
+        if {$excess < [lindex $best 0]} {
+            set best [list $excess $master]
+        }
+    }
+    set master [lindex $best 1]
+    if {[[$inst getMaster] getName] ne $master} {
+        replace_cell [$inst getName] [get_lib_cells */$master]
+    }
+    if {$master ne $original} {
+        puts [format "eco: %s %s -> %s for %s, still %.3f ns over" [$inst getName] $original $master [$net getName] [lindex $best 0]]
+    }
+    return 0
+}
+
+# Size every violating net's driver, twice over
+# A larger driver loads the net ahead of it more, so a second pass takes
+# what the first one moved over a bound. Clock nets whose driver is at its
+# largest size and still misses are returned for a split.
+proc size_for_slew {{types {SIGNAL CLOCK}}} {
+    set unresolved {}
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set nets [slew_violating_nets $types]
+        puts "eco: sizing pass $pass, [llength $nets] nets with a load over its bound"
+        set unresolved {}
+        foreach net $nets {
+            if {![size_driver $net]} {
+                lappend unresolved $net
+            }
+        }
+    }
+    return $unresolved
+}
+
+# Hand a leaf's farthest registers to nearby leaves of the same gate
+# A leaf of the core clock drives the registers of one gate (or, under a
+# stand-in, the free registers of one tap), and every copy of that gate has
+# the same enable, so a register may hang on any leaf of the gate, as the
+# tree stage hands them out by distance. A leaf at clkbuf_16 whose register
+# pins still miss their bound gives its farthest registers, up to half of
+# them, to the nearest other leaf of the same gate that is at most 30 um
+# farther from the register, within 150 um of it (the reach of a leaf
+# cluster in the tree stage), and holds fewer than 24. Without the 150 um,
+# registers 380 um from their leaf went to another leaf as far away, whose
+# pins then read 185 ps at the typical corner (run 14's trial ECO). No cell is added: a
+# split leaf and its gate copy took 20 um of row in the full east of the
+# band, where legalization put them 365 um from their registers (trial 19).
+# Returns the count of registers handed over.
+proc leaf_owner {leaf} {
+    set input [$leaf findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+    }
+    set driver [clock_net_driver [$input getNet]]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    if {[regexp {__sdlclkp} [[$driver getMaster] getName]]} {
+        return [regsub {_copy[0-9]+(_split[0-9]*)?$} [$driver getName] {}]
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set tap [clock_net_driver [$iterm getNet]]
+            if {$tap ne "NULL"} {
+                return "free_[regsub {_split[0-9]*$} [$tap getName] {}]"
+            }
+        }
+    }
+    return ""
+}
+
+proc iterm_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc rehang_leaf {leaf} {
+    set owner [leaf_owner $leaf]
+    if {$owner eq ""} {
+        return 0
+    }
+    set net [[$leaf findITerm X] getNet]
+    set dbu [$::block getDbUnitsPerMicron]
+    set others {}
     foreach inst [$::block getInsts] {
-        if {![regexp {^sky130_fd_sc_hd__(clkinv|clkbuf|sdlclkp)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+        if {$inst ne $leaf && [string match clock_leaf_* [$inst getName]] && [leaf_owner $inst] eq $owner} {
+            set other_net [[$inst findITerm X] getNet]
+            set count [llength [lmap iterm [$other_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+            lappend others [list $inst $other_net $count]
+        }
+    }
+    lassign [iterm_point [$leaf findITerm X]] leaf_x leaf_y
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [iterm_point $iterm] x y
+            lappend registers [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $iterm]
+        }
+    }
+    set registers [lsort -integer -decreasing -index 0 $registers]
+    set limit [expr {[llength $registers] / 2}]
+    set moved 0
+    set touched [list $net]
+    foreach entry $registers {
+        if {$moved >= $limit} {
+            break
+        }
+        lassign $entry distance iterm
+        lassign [iterm_point $iterm] x y
+        set best ""
+        set best_distance 0
+        for {set index 0} {$index < [llength $others]} {incr index} {
+            lassign [lindex $others $index] other other_net count
+            if {$count >= 24} {
+                continue
+            }
+            lassign [iterm_point [$other findITerm X]] other_x other_y
+            set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$other_distance <= $distance + 30 * $dbu && $other_distance <= 150 * $dbu &&
+                    ($best eq "" || $other_distance < $best_distance)} {
+                set best $index
+                set best_distance $other_distance
+            }
+        }
+        if {$best eq ""} {
             continue
         }
-        set output [$inst findITerm [expr {$family eq "sdlclkp" ? "GCLK" : ($family eq "clkinv" ? "Y" : "X")}]]
-        set net [$output getNet]
-        if {$net eq "NULL"} {
+        lassign [lindex $others $best] other other_net count
+        set held [list [$net isDoNotTouch] [$other_net isDoNotTouch]]
+        $net setDoNotTouch 0
+        $other_net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $other_net
+        $net setDoNotTouch [lindex $held 0]
+        $other_net setDoNotTouch [lindex $held 1]
+        lset others $best 2 [expr {$count + 1}]
+        if {$other_net ni $touched} {
+            lappend touched $other_net
+        }
+        incr moved
+    }
+    foreach touched_net $touched {
+        set wire [$touched_net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [$leaf getName] handed $moved of [llength $registers] registers to other leaves of $owner"
+    return $moved
+}
+
+# Split the clock nets that sizing left over a bound
+# An inverter or buffer at its largest size splits its net where a clock
+# cell's input or a data pin misses 0.70 ns. A leaf whose register pins
+# pass ECO_CLOCK_PIN_REHANG (0.235 ns, under the sign-off's 150 ps at the
+# typical corner: leaves at 0.240 and 0.267 ns at its slow corner read 148
+# and 165 ps there on trial 13q's layout) hands registers to other leaves
+# of its gate, which adds no cell, and is not split: a split leaf and its
+# gate copy found room only 232 um from their registers in the full east of
+# the band and lengthened the gate's enable and test-enable nets to 1.18
+# and 1.00 ns (run 22), and splitting ten leaves and their gates, again in
+# the next round, crowded the rows beside an SRAM corner until routing
+# failed (trials 13f, 13j, 13m). A leaf that finds no other leaf near
+# enough keeps its registers, and its net is routed again ahead of the
+# others after the repair.
+proc split_clock_nets {nets} {
+    set rehang_bound [flow_env ECO_CLOCK_PIN_REHANG 0.235]
+    set count 0
+    set rehung 0
+    foreach net $nets {
+        set driver [net_driver_iterm $net]
+        if {$driver eq "NULL"} {
             continue
         }
-        set over 0
+        set inst [$driver getInst]
+        if {![regexp {__(clkinv|clkbuf)_16$} [[$inst getMaster] getName]]} {
+            continue
+        }
         set hard 0
+        set register_slew 0.0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            set load [$iterm getInst]
-            set pin [get_pins -quiet "[$load getName]/[[$iterm getMTerm] getName]"]
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             if {$pin eq ""} {
                 continue
             }
-            set limit 0.70
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {__sdlclkp} [[$load getMaster] getName]]} {
-                set limit 0.21
-            }
+            set bound [load_slew_bound $iterm]
             foreach property {slew_max_rise slew_max_fall} {
                 set slew [get_property $pin $property]
-                if {$slew ne "" && $slew > $limit} {
-                    set over 1
-                    if {$limit > 0.5} {
-                        set hard 1
-                    }
+                if {$slew eq ""} {
+                    continue
+                }
+                if {$bound > 0.5 && $slew > $bound} {
+                    set hard 1
+                } elseif {$bound < 0.5} {
+                    set register_slew [expr {max($register_slew, $slew)}]
                 }
             }
         }
-        if {!$over} {
+        if {!$hard && $register_slew <= $rehang_bound} {
             continue
         }
-        set ladder [dict get $sizes $family]
-        set index [lsearch -exact $ladder $size]
-        if {$index < 0 || $index + 1 >= [llength $ladder]} {
-            if {$family ne "sdlclkp" && $hard} {
-                split_clock_net $inst $output
-                incr resized
+        if {!$hard && [string match clock_leaf_* [$inst getName]]} {
+            if {[rehang_leaf $inst] > 0} {
+                incr rehung
+            } else {
+                puts [format "eco: %s keeps its registers at %.3f ns; its net is routed again first" \
+                    [$inst getName] $register_slew]
             }
             continue
         }
-        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${family}_[lindex $ladder [expr {$index + 1}]]]
-        incr resized
+        split_clock_net $inst $driver
+        incr count
     }
-    puts "eco: $resized clock drivers sized up for slew"
-    return $resized
+    puts "eco: $count clock nets split, $rehung leaves gave registers to others"
+    return $count
 }
 
-# Repair, legalize and reroute once
-# Timing margins are zero, so only failing checks are repaired. Slew repair
-# comes first and leaves the nets of paths within 0.5 ns of failing alone,
-# because its buffers put 2 ns onto such a path that setup repair did not
-# win back (with a window of 0.2 ns, two buffers still cost 0.2 ns in
-# run 10). A miss left on such a net is then repaired all the same, since
-# the stage must not end with one. Slew and load keep 3% in hand, because the
-# sign-off's extraction put 27 data pins at 0.766 ns that this stage's own
-# put under the 0.75 ns limit (run 12 trial). Every cell that did not change is locked
-# while the new ones are legalized, so its wires stay valid, and only the
-# nets of changed cells are routed again. Returns the count of changed cells.
-proc eco_round {round {timing 1}} {
+# Legalize the changed cells alone
+# The rows are about 83% full. With every cell free, legalizing 91 resized
+# and new clock cells moved 5,902 cells by up to 145 um (trial 16), and
+# with the cells within 30 um of a changed one free, 512 cells moved and
+# some went 128 to 199 um into a strip beyond the band; their nets were
+# routed again on longer ways, and setup fell from +0.02 ns to -1.66 and
+# -2.77 ns on data paths through the moved cells (trials 16 and 18). Every
+# other cell is locked, so a changed cell takes the nearest free site and
+# nothing else moves. A tap, which the tree stage made firm, is freed for
+# this: left firm at a larger size, five taps overlapped their neighbours,
+# and the router found no way into the pins beside them (trial 19). Letting
+# the cells in the same row within 12 um of a grown data cell give way, with
+# a bound of 12 um on the moves, still moved one cell 907 um and failed
+# setup (run 22), since the legalizer passes the bound where legality needs
+# it.
+proc legalize_changed {changed} {
+    set fixed {}
+    foreach inst $changed {
+        set status [$inst getPlacementStatus]
+        if {$status in {FIXED FIRM}} {
+            $inst setPlacementStatus PLACED
+            lappend fixed [list $inst $status]
+        }
+    }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach entry $fixed {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
+    }
+}
+
+# Take back a cell's larger size where it found no room nearby
+# A cell that grew moves to the nearest free site, and in the full rows a
+# scan flop went 278 um and a leaf 123 um from their neighbours (trials 19
+# and 20), which costs more on their paths than the slew gains. A resized
+# cell that moved over ECO_SIZE_MOVE (10 um) gets its size and place back,
+# which are free, since nothing else moved. Returns the cells that stay
+# changed.
+proc revert_far_moves {changed before places} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set reach [expr {[flow_env ECO_SIZE_MOVE 10] * $dbu}]
+    set kept {}
+    set reverted {}
+    foreach inst $changed {
+        set name [$inst getName]
+        if {![dict exists $places $name]} {
+            lappend kept $inst
+            continue
+        }
+        lassign [dict get $places $name] x0 y0 orient
+        lassign [$inst getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) <= $reach} {
+            lappend kept $inst
+            continue
+        }
+        set master [dict get $before $name]
+        replace_cell $name [get_lib_cells */$master]
+        $inst setOrient $orient
+        $inst setLocation $x0 $y0
+        puts [format "eco: %s keeps %s, since the larger size found room only %.0f um away" $name $master \
+            [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
+        lappend reverted $inst
+    }
+    if {[llength $reverted] > 0} {
+        legalize_changed $reverted
+    }
+    set ::reverted_cells $reverted
+    return $kept
+}
+
+# Buffer a data net whose driver found no room to grow
+# A buf_4 beside the driver takes over all the loads, so the small driver
+# sees a short wire. Three nets were left so in run 14's trial ECO: an
+# o22ai_1 on 191 um (1.40 ns), an inv_2 on 789 um to three loads (1.14 ns)
+# and a nor4bb_1 (0.85 ns), whose larger sizes found room only 21 to
+# 210 um away. The buffer, a third of a larger o22ai's width, takes the
+# nearest free sites.
+proc buffer_at_drivers {insts} {
+    set dbu [$::block getDbUnitsPerMicron]
+    foreach inst $insts {
+        set output NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        if {$output eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {[llength $loads] == 0} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name slew_buffer -net_name slew_buffer_net
+        $net setDoNotTouch $held
+        puts "eco: [$net getName] buffered beside its driver [$inst getName]"
+    }
+}
+
+# Size, legalize and route again once
+# types names the nets to size: CLOCK for the tree, whose nets repair
+# leaves alone, or SIGNAL for data nets that the routed repair left over a
+# bound. A clock round also splits the nets of clock cells at their
+# largest size and pads the input ports' hold paths. The nets whose pins
+# changed are routed again. Returns the count of changed cells.
+proc sizing_round {label types} {
     set block $::block
     set before [dict create]
+    set places [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
     }
 
     global_route -start_incremental
-    set critical {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0.5 \
-            -group_path_count 500 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net ne ""} {
-                lappend critical [get_full_name $net]
-            }
-        }
-    }
-    set critical [lsort -unique $critical]
-    if {[llength $critical] > 0} {
-        set_dont_touch [get_nets $critical]
-    }
     unset_case_analysis [get_ports $::case_ports]
-    repair_clock_slew
-    if {$round eq "1"} {
-        delay_early_sinks [flow_env CLOCK_SKEW_SPREAD 0.55]
-    }
-    repair_design -slew_margin 3 -cap_margin 3
-    if {[llength $critical] > 0} {
-        unset_dont_touch [get_nets $critical]
-    }
-    set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    if {$left > 0} {
-        puts "eco: round $round, $left slew and load misses on nets near failing paths"
-        repair_design -slew_margin 3 -cap_margin 3
+    set unresolved [size_for_slew $types]
+    if {$types eq "CLOCK"} {
+        split_clock_nets $unresolved
     }
     set_case_analysis 0 [get_ports $::case_ports]
-    if {$timing} {
-        repair_timing -setup -few_cells -setup_margin 0
-        if {[worst_slack -max -corner slow] < 0} {
-            delay_late_captures 0.05
-        }
-        repair_timing -hold -hold_margin 0
+    if {$types eq "CLOCK"} {
         pad_port_hold
     }
 
@@ -453,41 +819,61 @@ proc eco_round {round {timing 1}} {
             lappend changed $inst
         }
     }
-    set locked {}
+    legalize_changed $changed
+    set changed [revert_far_moves $changed $before $places]
+    if {$types eq "SIGNAL" && [llength $::reverted_cells] > 0} {
+        buffer_at_drivers $::reverted_cells
+        set added {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $before [$inst getName]]} {
+                lappend added $inst
+            }
+        }
+        legalize_changed $added
+        set changed [concat $changed $added]
+    }
+    set moved 0
+    set farthest 0
+    set farthest_name none
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    set freed 0
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
+        if {[dict exists $places [$inst getName]]} {
+            lassign [dict get $places [$inst getName]] x0 y0
+            lassign [$inst getLocation] x1 y1
+            set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$distance > 0} {
+                incr moved
             }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr freed
+            if {$distance > $farthest} {
+                set farthest $distance
+                set farthest_name [$inst getName]
             }
         }
     }
-    puts "eco: round $round, [llength $changed] new or resized cells, wires of $freed nets freed"
+    puts [format "eco: %s round, %d new or resized cells, %d cells moved, up to %.2f um (%s)" $label \
+        [llength $changed] $moved [expr {double($farthest) / [$block getDbUnitsPerMicron]}] $farthest_name]
 
     hold_clock_trunks
     global_route -end_incremental
     if {[llength $changed] > 0} {
         route_detail
+        mend_route
         repair_routed_antennas
     }
     return [llength $changed]
+}
+
+# Mend what a detailed route left
+# The router's own mending of markers goes first; the nets still named in
+# its report are then routed anew from their global routes.
+proc mend_route {} {
+    if {[drt::detailed_route_num_drvs] == 0} {
+        return
+    }
+    puts "eco: [mend_markers] router violations left after mending"
+    detailed_route -check_only -output_drc $::flow_build/eco_drc.rpt -verbose 0
+    if {[drt::detailed_route_num_drvs] > 0} {
+        reroute_drc_nets
+    }
 }
 
 # Repair antennas on the detailed routes
@@ -522,39 +908,6 @@ proc reroute_trunks {misses} {
 extract_corners eco_before
 report_corners eco_before $flow_build/eco_before_report.txt
 
-# Repair in rounds
-# New buffers are timed on estimated wires until the round's extraction,
-# which can show slew misses on their own nets, so further rounds follow
-# while anything fails.
-#
-# Rounds stop once the slew and load misses no longer fall: in trial 13n
-# they went 282, 49, 18 and then up to 29, and that fourth round's changes
-# beside an SRAM corner left 541 routing violations.
-remove_fillers
-set rounds [flow_env ECO_ROUNDS 3]
-set previous_limits 1e9
-for {set round 1} {$round <= $rounds} {incr round} {
-    set misses [count_misses]
-    puts "eco: before round $round, [miss_text $misses]"
-    if {[miss_total $misses {slew capacitance setup hold}] == 0} {
-        break
-    }
-    set limits [miss_total $misses {slew capacitance}]
-    if {$limits >= $previous_limits} {
-        puts "eco: round $round skipped, the slew and load misses did not fall"
-        break
-    }
-    set previous_limits $limits
-    if {[catch {eco_round $round} changed]} {
-        puts $::errorInfo
-        error "eco: round $round stopped: $changed"
-    }
-    if {$changed == 0} {
-        break
-    }
-    extract_corners eco_round$round
-}
-
 # Route again the nets of the router's last violations
 # A detailed route that stops with violations is run again with the wires
 # of every net named in its report taken off, so that those nets are routed
@@ -586,25 +939,118 @@ proc reroute_drc_nets {} {
     return $freed
 }
 
-# Clean up after the rounds
-# Rerouted nets can break an antenna ratio again, the last round's buffers
-# can miss slew on their extracted wires, a trunk can be left with wire on
-# met1 or met2, and a detailed route can stop with violations left. Each
-# pass repairs what is left and routes again, while something is left and
-# the last pass changed something, up to ECO_CLEANUP_PASSES times. A pass
-# repairs slew and load alone, without the timing repairs of a round, so
-# that it changes as little as it can.
+# Route the nets over their bounds again, ahead of all others
+# After the routed repair, most data nets left over the slew bound ran on
+# detours through crowded rows (310 um apart, 2,317 um of wire); routed
+# again first, with the other nets giving way, 13 of 18 such nets came under
+# the bound with no router violation and no loss of slack (run 22's ECO
+# database, trial 24). Clock leaves over their bound (560 um of wire for
+# 367 um between the pins of one) are routed again the same way. Returns
+# the count of nets routed again.
+proc reroute_first {} {
+    unset_case_analysis [get_ports $::case_ports]
+    set nets [slew_violating_nets]
+    set_case_analysis 0 [get_ports $::case_ports]
+    if {[llength $nets] == 0} {
+        return 0
+    }
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    hold_clock_trunks
+    global_route -end_incremental
+    route_first [lmap net $nets {$net getName}] $::flow_build/eco_drc.rpt
+    mend_route
+    puts "eco: [llength $nets] nets over their bounds routed again first"
+    return [llength $nets]
+}
+
+# Repair the clock tree, then the data nets and timing
+# The clock round sizes and splits the tree's drivers first. The data
+# nets' slews, setup and hold then go to the router's own repair of routed
+# layouts, which extracts, repairs, routes the changed nets again and takes
+# back each round that leaves routing violations or loses more than it
+# gains. Own rounds of repair and incremental routing never converged
+# beside the north-west corner of SRAM u_dm_lines.u_line4, where its
+# control pins share the channel mouth with two macros' data wires (541 to
+# 15,426 violations, trials 13a to 13p and 14a), and a whole new detailed
+# route after each round brought as many new slew misses as it mended
+# (trial 14c). Nets left over their bounds are routed again ahead of the
+# others, the repair runs once more on those routes, what is still over is
+# routed again first, sized where the larger size fits in place, and routed
+# again first. Hold
+# keeps a margin there, since that repair times both
+# corners on the slow corner's extraction rules. The functional
+# constraints hold scan_en at 0, which hides its tree from repair, while
+# the sign-off counts its slews in both modes: left under case analysis,
+# the repair left 11 scan-enable pins at 1.07 ns (trial 20), so scan_en is
+# freed for it, as for the route stage's repair. A data net that it leaves
+# over its bound (3 nets on trial 13q's layout, trial 15a) gets a larger
+# driver in a last sizing round.
+#
+# The earliest registers are not held back here: in trial 16 the hold-back
+# buffers took every register of some leaves, whose nets then counted as
+# trunks and kept 128 wires on met1 and met2. The project's clock report
+# measures the skew that is left.
+remove_fillers
+set misses [count_misses]
+puts "eco: before the clock round, [miss_text $misses]"
+if {[catch {sizing_round clock CLOCK} changed]} {
+    puts $::errorInfo
+    error "eco: clock round stopped: $changed"
+}
+set rules_slow $kit_dir/rcx/rules.openrcx.sky130A.max.calibre
+set_extraction_rules_file $rules_slow
+hold_clock_trunks
+unset_case_analysis [get_ports scan_en]
+routed_repair $rules_slow [flow_env ECO_HOLD_MARGIN 0.03]
+set_case_analysis 0 [get_ports scan_en]
+extract_corners eco_repaired
+if {[reroute_first] > 0} {
+    extract_corners eco_rerouted
+    hold_clock_trunks
+    unset_case_analysis [get_ports scan_en]
+    routed_repair $rules_slow [flow_env ECO_HOLD_MARGIN 0.03]
+    set_case_analysis 0 [get_ports scan_en]
+    extract_corners eco_repaired2
+    if {[reroute_first] > 0} {
+        extract_corners eco_rerouted2
+    }
+}
+unset_case_analysis [get_ports $case_ports]
+set left [llength [slew_violating_nets SIGNAL]]
+set_case_analysis 0 [get_ports $case_ports]
+if {$left > 0} {
+    puts "eco: $left data nets over their bounds after the routed repair"
+    if {[catch {sizing_round data SIGNAL} changed]} {
+        puts $::errorInfo
+        error "eco: data round stopped: $changed"
+    }
+    extract_corners eco_sized
+    if {[reroute_first] > 0} {
+        extract_corners eco_sized_rerouted
+    }
+}
+
+# Clean up after the repair
+# Rerouted nets can break an antenna ratio again, a trunk can be left with
+# wire on met1 or met2, and a detailed route can stop with violations left.
+# Each pass mends what is left and routes again, while something is left
+# and the last pass changed something, up to ECO_CLEANUP_PASSES times.
+# Slew and load misses that the repair left are not repaired again here;
+# the last check below fails on them.
 set passes [flow_env ECO_CLEANUP_PASSES 3]
 for {set pass 1} {$pass <= $passes} {incr pass} {
     set misses [count_misses]
     puts "eco: before cleanup $pass, [miss_text $misses]"
-    if {[miss_total $misses {slew capacitance antenna trunk route}] == 0} {
+    if {[miss_total $misses {antenna trunk route}] == 0} {
         break
     }
     set changed 0
-    if {[miss_total $misses {slew capacitance}] > 0} {
-        incr changed [eco_round cleanup$pass 0]
-    }
     if {[dict get $misses trunk] > 0} {
         reroute_trunks [trunk_layer_misses]
         incr changed
