@@ -437,7 +437,7 @@ puts "cts: $moved registers handed to a nearer leaf after legalization, $removed
 # clkinv_16: stepped down to clkinv_4 and clkinv_8 by these rounds, four
 # taps drove their 28 to 51 gates at 0.77 to 0.93 ns at the sign-off's slow
 # corner against its 0.75 ns limit (trial 13q), and sized up again on the
-# routed layout they found no room beside them (trials 19 and 20).
+# routed layout they found no room beside them (trials 14h and 14i).
 # Stand-ins may step down into the clock delay cells. A leaf never goes
 # below clkbuf_8, and steps down only where its register pins stay under
 # 0.18 ns at the slow corner: the sign-off's typical-corner pin slew is
