@@ -382,6 +382,97 @@ without taps and fill.
      - -
      - 017_closure_run13.rst
 
+   * - 14a ECO sizes drivers, splits, repairs, routes incrementally
+     - working tree on 8aa9e03
+     - ECO round 1 (stopped: about 2,900 routing violations)
+     - -
+     - -
+     - -
+     - 1,491 (incremental)
+     - -
+     - -
+     - 018_closure_run14.rst
+   * - 14b tree stage: tap load slew bound 0.55 ns
+     - working tree on bfe229b
+     - routing
+     - -12.880 after repair (-0.327 global route)
+     - -2065
+     - -0.148
+     - 273
+     - -
+     - -
+     - 018_closure_run14.rst
+   * - 14d the router's routed repair alone on 13q's finished layout
+     - working tree on bfe229b
+     - ECO (sign-off checks in part)
+     - +0.241 (sign-off)
+     - 0
+     - +0.0895 (sign-off)
+     - -
+     - 0 (router)
+     - -
+     - 018_closure_run14.rst
+   * - 14f clock round with every cell free in legalization
+     - working tree on bfe229b
+     - ECO
+     - -1.658
+     - -28.66
+     - +0.053
+     - -
+     - 0 (router)
+     - -
+     - 018_closure_run14.rst
+   * - 14i clock round with other cells locked, routed repair, sizing round
+     - working tree on bfe229b
+     - ECO (failed: 37 slew misses)
+     - -0.113
+     - -0.535
+     - +0.063
+     - -
+     - 0 (router)
+     - -
+     - 018_closure_run14.rst
+   * - 14j tree stage: taps stay at clkinv_16
+     - 7f9f73b
+     - finishing (sign-off checks in part)
+     - +0.417 (sign-off; +0.087 flow)
+     - 0
+     - +0.101 (sign-off)
+     - 0 after repair
+     - 0 (router)
+     - -
+     - 018_closure_run14.rst
+   * - 14k first ECO on 14j's layout
+     - working tree on 7f9f73b
+     - ECO (failed: 34 slew and 1 load misses)
+     - +0.041
+     - 0
+     - +0.060
+     - -
+     - 0 (router)
+     - -
+     - 018_closure_run14.rst
+   * - 14n routed repair twice with first-nets routes; no leaf splits
+     - working tree on 7f9f73b
+     - ECO (failed: 8 slew pins on 3 nets); sign-off checks in part
+     - +0.292 (sign-off; +0.087 flow)
+     - 0
+     - +0.039 (sign-off)
+     - -
+     - 0 (router)
+     - -
+     - 018_closure_run14.rst
+   * - 14 ECO with buffers beside drivers that cannot grow; whole sign-off on its saved layout
+     - 9ab54cf
+     - ECO (failed: 5 slew and 2 load pins); whole sign-off by hand: SIGNOFF FAIL, 25 passed
+     - +0.263 (sign-off; +0.052 flow)
+     - 0
+     - +0.039 (sign-off)
+     - -
+     - 0 (router, sign-off DRC)
+     - -
+     - 018_closure_run14.rst
+
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
 by ``make signoff``; run 9 rebuilt from run 8's power grid with the flow of its
@@ -398,9 +489,14 @@ of the ECO stage and of the release;
 Trials 13a to 13q started from run 12's placement and are described in the
 run-13 record, where the rows above are the ones that reached a stage of
 their own.
+Trials 14a to 14n started from run 12's placement too (the stages up to
+placement were unchanged) and are described in the run-14 record; "working
+tree on" names the commit whose scripts the trial changed.
 
 ``layout.png`` is the routed layout of run 12 (finishing stage), drawn by
-``flow/layout_picture.py``; ``layout_run13q.png`` is the latest routed
-layout, trial 13q's finishing stage at commit 8aa9e03, drawn the same way. ``placement.png`` (placement by unit) and
+``flow/layout_picture.py``; ``layout_run13q.png`` is
+trial 13q's finishing stage at commit 8aa9e03, and ``layout_run14.png`` the
+latest routed layout, run 14's ECO stage at commit 9ab54cf, both drawn the
+same way. ``placement.png`` (placement by unit) and
 ``clock_tree.png`` (the clk tree as built, from the ECO stage) come from
 run 12 too, drawn by ``scripts/draw_pictures.py`` (``make pictures``).

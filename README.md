@@ -20,24 +20,27 @@ each of four fixes to it (no input of the earlier stages changed), and
 is open is listed below; `signoff/pending` holds every open item with its
 figure, and the [release notes](doc/release_notes.rst) list the hand-off views.
 
-**The flow at HEAD is ahead of the release and does not close yet.** Run 13
-([record](runs/017_closure_run13.rst)) changed the tree, route and ECO
-stages at the cause of each release miss (commits 988e15f to 8aa9e03). The
-stages up to finishing build a clean layout (trial 13j at commit 182665b:
-setup +0.019 ns, hold +0.089 ns, no router violation; a clean clone built
-the same databases to the byte), but the ECO stage on that layout did not converge in its last
-trial (13o): its rounds and cleanup passes kept changing cells beside the
-corner of SRAM `u_dm_lines.u_line4`, where incremental routing fails, and
-it was stopped in its second cleanup pass with 651 routing violations left.
-`make signoff` at HEAD is therefore expected to stop at the ECO stage; the
-stage saves its database before its last check, so what is left can be read. No whole sign-off ran on a layout of HEAD's flow; every
-figure below is still run 12's. The sign-off's clocks, slack, electrical and
-parasitics checks alone, on HEAD's finished layout before the ECO stage
-(trial 13q at commit 8aa9e03, picture in
-[runs/layout_run13q.png](runs/layout_run13q.png)), passed every port-skew item (hclk included) and every slack
-item (setup +0.242 ns, hold +0.090 ns), found 20 of 6,335 clock pins over
-150 ps at the typical corner (worst 164.7 ps), and 224 pins over the
-0.75 ns slew limit, 148 of them on the tap nets.
+**The flow at HEAD is ahead of the release and does not close yet.** Run 14
+([record](runs/018_closure_run14.rst)) holds the taps of the clock tree at
+clkinv_16 (commit 7f9f73b) and rebuilds the ECO stage on the router's own
+repair of routed layouts (commit 9ab54cf). `make eco` at 9ab54cf failed its
+last check, as it must, on two data nets and one SRAM address pin (5 slew and
+2 load pins in its own extraction), so `make signoff` at HEAD stops at the
+ECO stage. The whole `signoff run` ran on the layout that the stage saved
+before that check ([picture](runs/layout_run14.png)): SIGNOFF FAIL, 25
+checks passed. Electrical and clocks are open. Slack and DRC failed only on
+their run-12 rows in `signoff/pending`, under which nothing failed any more
+(both rows are now removed). The `rebuilt` check could not run, since the
+hand-off views were not built. The `record` check failed against run 12's
+recorded figures (wire length 2.894e6 um against 2.802e6 um, 24,647 excepted
+endpoints against 24,639), since no `--record` was given to a run that could
+not pass. Against run 12 it closes the hold miss (setup +0.263 ns, hold
++0.039 ns), the hclk port skew, the 20 clock-buffer slew misses and the m3.7
+hole (0 DRC markers); left are one data net at 3.02 ns and 44.9 fF
+(electrical) and 21 clock pins at up to 157.9 ps at the typical corner
+(clocks). The project's own
+clock report on that layout misses both targets: insertion 3.537 ns and skew
+0.960 ns. Every figure in the table below is still run 12's.
 
 ## Targets and measured results
 
@@ -81,50 +84,38 @@ synthesis to GDS with a scripted clock tree, an ECO stage that ends clean or
 fails, and every hand-off view written and checked; the three
 manufacturability rules; the fixed outline and the scan balance.
 
-Open, each in `signoff/pending` with its run-12 figure, and what run 13
-did about it (not yet through a sign-off):
+Open, each in `signoff/pending` with its figure from run 14, the last whole
+sign-off (run on the ECO stage's saved layout at commit 9ab54cf):
 
-- Clock skew 0.621 ns against 0.6 ns (insertion 3.473 ns meets 3.5 ns). The
-  eleven tap nets of the scripted tree arrive up to 0.4 ns apart, and the ECO
-  stage's clkbuf_8 on the earliest registers holds them back by less than
-  the clkbuf_2 of a trial that reached 0.569 ns but broke the clock-pin slew.
-  Run 13: the finished layout of trial 13j spreads 2.711 to 3.442 ns before
-  the ECO stage.
-- Clock-pin slew at the typical corner: 313 pins over 150 ps (worst 195 ps)
-  on 16 drivers: 12 leaves that the sizing rounds had stepped down to
-  clkbuf_8 and could not step back, 3 ECO hold-back buffers, 2 clkbuf_16
-  leaves. Run 13: a leaf steps down only within 0.18 ns at the slow corner,
-  hold-backs above 12 registers use clkbuf_16, and the ECO sizes up clock
-  drivers whose register pins pass 0.21 ns. Up to 10 clkbuf_16 leaves stay
-  over that bound, since splitting them on the routed layout broke routing.
-- hclk port-register skew 1.823 ns at the slow corner: the tree builder,
-  given the hclk gate outputs as nets of their own, did not balance the
-  gated branches against the ungated registers. Run 13: it builds the whole
-  hclk tree with the clk nets skipped; its estimate is 2.80 to 2.91 ns.
-- Electrical: 20 input pins of hclk tree buffers at up to 0.756 ns, where
-  the ECO stage's own extraction put them under its 0.72 ns sizing margin.
-  Run 13: the ECO bound is 0.70 ns.
-- Hold: -0.002 ns at the fast corner on two pixel-input endpoints, where the
-  ECO stage's own extraction gave +0.032 ns. Run 13: the ECO keeps input-port
-  hold paths 0.06 ns clear with a delay cell at the register.
-- DRC: one m3.7 marker (met3 hole under 0.2 um2) at (1422.34, 886.86) um.
-  Run 13: the ECO lists every met1 to met4 hole under the kit's minimum
-  from the streamed layout, patches it with the net round it, and fails if
-  one is left; the listing found this hole in run 12's layout and none after
-  the patch.
-- The ECO stage at HEAD does not converge (trial 13o, above).
+- Electrical: one data net, `_42704_/Y` (a nor4bb_1) at 3.02 ns and
+  44.9 fF at ss_100C_1v60. The ECO stage buffers a data net whose driver has
+  no room to grow, but this buffer found free sites only far from the
+  driver, in the full north-east of the band.
+- Clock-pin slew at the typical corner: 21 of 6,335 pins over 150 ps (worst
+  157.9 ps), registers in the band about 380 um from their leaf
+  `clock_leaf_341`, which the ECO stage's hand-over of registers between
+  leaves (within 150 um) leaves on it.
+- The project's clock targets: insertion 3.537 ns against 3.5 ns and skew
+  0.960 ns against 0.6 ns (`make clock-report` on the same database). The
+  taps now stay at clkinv_16 for the sign-off's slew limit, which took away
+  the step that had evened out the tap branches, and the ECO stage makes no
+  hold-backs of early registers any more, since legalizing their buffers in
+  the full rows moved up to 1,981 cells.
+- The ECO stage fails its last check on the electrical net above, a second
+  net that the sign-off's extraction puts under the limit, and
+  `u_dm_lines.u_line4.u_sram/addr0[5]` at 0.88 ns in its own extraction, so
+  `make signoff` stops there; its databases and GDS are saved before the
+  check, and the whole `signoff run` above was run on them by hand. For the
+  same reason the hand-off views were not rebuilt, and the sign-off's
+  `rebuilt` check could not run (no `build/views`).
 - The sign-off's size check reads `cells = 52000` as the planned count
   ("52000 planned", up to 78,000 allowed), while the limits file calls it a
   ceiling at twice the plan of 26,000; the check passes either way.
 
-Rows for electrical, slack and DRC were added to `signoff/pending` after run
-12 from its results; the release commit's pending file listed only clocks
-and the clock tree. Every row still has a miss under it in run 12, the last
-whole sign-off. Trial 13q's partial reading of HEAD's finished layout, before
-the ECO stage, had nothing failing under the slack row and under the hclk
-part of the clocks row; those go once a whole sign-off of HEAD's flow
-confirms it. The ECO stage's failure to converge is no sign-off check, so it
-stands in the open list above and not in `signoff/pending`.
+Closed by run 14 against run 12 and removed from `signoff/pending`: hold
+(slack), the hclk port-register skew, the 20 clock-buffer inputs at
+0.756 ns, and the m3.7 hole (0 DRC markers). The ECO stage's failure is no sign-off check, so
+it stands in the list above and not in `signoff/pending`.
 
 The sign-off's record of the main figures, `runs/signoff.csv`, was written by
 run 12 (`--record`), so later runs are compared with it.
