@@ -912,26 +912,26 @@ query:
    without a gate and the macro clock pins get a clkbuf_2 in place of the
    gate, so every register sits at the same depth below its tap.
 #. After legalization each register goes to the nearest leaf of its own
-   gate, and taps, gates, stand-ins and leaves are sized in rounds until the
-   arrivals even out. A leaf steps down only where its register pins stay
-   under 0.18 ns at the slow corner on estimated wires, and one over that
-   is sized up whatever its arrival, because the typical-corner pin slew is
+   gate, and gates, stand-ins and leaves are sized in rounds until the
+   arrivals even out. Taps stay at clkinv_16: stepped down by these rounds,
+   four of them drove their gates at 0.77 to 0.93 ns against the 0.75 ns
+   limit. A leaf steps down only where its register pins stay under
+   0.18 ns at the slow corner on estimated wires, and one over that is
+   sized up whatever its arrival, because the typical-corner pin slew is
    about the slow one over 1.59 (1.54 to 1.69 on the clock pins of run 12),
    so the 150 ps bound is about 0.23 ns there.
-#. On the routed layout the ECO stage sizes up every clock driver whose net
-   passes 0.70 ns at the input of a clock cell or 0.21 ns at a register or
-   macro clock pin. One already at its largest size that misses 0.70 ns is
-   split: a copy beside the farther half of its loads takes them over, a
-   tap's copy stays beside the tap in the band with the tap net's rule, and
-   a leaf's gate copy or stand-in is copied with the leaf, so every leaf
-   keeps a driver of its own. A copy is not split again. A clkbuf_16 leaf
-   over the register-pin bound is left as it is, since splitting such
-   leaves on the routed layout crowded the rows beside an SRAM corner until
-   routing failed.
-#. The ECO stage holds back registers that arrive more than 0.55 ns before
-   the latest behind a clock buffer of their own (clkbuf_8 for up to 12
-   registers, clkbuf_16 for more), port registers aside, unless more than a
-   fifth of the tree would need it.
+#. On the routed layout the ECO stage gives every clock driver whose net
+   passes 0.70 ns at the input of a clock cell or 0.23 ns at a register or
+   macro clock pin the smallest larger size that meets the bound, where the
+   larger cell fits in place. A tap at clkinv_16 that misses 0.70 ns is
+   split by a copy beside it, which takes over the farther half of its
+   loads with the tap net's rule. A clkbuf_16 leaf over 0.235 ns hands its
+   farthest registers, up to half, to the nearest leaves of the same gate
+   within 150 um; leaves are not split, since a split leaf and its gate copy
+   found room only far from their registers in the full rows. The ECO stage
+   makes no hold-backs of early registers, for the same reason, so the tap
+   branches are not evened out after the tree stage (run 14: insertion
+   3.537 ns and skew 0.960 ns, against the targets of 3.5 ns and 0.6 ns).
 
 The trunk nets from the root to the taps carry a non-default rule of double
 width and spacing and, like every net up to the last buffer level, route on
