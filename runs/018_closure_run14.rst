@@ -292,6 +292,8 @@ What is left, and next steps
   tree stage), and the hold-backs of the ECO stage need rows with room.
 - Once the ECO stage passes: ``make update-views`` and one whole
   ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout.
-- A trial ran at the end of this session with a buf_2 in place of the buf_4
-  beside drivers that cannot grow; it had not ended when the session's
-  records were written, and its result is not part of this record.
+- Trial 14o, run 14's ECO with a buf_2 in place of the buf_4 beside drivers
+  that cannot grow (six threads, on the same finished layout), left 14 slew
+  pins and 1 load pin, setup +0.017 ns and hold +0.050 ns in the stage's own
+  extraction: the smaller buffer did not find sites nearer the drivers, and
+  drove the long nets worse. The buf_4 stays.
