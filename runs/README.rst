@@ -402,6 +402,16 @@ without taps and fill.
      - -
      - -
      - 018_closure_run14.rst
+   * - 14c ECO: whole new detailed route after each round
+     - working tree on bfe229b
+     - ECO round 2 (stopped: 143 new slew misses, setup failing)
+     - -
+     - -
+     - -
+     - -
+     - 0 after round 1 (router)
+     - -
+     - 018_closure_run14.rst
    * - 14d the router's routed repair alone on 13q's finished layout
      - working tree on bfe229b
      - ECO (sign-off checks in part)
@@ -412,6 +422,16 @@ without taps and fill.
      - 0 (router)
      - -
      - 018_closure_run14.rst
+   * - 14e the router's clock-tree repair, then 14d
+     - working tree on bfe229b
+     - ECO (dropped: clk unchanged, hclk skew 402 to 525 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 018_closure_run14.rst
    * - 14f clock round with every cell free in legalization
      - working tree on bfe229b
      - ECO
@@ -420,6 +440,26 @@ without taps and fill.
      - +0.053
      - -
      - 0 (router)
+     - -
+     - 018_closure_run14.rst
+   * - 14g clock round with cells within 30 um free; with hold-backs as well
+     - working tree on bfe229b
+     - ECO clock round (stopped)
+     - -2.773 (after the clock round); -1.418 with hold-backs
+     - -8.70
+     - -0.129
+     - -
+     - -
+     - -
+     - 018_closure_run14.rst
+   * - 14h every cell but the changed ones locked
+     - working tree on bfe229b
+     - ECO clock round (stopped: DRT-0073, resized taps left firm over neighbours)
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
      - 018_closure_run14.rst
    * - 14i clock round with other cells locked, routed repair, sizing round
@@ -452,6 +492,26 @@ without taps and fill.
      - 0 (router)
      - -
      - 018_closure_run14.rst
+   * - 14l first-nets route of 18 data nets on 14k's database
+     - working tree on 7f9f73b
+     - ECO step alone (18 nets: 13 under the bound)
+     - +0.037
+     - 0
+     - +0.060
+     - -
+     - 0 (router)
+     - -
+     - 018_closure_run14.rst
+   * - 14m sizing round lets row neighbours give way
+     - working tree on 7f9f73b
+     - ECO sizing round (stopped: one cell moved 907 um, setup failing)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 018_closure_run14.rst
    * - 14n routed repair twice with first-nets routes; no leaf splits
      - working tree on 7f9f73b
      - ECO (failed: 8 slew pins on 3 nets); sign-off checks in part
@@ -470,6 +530,16 @@ without taps and fill.
      - +0.039 (sign-off)
      - -
      - 0 (router, sign-off DRC)
+     - -
+     - 018_closure_run14.rst
+   * - 14o as run 14 with buf_2 beside drivers that cannot grow
+     - working tree on 9ab54cf
+     - ECO (failed: 14 slew and 1 load pins)
+     - +0.017
+     - 0
+     - +0.050
+     - -
+     - 0 (router)
      - -
      - 018_closure_run14.rst
 

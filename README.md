@@ -114,8 +114,10 @@ sign-off (run on the ECO stage's saved layout at commit 9ab54cf):
 
 Closed by run 14 against run 12 and removed from `signoff/pending`: hold
 (slack), the hclk port-register skew, the 20 clock-buffer inputs at
-0.756 ns, and the m3.7 hole (0 DRC markers). The ECO stage's failure is no sign-off check, so
-it stands in the list above and not in `signoff/pending`.
+0.756 ns, and the m3.7 hole (0 DRC markers). `signoff/pending` also lists
+the `rebuilt` check, which could not run without views, the two `record`
+items that moved from run 12's recorded figures, and, as a row of the
+project's own, the ECO stage's failed last check.
 
 The sign-off's record of the main figures, `runs/signoff.csv`, was written by
 run 12 (`--record`), so later runs are compared with it.
