@@ -15,6 +15,10 @@ export BAND_HALO = 21.76
 # Placement
 export PLACE_DENSITY = 0.65
 export PLACE_SEED = 1
+# Cap on the density where the placer swells cells for routes (flow/place.tcl)
+export PLACE_MAX_DENSITY = 0.85
+# Stretch of the band, x from and to in um, held to a density in percent while placing
+export PLACE_MIDDLE = 1100 1500 40
 
 # Clock tree
 export CTS_MAX_SKEW = 0.35

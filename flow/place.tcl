@@ -189,8 +189,44 @@ foreach {name label} $macro_labels {
 }
 
 # Place globally
+# The placer judges the routes of this band badly overfull and then lets
+# cells pack up to 0.99 where they swell. The band's ends came out 92 to 93%
+# full, the padding of the npc.2 rule filled the rest, and the middle of the
+# band was 35 to 50% full (run 14). With no free site in the east, the ECO
+# stage's larger sizes and buffers and the tree's leaves were legalized 190
+# to 380 um from their nets. The cap on that packing keeps room in the rows.
+# The middle of the band is where the routes between its two ends cross,
+# and where global routing is tightest on every placement (146 to 157% of
+# what detailed routing fills, near x 1,250 to 1,340 um). With the cap alone
+# the placer filled it from 35-45% to 50-65%, and detailed routing then left
+# over 4,000 violations there (trials 15a and 15b). A bound on the density
+# of that stretch of the band keeps it as open as before.
+set middle [flow_env PLACE_MIDDLE {}]
+set middle_blockage {}
+if {$middle ne ""} {
+    lassign $middle middle_x0 middle_x1 middle_density
+    set band_y0 {}
+    foreach row [$block getRows] {
+        if {[string match "band_*" [$row getName]]} {
+            set box [$row getBBox]
+            if {$band_y0 eq ""} {
+                set band_y0 [$box yMin]
+                set band_y1 [$box yMax]
+            }
+            set band_y0 [expr {min($band_y0, [$box yMin])}]
+            set band_y1 [expr {max($band_y1, [$box yMax])}]
+        }
+    }
+    set middle_blockage [create_blockage -region [list $middle_x0 [expr {double($band_y0) / $dbu}] \
+        $middle_x1 [expr {double($band_y1) / $dbu}]] -max_density $middle_density]
+    puts "place: band from x $middle_x0 to $middle_x1 um held to $middle_density% density"
+}
 global_placement -timing_driven -density [flow_env PLACE_DENSITY 0.65] \
+    -routability_max_density [flow_env PLACE_MAX_DENSITY 0.99] \
     -random_seed [flow_env PLACE_SEED 1]
+if {$middle_blockage ne ""} {
+    odb::dbBlockage_destroy $middle_blockage
+}
 
 # Pull each macro's own cells into its strip
 foreach blockage $strip_blockages {
