@@ -429,33 +429,43 @@ foreach entry $kept {
 puts "cts: $moved registers handed to a nearer leaf after legalization, $removed empty leaves removed"
 
 # Even out the levels below the spine
-# Registers under lightly loaded gates and leaves arrive early and those
-# under heavy ones late. Each round sizes a cell one step down when its
-# registers arrive on average more than 50 ps before the median of its
+# Registers under lightly loaded taps, gates and leaves arrive early and
+# those under heavy ones late. Each round sizes a cell one step down when
+# its registers arrive on average more than 50 ps before the median of its
 # level in the first round and one step up when they arrive that much after
-# it: first the gates and stand-ins, then the leaves. Taps stay at
-# clkinv_16: stepped down to clkinv_4 and clkinv_8 by these rounds, four
-# taps drove their 28 to 51 gates at 0.77 to 0.93 ns at the sign-off's slow
-# corner against its 0.75 ns limit (trial 13q), and sized up again on the
-# routed layout they found no room beside them (trials 14h and 14i).
-# Stand-ins may step down into the clock delay cells. A leaf never goes
-# below clkbuf_8, and steps down only where its register pins stay under
+# it: first the taps, then the gates and stand-ins, then the leaves.
+# A tap steps down only where the inputs that it drives stay under 0.55 ns
+# on estimated wires, and one over that is sized up whatever its arrival:
+# stepped down with no bound, four taps drove their 28 to 51 gates at 0.77
+# to 0.93 ns at the sign-off's slow corner against its 0.75 ns limit (trial
+# 13q). Held at clkinv_16, the light taps in the middle of the band (8 and
+# 21 loads) set the earliest arrivals, and skew came to 0.648 ns against
+# 0.6 ns (trial 15c); with the bound, taps 0, 1, 5 and 6 step down and skew
+# is 0.436 ns (trial 15f). The same bound on the old placement made global
+# routing overflow at an SRAM corner (trial 14b); on the placement that
+# holds the middle of the band open it routed clean.
+# Stand-ins may step down into the clock delay cells. A leaf steps down,
+# to clkbuf_2 at the smallest, only where its register pins stay under
 # 0.18 ns at the slow corner: the sign-off's typical-corner pin slew is
 # about the slow one over 1.59 (1.54 to 1.69 on 3,444 clock pins of run 12),
 # so 150 ps there is about 0.23 ns here, and routed wire adds to the
 # estimate. In run 12, 12 leaves stepped down to clkbuf_8 on 18 to 24
-# registers broke 150 ps. A leaf over the bound is sized up whatever its
-# arrival. Every move goes in one direction only, so the rounds settle.
+# registers broke 150 ps. Below clkbuf_8 a leaf loads its gate less, so a
+# small early leaf gets no later: one of three registers went from 2.441
+# to 2.428 ns at clkbuf_2 (trials 15c and 15e), and the tap step above is
+# what evens out the branches. A leaf over the bound is sized up whatever
+# its arrival. Every move goes in one direction only, so the rounds settle.
 # Leaves that are over the bound at clkbuf_16 once routed hand registers to
 # other leaves of their gate in the ECO stage, or are split there.
 set ladders {
-    tap {sky130_fd_sc_hd__clkinv_16}
+    tap {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
     gate {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
     branch {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1
         sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-    leaf {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    leaf {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 }
 set leaf_slew [flow_env CLOCK_LEAF_SLEW 0.18]
+set tap_slew [flow_env CLOCK_TAP_SLEW 0.55]
 set resized [dict create]
 set targets [dict create]
 proc resize_step {inst step level {force 0}} {
@@ -513,6 +523,39 @@ proc leaf_pin_slew {cell} {
     return $slew
 }
 
+# Worst slew at the inputs that a tap drives (gates, stand-ins and
+# branches), which bounds a tap's step down as the register pins bound a
+# leaf's
+proc tap_load_slew {cell} {
+    set slew 0.0
+    foreach iterm [[[output_pin $cell] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [expr {max($slew, [get_property $pin $property])}]
+        }
+    }
+    return $slew
+}
+
+proc level_slew {cell level} {
+    switch -- $level {
+        leaf {return [leaf_pin_slew $cell]}
+        tap {return [tap_load_slew $cell]}
+    }
+    return 0.0
+}
+
+proc level_bound {level} {
+    switch -- $level {
+        leaf {return $::leaf_slew}
+        tap {return $::tap_slew}
+    }
+    return 1e9
+}
+
 proc balance_level {cells level margin} {
     if {[llength $cells] == 0} {
         return [list 0 0]
@@ -521,7 +564,7 @@ proc balance_level {cells level margin} {
     foreach cell $cells {
         set output [output_pin $cell]
         set times [lmap pin [register_pins [$output getNet]] {get_property [get_pins $pin] arrival_max_rise}]
-        set slew [expr {$level eq "leaf" ? [leaf_pin_slew $cell] : 0.0}]
+        set slew [level_slew $cell $level]
         lappend arrivals [list $cell [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $slew]
     }
     if {![dict exists $::targets $level]} {
@@ -532,13 +575,13 @@ proc balance_level {cells level margin} {
     set changed 0
     foreach entry $arrivals {
         lassign $entry cell arrival slew
-        if {$level eq "leaf" && $slew > $::leaf_slew} {
+        if {$slew > [level_bound $level]} {
             incr changed [resize_step $cell 1 $level 1]
         } elseif {$arrival < $median - $margin} {
-            # A leaf steps down only where its pins stay under the bound;
-            # otherwise it goes back up and stays there
+            # A leaf or tap steps down only where its loads stay under the
+            # bound; otherwise it goes back up and stays there
             set stepped [resize_step $cell -1 $level]
-            if {$stepped && $level eq "leaf" && [leaf_pin_slew $cell] > $::leaf_slew} {
+            if {$stepped && [level_slew $cell $level] > [level_bound $level]} {
                 resize_step $cell 1 $level 1
                 set stepped 0
             }

@@ -333,12 +333,10 @@ proc split_clock_net {inst output} {
 # Repair leaves clock nets alone. Each clock net with a load over its bound
 # gets a larger size of its driver, the smallest one of the same cell
 # family that brings every load under the bound on the parasitics in hand.
-# Only the driver's master changes, so no net is added. Balancing in the
-# tree stage stepped four taps down to clkinv_4 and clkinv_8, and their
-# loads reached 0.77 to 0.93 ns at the sign-off's slow corner against the
-# 0.75 ns limit (trial 13q); an own bound on those taps in the tree stage
-# moved the routes beside an SRAM corner until global routing overflowed
-# there (trial 14b), so they are sized here.
+# Only the driver's master changes, so no net is added. The tree stage
+# bounds its taps' and leaves' loads on estimated wires; what the routed
+# wire puts over the bounds below is sized here (a clkbuf_2 leaf on trial
+# 15f's layout went to clkbuf_4).
 #
 # Bounds at the slow corner: a register's or macro's clock pin (a clock pin
 # of its view, clock gates aside) 0.23 ns, since the sign-off bounds those
