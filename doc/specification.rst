@@ -883,6 +883,19 @@ between each far short edge and the core edge. The corridors and the middle
 of the channels are the only placement blockages, and the floorplan script
 gives the reason for each.
 
+Global placement judges the band's routes overfull and lets cells pack
+where it swells them for routes. Left at its own cap of 0.99, it filled the
+band's ends to 92 to 93% (rows after the tree and repair) and left the
+middle, where the routes between the two ends cross, at 35 to 50%; with the
+padding of the pin-dense cells the east rows had no free site, and an ECO
+buffer and a clock leaf were legalized 190 and 440 um from their nets
+(run 14). The placement script therefore caps that packing at 0.85 and
+holds the band from x = 1,100 to 1,500 um to 40% while placing globally.
+The cap alone filled the middle to 50 to 65%, and detailed routing left
+over 4,000 violations there (trials 15a and 15b of the run-15 record); with
+the bound the ends come to 80 to 84% at placement, and the tree's leaves lie
+within 163 um of their registers (trial 15c).
+
 Pins
 ~~~~
 
@@ -1049,8 +1062,11 @@ utilization against 46%. The netlist of run 11 (26,246 cells, 0.300 mm2)
 gives 45.1% over 0.666 mm2.
 
 Scan flops, the padding of the pin-dense cells and the taps add about a third
-to the cell area, so the placed density comes to about 60% before the clock
-tree, which still leaves room for routing.
+to the cell area. The plan put the placed density at about 60% before the
+clock tree; measured, global placement keeps logic out of the strips, so the
+cells fill the band's free rows: 372,622 um2 of cells in 464,883 um2 free
+(80%, with the middle of the band held to 40%), and 410,699 um2 (88%) after
+the placer's own buffering and sizing (run 15).
 
 Read path
 ~~~~~~~~~
