@@ -925,14 +925,18 @@ query:
    without a gate and the macro clock pins get a clkbuf_2 in place of the
    gate, so every register sits at the same depth below its tap.
 #. After legalization each register goes to the nearest leaf of its own
-   gate, and gates, stand-ins and leaves are sized in rounds until the
-   arrivals even out. Taps stay at clkinv_16: stepped down by these rounds,
-   four of them drove their gates at 0.77 to 0.93 ns against the 0.75 ns
-   limit. A leaf steps down only where its register pins stay under
-   0.18 ns at the slow corner on estimated wires, and one over that is
-   sized up whatever its arrival, because the typical-corner pin slew is
-   about the slow one over 1.59 (1.54 to 1.69 on the clock pins of run 12),
-   so the 150 ps bound is about 0.23 ns there.
+   gate, and taps, gates, stand-ins and leaves are sized in rounds until
+   the arrivals even out. A tap steps down only where the gates and
+   stand-ins that it drives stay under 0.55 ns at the slow corner on
+   estimated wires: stepped down with no bound, four taps drove their gates
+   at 0.77 to 0.93 ns against the 0.75 ns limit, and held at clkinv_16 the
+   light taps in the middle of the band set the earliest arrivals (skew
+   0.648 ns, trial 15c). A leaf steps down, to clkbuf_2 at the smallest,
+   only where its register pins stay under 0.18 ns at the slow corner on
+   estimated wires, and one over that is sized up whatever its arrival,
+   because the typical-corner pin slew is about the slow one over 1.59
+   (1.54 to 1.69 on the clock pins of run 12), so the 150 ps bound is about
+   0.23 ns there.
 #. On the routed layout the ECO stage gives every clock driver whose net
    passes 0.70 ns at the input of a clock cell or 0.23 ns at a register or
    macro clock pin the smallest larger size that meets the bound, where the
@@ -940,11 +944,11 @@ query:
    split by a copy beside it, which takes over the farther half of its
    loads with the tap net's rule. A clkbuf_16 leaf over 0.235 ns hands its
    farthest registers, up to half, to the nearest leaves of the same gate
-   within 150 um; leaves are not split, since a split leaf and its gate copy
-   found room only far from their registers in the full rows. The ECO stage
-   makes no hold-backs of early registers, for the same reason, so the tap
-   branches are not evened out after the tree stage (run 14: insertion
-   3.537 ns and skew 0.960 ns, against the targets of 3.5 ns and 0.6 ns).
+   within 150 um; leaves are not split, and the ECO stage makes no
+   hold-backs of early registers, since on the full rows of run 14 their
+   new cells were legalized far from their nets. Run 15 measures insertion
+   3.093 ns and skew 0.436 ns on the routed, extracted layout (run 15
+   record).
 
 The trunk nets from the root to the taps carry a non-default rule of double
 width and spacing and, like every net up to the last buffer level, route on
