@@ -48,13 +48,14 @@ if {[llength $stale] > 0} {
     error "eco: [llength $stale] and2_0 cells in the finished design, such as [lindex $stale 0]"
 }
 
-# Hold the clock trunks to met3 and met4
+# Hold the clock trunks to met3 and met4, and the SRAM tie nets off met4
 # The trunk list is taken again before every route, because useful skew and
 # repair can turn a leaf net into a trunk. The clock layer rule is given
 # again too, since a detailed route sets its own layer range.
 proc hold_clock_trunks {} {
     source $::kit_dir/rules/clock_layers.tcl
     set ::clock_trunk_nets [clock_trunk_nets]
+    set ::macro_tie_nets [macro_tie_nets]
     set route_hook [flow_env ROUTE_HOOK {}]
     if {$route_hook ne ""} {
         uplevel #0 [list source $route_hook]

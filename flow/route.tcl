@@ -3,13 +3,15 @@
 set previous_stage cts
 source flow/setup_corners.tcl
 
-# Keep the trunks on met3 and met4
+# Keep the trunks on met3 and met4, and the SRAM tie nets off met4
 # The global router's clock layer range leaves short trunk nets, such as a
 # gate output to the next buffer, inside one gcell where detailed routing
 # takes met1 and met2. The router's own per-net layer command does this, so
 # it stands in the tool hook.
 set clock_trunk_nets [clock_trunk_nets]
 puts "route: [llength $clock_trunk_nets] clock trunk nets"
+set macro_tie_nets [macro_tie_nets]
+puts "route: [llength $macro_tie_nets] tie nets into the SRAMs"
 set route_hook [flow_env ROUTE_HOOK {}]
 if {$route_hook ne ""} {
     source $route_hook

@@ -94,6 +94,36 @@ proc clock_trunk_nets {} {
     return $trunks
 }
 
+# Find the tie nets into the SRAMs
+# The port-1 pins (csb1, clk1, addr1) lie on the macros' back faces, about
+# 418 um from the strip that holds their tie cells, clk1 and addr1 on met4.
+# Routed with met4 legs, the nets into clk1 of u_raw_lines.u_line2 and
+# u_dm_lines.u_line1 broke the met4 side-area ratio in the sign-off's
+# antenna check (1,308 and 1,178 against 400, run 15): the diode beside
+# each tie cell reached the leg at the pin only through a second met4 leg,
+# and that check gave it no credit, while the router's own check counted
+# it. Held to met1 to met3, such a net lands on its met4 pin with one via,
+# and the same check then reads a met4 ratio of 0.03 (trial 15h).
+proc macro_tie_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set tie 0
+        set macro 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "sky130_fd_sc_hd__conb_1"} {
+                set tie 1
+            } elseif {[$master isBlock] && [$iterm isInputSignal]} {
+                set macro 1
+            }
+        }
+        if {$tie && $macro} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
     write_db $::flow_build/$stage.odb
