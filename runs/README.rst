@@ -524,7 +524,7 @@ without taps and fill.
      - 018_closure_run14.rst
    * - 14 ECO with buffers beside drivers that cannot grow; whole sign-off on its saved layout
      - 9ab54cf
-     - ECO (failed: 5 slew and 2 load pins); whole sign-off by hand: SIGNOFF FAIL, 25 passed
+     - ECO (failed: 5 slew and 2 load pins); whole signoff run on its saved layout: SIGNOFF FAIL, 25 passed
      - +0.263 (sign-off; +0.052 flow)
      - 0
      - +0.039 (sign-off)
@@ -542,6 +542,96 @@ without taps and fill.
      - 0 (router)
      - -
      - 018_closure_run14.rst
+   * - 15a placement density capped at 0.85
+     - working tree on 3882944
+     - detailed route (stopped: 4,743 violations in the band's middle)
+     - +0.460 (global routes)
+     - 0
+     - +0.069 (global routes)
+     - 22 gcell edges short
+     - 4,743 (router)
+     - -
+     - 019_closure_run15.rst
+   * - 15b placement density capped at 0.88
+     - working tree on 3882944
+     - detailed route (stopped: 4,033 violations)
+     - +0.382 (global routes)
+     - 0
+     - +0.079 (global routes)
+     - 16 gcell edges short
+     - 4,033 (router)
+     - -
+     - 019_closure_run15.rst
+   * - 15c cap 0.85 and the band's middle held to 40%
+     - working tree on 3882944
+     - ECO (passed); sign-off checks in part
+     - +0.598 (sign-off; +0.474 flow)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0 (router)
+     - -
+     - 019_closure_run15.rst
+   * - 15d cap 0.88 and x 1,150 to 1,450 um held to 45%
+     - working tree on 3882944
+     - ECO (passed); sign-off checks in part
+     - +0.531 (sign-off; +0.399 flow)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0 (router)
+     - -
+     - 019_closure_run15.rst
+   * - 15e 15c with leaves down to clkbuf_2
+     - working tree on 3882944
+     - ECO (passed); sign-off checks in part
+     - +0.491 (sign-off; +0.354 flow)
+     - 0
+     - +0.099 (sign-off)
+     - 0
+     - 0 (router)
+     - -
+     - 019_closure_run15.rst
+   * - 15f 15e with taps sized under a 0.55 ns bound
+     - working tree on 3882944
+     - ECO (passed); sign-off checks in part
+     - +0.505 (sign-off; +0.376 flow)
+     - 0
+     - +0.097 (sign-off)
+     - 0
+     - 0 (router)
+     - -
+     - 019_closure_run15.rst
+   * - 15g 15f with delay cells as leaves
+     - working tree on 3882944
+     - ECO (passed)
+     - +0.104 (flow)
+     - 0
+     - +0.094 (flow)
+     - 0
+     - 0 (router)
+     - -
+     - 019_closure_run15.rst
+   * - 15i whole sign-off of 15f's layout
+     - 14fc7fc
+     - whole sign-off: SIGNOFF FAIL, 28 passed, antenna failed on two SRAM tie nets
+     - +0.505 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 406,801 (sign-off cell area)
+     - 019_closure_run15.rst
+   * - 15 SRAM tie nets held to met1-met3; make signoff --record in a clean clone
+     - 383acf6
+     - whole sign-off: SIGNOFF PASS, 29 passed; every own check of make signoff passed
+     - +0.531 (sign-off; +0.354 flow)
+     - 0
+     - +0.097 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 405,682 (sign-off cell area)
+     - 019_closure_run15.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
@@ -562,11 +652,14 @@ their own.
 Trials 14a to 14n started from run 12's placement too (the stages up to
 placement were unchanged) and are described in the run-14 record; "working
 tree on" names the commit whose scripts the trial changed.
+Trials 15a to 15g started from run 14's power grid (15e to 15g from 15c's
+placement) and are described in the run-15 record; 15h rerouted two nets
+of 15i's layout in a script run on its own.
 
 ``layout.png`` is the routed layout of run 12 (finishing stage), drawn by
-``flow/layout_picture.py``; ``layout_run13q.png`` is
-trial 13q's finishing stage at commit 8aa9e03, and ``layout_run14.png`` the
-latest routed layout, run 14's ECO stage at commit 9ab54cf, both drawn the
-same way. ``placement.png`` (placement by unit) and
-``clock_tree.png`` (the clk tree as built, from the ECO stage) come from
-run 12 too, drawn by ``scripts/draw_pictures.py`` (``make pictures``).
+``flow/layout_picture.py``; ``layout_run13q.png`` is trial 13q's finishing
+stage at commit 8aa9e03, ``layout_run14.png`` run 14's ECO stage at commit
+9ab54cf, and ``layout_run15.png`` the signed-off layout, run 15's ECO stage
+at commit 383acf6, all drawn the same way. ``placement.png`` (placement by
+unit) and ``clock_tree.png`` (the clk tree as built, from the ECO stage)
+come from run 15, drawn by ``scripts/draw_pictures.py`` (``make pictures``).
