@@ -9,70 +9,68 @@ differences, and sends 30-bit RGB at the same rate. Software sets it up over a
 32-bit AHB-Lite slave on its own clock. It is one flat sky130_fd_sc_hd block at
 78 MHz with ten 512x32 SRAM macros as line buffers.
 
-![Routed layout](runs/layout.png)
+![Routed layout](runs/layout_run15.png)
 
-**Status: release 1.0, not signed off.** Release 1.0 was built and checked at
-commit 86748cc by run 12: a clone whose build folder started empty built the
-layout from synthesis at commit 5070e41, the ECO stage ran again there after
-each of four fixes to it (no input of the earlier stages changed), and
-`make update-views` and `make signoff SIGNOFF_ARGS=--record` then ran at
-86748cc. It ended in SIGNOFF FAIL: 26 checks passed, DRC failed on one met3 hole marker (m3.7), slack on a 2 ps hold miss at one pixel input, and electrical on 20 clock-buffer input pins at up to 0.756 ns against 0.75 ns, and the clocks check stays open on the hclk port skew and the clock-pin slew at the typical corner. The project's own clock report misses skew by 0.021 ns. Version 1.0 is therefore not signed off. What is closed and what
-is open is listed below; `signoff/pending` holds every open item with its
-figure, and the [release notes](doc/release_notes.rst) list the hand-off views.
+**Status: signed off at commit 383acf6 (run 15).** `make signoff
+SIGNOFF_ARGS=--record` ran in a clean clone of commit 383acf6, with the build
+of that commit's flow copied in (every stage was reported up to date by
+content), and ended in **SIGNOFF PASS**: 29 checks passed, none failed, and
+lock, frozen, levels, faults and record had nothing to judge (no lock folder
+beside the clone, nothing frozen, no hardened block, no fault listed, and
+the record was being written). Every check of the project's own in
+`make signoff` passed too (`make signoff: every check passed`).
+`runs/signoff.csv` is that run's record, and `signoff/pending` is empty. The
+run's record is [runs/019_closure_run15.rst](runs/019_closure_run15.rst).
 
-**The flow at HEAD is ahead of the release and does not close yet.** Run 14
-([record](runs/018_closure_run14.rst)) holds the taps of the clock tree at
-clkinv_16 (commit 7f9f73b) and rebuilds the ECO stage on the router's own
-repair of routed layouts (commit 9ab54cf). `make eco` at 9ab54cf failed its
-last check, as it must, on two data nets and one SRAM address pin (5 slew and
-2 load pins in its own extraction), so `make signoff` at HEAD stops at the
-ECO stage. The whole `signoff run` ran on the layout that the stage saved
-before that check ([picture](runs/layout_run14.png)): SIGNOFF FAIL, 25
-checks passed. Electrical and clocks are open. Slack and DRC failed only on
-their run-12 rows in `signoff/pending`, under which nothing failed any more
-(both rows are now removed). The `rebuilt` check could not run, since the
-hand-off views were not built. The `record` check failed against run 12's
-recorded figures (wire length 2.894e6 um against 2.802e6 um, 24,647 excepted
-endpoints against 24,639), since no `--record` was given to a run that could
-not pass. Against run 12 it closes the hold miss (setup +0.263 ns, hold
-+0.039 ns), the hclk port skew, the 20 clock-buffer slew misses and the m3.7
-hole (0 DRC markers); left are one data net at 3.02 ns and 44.9 fF
-(electrical) and 21 clock pins at up to 157.9 ps at the typical corner
-(clocks). The project's own
-clock report on that layout misses both targets: insertion 3.537 ns and skew
-0.960 ns. Every figure in the table below is still run 12's.
+Release 1.0 (run 12, commit 86748cc) is still the last release, and it is
+not signed off; its [release notes](doc/release_notes.rst) list its misses.
+No new release has been cut from run 15.
 
 ## Targets and measured results
 
-Figures come from run 12 at commit 86748cc: the whole `signoff run` on the
-ECO stage's layout and the project's own checks, except where another run is
-named. Records are in [runs/](runs/README.rst).
+Figures come from run 15 at commit 383acf6: the whole `signoff run` on the
+ECO stage's layout (`build/signoff/report.json` of that run) and the
+project's own checks in the same `make signoff`. Records are in
+[runs/](runs/README.rst).
 
 | Target | Required | Measured | Source | Status |
 |---|---|---|---|---|
 | Sustained rate inside a line | 78.0 Mpix/s | 78.003 Mpix/s, latency 25 cycles | bench `+test=workload` | met |
-| Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | >= 0 | +0.367 ns | sign-off slack | met |
-| Hold at every corner, 50 ps uncertainty | >= 0 | -0.002 ns at ff_n40C_1v95, `pix_in_data[1]` to `u_stream.in_data[1]` (2 endpoints) | sign-off slack | **failed** |
-| Clock insertion delay, slow corner | <= 3.5 ns | 3.473 ns (run 10: 5.755 ns) | `make clock-report` | met |
-| Clock skew, slow corner, macros included | <= 0.6 ns | 0.621 ns | `make clock-report` | **open** |
-| Clock-pin slew, typical corner (sign-off) | <= 150 ps | 194.8 ps worst, 313 of 6,335 pins over | sign-off clocks | **open** |
-| Port-register skew (sign-off) | <= 0.6 ns (func) | clk met; hclk 1.823 ns at ss_100C_1v60 | sign-off clocks | **open** |
-| Slew, capacitance, fanout (sign-off) | Liberty and SDC | 20 pins over, worst 0.756 ns at hclk tree buffer inputs | sign-off electrical | **failed** |
+| Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | >= 0 | +0.531 ns | sign-off slack | met |
+| Hold at every corner, 50 ps uncertainty | >= 0 | +0.097 ns at ff_n40C_1v95 | sign-off slack | met |
+| Clock insertion delay, slow corner | <= 3.5 ns | 3.088 ns (run 14: 3.537 ns) | `make clock-report` | met |
+| Clock skew, slow corner, macros included | <= 0.6 ns | 0.411 ns (run 14: 0.960 ns) | `make clock-report` | met |
+| Clock-pin slew, typical corner (sign-off) | <= 150 ps | 134.2 ps worst, 0 of 6,335 pins over | sign-off clocks | met |
+| Port-register skew (sign-off) | <= 0.5 ns clk, 0.6 ns hclk (func) | clk 0.211 ns, hclk 0.139 ns at ss_100C_1v60 | sign-off clocks | met |
+| Slew, capacitance, fanout (sign-off) | Liberty and SDC | 0 pins over; worst slew 0.556 ns at an SRAM address pin | sign-off electrical | met |
 | Antenna (sign-off) | clean | clean | sign-off antenna | met |
-| Static IR drop, 3 mW per SRAM | <= 3% | 0.060%, power 96.2 mW | sign-off ir, power | met |
-| Rule 1, clock trunks on met3 and met4 | 0 | 0 | `make rules-report` | met |
-| Rule 2, pin-dense cells padded | 0 | 0 | `make rules-report` | met |
+| Static IR drop, 3 mW per SRAM | <= 3% | 0.029%, power 93.9 mW | sign-off ir, power | met |
+| Rule 1, clock trunks on met3 and met4 | 0 | 0 (467 trunk nets) | `make rules-report` | met |
+| Rule 2, pin-dense cells padded | 0 | 0 (13,005 padded cells) | `make rules-report` | met |
 | Rule 3, every fifth met4 track free | 0 | 0 | `make rules-report` | met |
-| Routing and LVS | clean | 0 router violations, 0 opens, 0 shorts, LVS clean | sign-off routing, lvs | met |
-| DRC (kit deck) | clean | 1 marker, m3.7 (met3 hole area) at (1422.34, 886.86) um | sign-off drc | **failed** |
+| Routing and LVS | clean | 0 router violations, LVS clean | sign-off routing, lvs | met |
+| DRC (kit deck) | clean | 0 markers | sign-off drc | met |
 | Standard cells | about 26,000 | 26,226 logic cells at CANDIDATES = 8, 6,335 flops | sign-off size | met |
 | Utilization over the placeable area | 46% | 45.1% | `make check-floorplan` | met within 2 points |
-| Outline | die 2,507.46 x 1,653.76 um, fixed | 4,146,740 um2 (goal 4,140,000 to 4,150,000) | sign-off goals | met |
+| Outline | die 2,507.46 x 1,653.76 um, fixed | 4,146,737 um2 (goal 4,140,000 to 4,150,000) | sign-off goals | met |
 | Scan | eight chains, longest within 10% of the mean | 7 x 803 and 1 x 714 flops, longest 1.4% above the mean of 791.9; all 8 shift | `make check-floorplan`, `make scan-sim` | met |
 | Coverage | 90% lines and branches | 99.9% and 99.4% | sign-off coverage | met |
 | Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | sign-off mutants | met |
 | Equivalence | proved | sign-off equiv and rtl pass on the routed netlist; own job proves the placed netlist in CI | sign-off, `make equiv` | met |
 | Hand-off views | built and checked | LEF, Liberty at two corners, GDS, scan netlist and chains, SPEF, SDC; `rebuilt` 3 of 3 | `make views`, sign-off rebuilt | met |
+
+Sign-off report lines of run 15 (excerpt of its log):
+
+```
+PASS  antenna      1 of 1 items passed, 138 s
+PASS  electrical   19 of 19 items passed, 152 s
+PASS  slack        48 of 48 items passed, 159 s
+PASS  clocks       16 of 16 items passed, 268 s
+PASS  lvs          10 of 10 items passed, 1048 s
+PASS  drc          3 of 3 items passed, 1609 s
+SIGNOFF PASS nr_demosaic: 29 passed; not applicable: lock, frozen, levels, faults, record
+make signoff: every check passed
+```
 
 ## What is closed and what is open
 
@@ -82,45 +80,41 @@ the self-checking testbench with every review finding covered; constraints by
 mode, with the scan-enable change timed in the shift mode; the flow from
 synthesis to GDS with a scripted clock tree, an ECO stage that ends clean or
 fails, and every hand-off view written and checked; the three
-manufacturability rules; the fixed outline and the scan balance.
+manufacturability rules; the fixed outline and the scan balance; and the
+whole sign-off (run 15).
 
-Open, each in `signoff/pending` with its figure from run 14, the last whole
-sign-off (run on the ECO stage's saved layout at commit 9ab54cf):
+Run 15 closed the misses that run 14 left ([record](runs/019_closure_run15.rst)):
 
-- Electrical: one data net, `_42704_/Y` (a nor4bb_1) at 3.02 ns and
-  44.9 fF at ss_100C_1v60. The ECO stage buffers a data net whose driver has
-  no room to grow, but this buffer found free sites only far from the
-  driver, in the full north-east of the band.
-- Clock-pin slew at the typical corner: 21 of 6,335 pins over 150 ps (worst
-  157.9 ps), registers in the band about 380 um from their leaf
-  `clock_leaf_341`, which the ECO stage's hand-over of registers between
-  leaves (within 150 um) leaves on it.
-- The project's clock targets: insertion 3.537 ns against 3.5 ns and skew
-  0.960 ns against 0.6 ns (`make clock-report` on the same database). The
-  taps now stay at clkinv_16 for the sign-off's slew limit, which took away
-  the step that had evened out the tap branches, and the ECO stage makes no
-  hold-backs of early registers any more, since legalizing their buffers in
-  the full rows moved up to 1,981 cells.
-- The ECO stage fails its last check on the electrical net above, a second
-  net that the sign-off's extraction puts under the limit, and
-  `u_dm_lines.u_line4.u_sram/addr0[5]` at 0.88 ns in its own extraction, so
-  `make signoff` stops there; its databases and GDS are saved before the
-  check, and the whole `signoff run` above was run on them by hand. For the
-  same reason the hand-off views were not rebuilt, and the sign-off's
-  `rebuilt` check could not run (no `build/views`).
+- Electrical and clock-pin slew. Both came from rows with no free site in
+  the east of the band, where an ECO buffer and a clock leaf were legalized
+  190 and 440 um from their nets. Placement now caps the placer's packing
+  at 0.85 and holds the middle of the band to 40% while placing globally
+  (commit 14bdce9).
+- The project's clock targets. Taps step down again, but only while the
+  inputs that they drive stay under 0.55 ns (commit 9226a97).
+- Antenna. Two SRAM tie nets failed the sign-off's antenna check on the
+  first whole run of the new layout (commit 14fc7fc). These nets are now
+  held to met1-met3 in every route (commits 3631377 and 7e98ce8).
+- `rebuilt` and `record`. The views were rebuilt and committed, and the run
+  recorded its figures.
+
+Weaknesses that remain, none of them a failing check:
+
+- The flow's antenna check is the router's, and it credits a diode that
+  the sign-off's check does not credit: a diode that reaches a met4 leg
+  only through another met4 leg. The layer range on the SRAM tie nets
+  removes that pattern where it was seen. The ECO stage's last check could
+  still pass such a net elsewhere; only the sign-off would find it.
+- An ECO cell that finds no free site within 10 um of its driver keeps its
+  old size. Only a buffer beside the driver stands in, and that buffer is
+  legalized wherever a site is free. In run 15 this served one net; the
+  rows of the band are 74 to 86% full at placement.
+- Control mutant 99 (`flush_step == 2'd2` stuck at 0 in row 4 of the
+  demosaic window) survives. It cannot be reached, as
+  [runs/006_mutants.rst](runs/006_mutants.rst) explains.
 - The sign-off's size check reads `cells = 52000` as the planned count
-  ("52000 planned", up to 78,000 allowed), while the limits file calls it a
-  ceiling at twice the plan of 26,000; the check passes either way.
-
-Closed by run 14 against run 12 and removed from `signoff/pending`: hold
-(slack), the hclk port-register skew, the 20 clock-buffer inputs at
-0.756 ns, and the m3.7 hole (0 DRC markers). `signoff/pending` also lists
-the `rebuilt` check, which could not run without views, the two `record`
-items that moved from run 12's recorded figures, and, as a row of the
-project's own, the ECO stage's failed last check.
-
-The sign-off's record of the main figures, `runs/signoff.csv`, was written by
-run 12 (`--record`), so later runs are compared with it.
+  ("52000 planned", up to 78,000 allowed). The limits file calls it a
+  ceiling at twice the plan of 26,000. The check passes either way.
 
 The project's own equivalence job proves the last netlist of placement against
 the RTL in CI. The routed netlist is judged by the sign-off's own equivalence
