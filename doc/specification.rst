@@ -947,7 +947,7 @@ query:
    within 150 um; leaves are not split, and the ECO stage makes no
    hold-backs of early registers, since on the full rows of run 14 their
    new cells were legalized far from their nets. Run 15 measures insertion
-   3.093 ns and skew 0.436 ns on the routed, extracted layout (run 15
+   3.088 ns and skew 0.411 ns on the routed, extracted layout (run 15
    record).
 
 The trunk nets from the root to the taps carry a non-default rule of double
