@@ -263,11 +263,21 @@ ECO stage's GDS drawn by ``flow/layout_picture.py``; ``runs/placement.png``
 and ``runs/clock_tree.png`` are drawn from this run's placement and ECO
 layout by ``scripts/draw_pictures.py``.
 
+Rebuild from an empty build folder
+----------------------------------
+
+``make signoff`` (without ``--record``) then ran in a clean clone of commit
+572a7b6, whose flow scripts are those of 383acf6, with no build folder at
+all: the kit, synthesis and every layout stage were built there (about 25
+minutes to the ECO stage at eight threads). Placement, routing and the ECO
+stage wrote the same DEF files as run 15, to the byte (SHA-256 of
+``eco.def`` 2e73d83e...), and the abstract LEF equals the committed one.
+It ended in ``SIGNOFF PASS nr_demosaic: 30 passed; not applicable: lock,
+frozen, levels, faults``, with ``PASS  record  18 of 18 items passed``
+against this run's ``runs/signoff.csv``, DRC in 1,755 s, and ``make signoff:
+every check passed`` (insertion 3.088 ns, skew 0.411 ns).
+
 Not done
 --------
 
-- The build of the clean clone was copied from the working folder, not
-  rebuilt there: its stages were reported up to date by content. A build
-  from an empty folder (as run 12 did) was not run for run 15; CI builds
-  synthesis and placement from empty on every push.
 - No hand-off release was cut from run 15; release 1.0 stays as it was.

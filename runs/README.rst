@@ -632,6 +632,16 @@ without taps and fill.
      - 0 (router, sign-off DRC)
      - 405,682 (sign-off cell area)
      - 019_closure_run15.rst
+   * - 15r run 15 rebuilt from an empty build folder by make signoff
+     - 572a7b6
+     - whole flow and sign-off: SIGNOFF PASS, 30 passed (record too); same layout as run 15, byte for byte
+     - +0.531 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 405,682 (sign-off cell area)
+     - 019_closure_run15.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout

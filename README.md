@@ -21,6 +21,10 @@ the record was being written). Every check of the project's own in
 `make signoff` passed too (`make signoff: every check passed`).
 `runs/signoff.csv` is that run's record, and `signoff/pending` is empty. The
 run's record is [runs/019_closure_run15.rst](runs/019_closure_run15.rst).
+A second clean clone, of commit 572a7b6 (the same flow scripts), then ran
+`make signoff` with no build folder at all. It rebuilt everything from the
+kit and synthesis to the same layout, byte for byte, and ended in SIGNOFF
+PASS with 30 checks passed, `record` among them.
 
 Release 1.0 (run 12, commit 86748cc) is still the last release, and it is
 not signed off; its [release notes](doc/release_notes.rst) list its misses.
