@@ -612,6 +612,16 @@ without taps and fill.
      - 0 (router)
      - -
      - 019_closure_run15.rst
+   * - 15h the two failing SRAM tie nets of 15i routed again, held to met1-met3
+     - working tree on 14fc7fc
+     - incremental route of two nets: 0 router violations, met4 antenna ratios 0.03 and 0.14
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - 019_closure_run15.rst
    * - 15i whole sign-off of 15f's layout
      - 14fc7fc
      - whole sign-off: SIGNOFF FAIL, 28 passed, antenna failed on two SRAM tie nets

@@ -42,8 +42,8 @@ project's own checks in the same `make signoff`. Records are in
 | Sustained rate inside a line | 78.0 Mpix/s | 78.003 Mpix/s, latency 25 cycles | bench `+test=workload` | met |
 | Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | >= 0 | +0.531 ns | sign-off slack | met |
 | Hold at every corner, 50 ps uncertainty | >= 0 | +0.097 ns at ff_n40C_1v95 | sign-off slack | met |
-| Clock insertion delay, slow corner | <= 3.5 ns | 3.088 ns (run 14: 3.537 ns) | `make clock-report` | met |
-| Clock skew, slow corner, macros included | <= 0.6 ns | 0.411 ns (run 14: 0.960 ns) | `make clock-report` | met |
+| Clock insertion delay, slow corner | <= 3.5 ns | 3.088 ns (run 14 at 9ab54cf: 3.537 ns) | `make clock-report` | met |
+| Clock skew, slow corner, macros included | <= 0.6 ns | 0.411 ns (run 14 at 9ab54cf: 0.960 ns) | `make clock-report` | met |
 | Clock-pin slew, typical corner (sign-off) | <= 150 ps | 134.2 ps worst, 0 of 6,335 pins over | sign-off clocks | met |
 | Port-register skew (sign-off) | <= 0.5 ns clk, 0.6 ns hclk (func) | clk 0.211 ns, hclk 0.139 ns at ss_100C_1v60 | sign-off clocks | met |
 | Slew, capacitance, fanout (sign-off) | Liberty and SDC | 0 pins over; worst slew 0.556 ns at an SRAM address pin | sign-off electrical | met |
