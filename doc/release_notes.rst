@@ -7,7 +7,8 @@ After version 1.0
 Commit 383acf6 (run 15) passed the whole sign-off (SIGNOFF PASS, every own
 check of ``make signoff`` passing) with views rebuilt from its layout. No
 version has been cut from it yet; the README and the run-15 record give its
-figures. The notes below are those of version 1.0 as handed off.
+figures. Run 16 repeated the recording sign-off from an empty build folder at
+commit adbbae0, with the same layout and figures. The notes below are those of version 1.0 as handed off.
 
 Version 1.0
 -----------

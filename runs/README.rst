@@ -652,6 +652,16 @@ without taps and fill.
      - 0 (router, sign-off DRC)
      - 405,682 (sign-off cell area)
      - 019_closure_run15.rst
+   * - 16 make signoff SIGNOFF_ARGS=--record from an empty build folder
+     - adbbae0
+     - whole flow and sign-off: SIGNOFF PASS, 29 passed; same DEF as run 15, byte for byte; runs/signoff.csv unchanged
+     - +0.531 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 405,682 (sign-off cell area)
+     - 020_record_run16.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout

@@ -11,7 +11,7 @@ differences, and sends 30-bit RGB at the same rate. Software sets it up over a
 
 ![Routed layout](runs/layout_run15.png)
 
-**Status: signed off at commit 383acf6 (run 15).** `make signoff
+**Status: signed off at commit 383acf6 (run 15), and again at commit adbbae0 (run 16) from an empty build folder.** `make signoff
 SIGNOFF_ARGS=--record` ran in a clean clone of commit 383acf6, with the build
 of that commit's flow copied in (every stage was reported up to date by
 content), and ended in **SIGNOFF PASS**: 29 checks passed, none failed, and
@@ -23,8 +23,13 @@ the record was being written). Every check of the project's own in
 run's record is [runs/019_closure_run15.rst](runs/019_closure_run15.rst).
 A second clean clone, of commit 572a7b6 (the same flow scripts), then ran
 `make signoff` with no build folder at all. It rebuilt everything from the
-kit and synthesis to the same layout, byte for byte, and ended in SIGNOFF
+kit and synthesis to the same layout (the same DEF, byte for byte), and ended in SIGNOFF
 PASS with 30 checks passed, `record` among them.
+Run 16 then ran `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit adbbae0 with no build folder and an empty HOME: SIGNOFF PASS (29
+passed), every own check passed, the same DEF to the byte, and a
+`runs/signoff.csv` equal to the committed one
+([record](runs/020_record_run16.rst)).
 
 Release 1.0 (run 12, commit 86748cc) is still the last release, and it is
 not signed off; its [release notes](doc/release_notes.rst) list its misses.
