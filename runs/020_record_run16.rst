@@ -32,6 +32,9 @@ Result
 - The ``runs/signoff.csv`` that the run wrote equals the committed one, line
   for line, so every figure of run 15 in the README stands for this run too.
 
+Since the DEF is the same, ``runs/layout_run15.png`` shows this run's layout
+too; no new picture was drawn.
+
 Sign-off report lines (excerpt of its log):
 
 ::

@@ -41,6 +41,8 @@ Figures come from run 15 at commit 383acf6: the whole `signoff run` on the
 ECO stage's layout (`build/signoff/report.json` of that run) and the
 project's own checks in the same `make signoff`. Records are in
 [runs/](runs/README.rst).
+Run 16 at commit adbbae0 gave the same figures: the same DEF and an equal
+`runs/signoff.csv`.
 
 | Target | Required | Measured | Source | Status |
 |---|---|---|---|---|
