@@ -21,6 +21,20 @@ export PNR_THREADS   := 8
 export SYNTH_THREADS := 8
 export DESIGN_TOP    := $(TOP)
 
+# Fail at once, naming what is missing, when a target lacks a prerequisite
+# $(1) shell test, $(2) what it needs
+PREREQ_HINT := scripts/install_prerequisites.sh installs the packages; the README's Building section lists the rest
+define require
+	@$(1) > /dev/null 2>&1 || { echo "make: $@ needs $(2), which is missing ($(PREREQ_HINT))" >&2; exit 1; }
+endef
+need_command = $(call require,command -v $(firstword $(1)),the command $(firstword $(1)))
+need_python  = $(call require,python3 -c 'import $(1)',the Python package $(1) for python3)
+need_kit     = $(call require,test -d "$$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd",the sky130A kit under $$PDK_ROOT)
+
+# Stage that a report target builds first; CHECK_ON= judges the built files as they are
+CHECK_ON ?= $(FINAL_STAGE)
+PLACE_ON ?= place
+
 SDC_FILES  := $(sort $(wildcard constraints/*.sdc))
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RULES      := $(sort $(wildcard flow/rules/*.tcl flow/rules/*.py))
@@ -46,20 +60,32 @@ endef
 # Run one place-and-route stage on the previous stage's database
 # $(1) stage, $(2) input database, $(3) further inputs
 define pnr_stage
+	$(call need_command,$(PNR))
+	$(call need_command,klayout)
 	@test -f flow/$(1).tcl || { echo "make: flow/$(1).tcl does not exist yet, so the $(1) stage cannot run" >&2; exit 1; }
 	$(call hashed,$(FLOW_BUILD)/$(1).sha,flow/$(1).tcl $(SETUP) $(SDC_FILES) $(KIT_STAMP) $(2) $(3),$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/$(1).log,$(FLOW_BUILD)/$(1).odb)
 endef
 
-.PHONY: kit synth floorplan pdn place cts route finish eco views update-views bench mutants early equiv \
+.PHONY: prerequisites tool-commands check-views kit synth floorplan pdn place cts route finish eco views update-views bench mutants early equiv \
         check-floorplan xcheck scan-sim rules-report clock-report model-test ci signoff clean versions
+
+# Every prerequisite of the targets below, checked without installing anything
+prerequisites:
+	bash scripts/install_prerequisites.sh --check
+
+tool-commands:
+	@echo $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM4)) $(firstword $(EQUIV))
 
 # Run-time kit with the manufacturability rules
 kit:
+	$(call need_command,tclsh)
+	$(call need_kit)
 	@test -f flow/rules/apply_rules.tcl || { echo "make: flow/rules/apply_rules.tcl does not exist yet" >&2; exit 1; }
 	$(call hashed,$(KIT_STAMP),$(RULES),tclsh flow/rules/apply_rules.tcl $(KIT_DIR) > build/kit.log 2>&1 || { cat build/kit.log; exit 1; },$(KIT_DIR)/MANIFEST)
 
 # Synthesis
 synth: kit
+	$(call need_command,$(SYNTH))
 	$(call hashed,build/synth/synth.sha,design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(KIT_STAMP) tools/tools.mk,$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee build/synth/synth.log,$(NETLIST))
 	@grep -E '^(cells|registers|area|worst slack) ' build/synth/synth.log
 
@@ -101,6 +127,10 @@ views_session = VIEWS_SESSION=$(1) VIEWS_FROM=$(FLOW_BUILD)/$(FINAL_STAGE).odb $
 views: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS_DIR)
 	$(call hashed,$(VIEWS_DIR)/views.sha,$(VIEWS_SCRIPTS) $(SDC_FILES) $(KIT_STAMP) $(FLOW_BUILD)/$(FINAL_STAGE).odb,$(foreach session,$(VIEWS_SESSIONS),$(call views_session,$(session));) python3 scripts/scan_listing.py $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_scan_chains.json,$(VIEWS_DIR)/$(TOP)_scan_chains.json)
+	$(MAKE) --no-print-directory check-views CHECK_ON=
+
+# Checks of the hand-off views: each view, and the reserved met4 tracks of the abstract
+check-views: $(if $(CHECK_ON),views)
 	python3 scripts/check_views.py $(VIEWS_DIR)
 	python3 scripts/check_reserved_tracks.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_BUILD)/$(FINAL_STAGE).def
 
@@ -112,23 +142,27 @@ update-views: views
 
 # Testbench on the RTL
 bench:
+	$(call need_command,signoff)
 	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff_bench
 
 mutants:
+	$(call need_command,signoff)
 	signoff run $(CONFIG) --only mutants --out build/signoff_mutants
 
 # Constraints and taps on the placed design
 early: place
+	$(call need_command,signoff)
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff_early
 
 # Equivalence of the last netlist with the RTL
 # The placed netlist carries the scan chains. Give EQUIV_NETLIST=$(NETLIST) to prove synthesis alone.
 EQUIV_NETLIST ?= $(FLOW_BUILD)/place.v
 equiv: $(if $(filter $(NETLIST),$(EQUIV_NETLIST)),synth,place)
+	$(call need_command,$(EQUIV))
 	EQUIV="$(EQUIV)" SYNTH_REF="$(SYNTH_REF)" bash $(EQUIV_SCRIPT) $(EQUIV_NETLIST)
 
 # Floorplan and scan targets on the placed design
-check-floorplan: place
+check-floorplan: $(PLACE_ON)
 	@script=$$(ls scripts/check_floorplan.* 2>/dev/null | head -n 1); \
 	test -n "$$script" || { echo "make: scripts/check_floorplan.* does not exist yet" >&2; exit 1; }; \
 	case $$script in \
@@ -140,23 +174,28 @@ check-floorplan: place
 
 # No unknown control output after reset
 xcheck:
+	$(call need_command,$(SIM4))
 	@test -f tb/reset_xcheck.sh || { echo "make: tb/reset_xcheck.sh does not exist yet" >&2; exit 1; }
 	SIM4="$(SIM4)" bash tb/reset_xcheck.sh
 
 # Shift a pattern through every scan chain of the stitched netlist
 SCAN_NETLIST ?= $(FLOW_BUILD)/place.v
-scan-sim: place
+scan-sim: $(PLACE_ON)
+	$(call need_command,verilator)
+	$(call need_kit)
 	bash scripts/scan_shift_sim.sh $(SCAN_NETLIST)
 
 # Manufacturability rules and clock tree on the last routed database
-rules-report: $(FINAL_STAGE)
+rules-report: $(CHECK_ON)
 	python3 flow/rules/report_rules.py $(FLOW_BUILD)/$(FINAL_STAGE).def 2>&1 | tee $(FLOW_BUILD)/rules_report.log
 
-clock-report: $(FINAL_STAGE)
+clock-report: $(CHECK_ON)
+	$(call need_command,$(PNR))
 	CLOCK_TREE_STAGE=$(FINAL_STAGE) $(PNR) -exit scripts/report_clock_tree.tcl 2>&1 | tee $(FLOW_BUILD)/clock_report.log
 
 # Self-tests of the reference model
 model-test:
+	$(call need_python,pytest)
 	python3 -m pytest -q model/test_model.py
 
 # Continuous integration
@@ -179,6 +218,9 @@ ci:
 # The project's equivalence job proves the last netlist of placement (CI). The routed netlist is judged by the
 # sign-off's own equivalence and RTL checks, so no copy of them runs here.
 signoff:
+	$(call need_command,signoff)
+	$(call need_python,pytest)
+	$(call need_command,verilator)
 	$(MAKE) $(FINAL_STAGE)
 	failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
@@ -201,6 +243,7 @@ clean:
 PICTURES_DIR ?= build/pictures
 .PHONY: pictures
 pictures: $(FINAL_STAGE)
+	$(call require,$(or $(PYTHON_EXE),python3) -c 'import klayout.db; import numpy',the klayout and numpy modules for $(or $(PYTHON_EXE),python3))
 	@mkdir -p $(PICTURES_DIR)
 	$(or $(PYTHON_EXE),python3) scripts/draw_pictures.py --lef $(KIT_DIR)/lef \
 	  --placement $(FLOW_BUILD)/place.def $(PICTURES_DIR)/placement.png \

@@ -97,8 +97,12 @@ def main():
                 copied += 1
     print(f"merge_gds: {copied} pin shapes copied to datatype {DRAWING_DATATYPE}")
 
-    layout.write(gds_file)
-    print(f"merge_gds: wrote {gds_file}")
+    # Without stream dates, so that the same database streams to the same bytes
+    options = pya.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(gds_file, options)
+    print(f"merge_gds: wrote {gds_file} (no stream dates)")
 
 
 main()
