@@ -66,7 +66,7 @@ define pnr_stage
 	$(call hashed,$(FLOW_BUILD)/$(1).sha,flow/$(1).tcl $(SETUP) $(SDC_FILES) $(KIT_STAMP) $(2) $(3),$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/$(1).log,$(FLOW_BUILD)/$(1).odb)
 endef
 
-.PHONY: prerequisites tool-commands check-views kit synth floorplan pdn place cts route finish eco views update-views bench mutants early equiv \
+.PHONY: prerequisites tool-commands check-views band-routing kit synth floorplan pdn place cts route finish eco views update-views bench mutants early equiv \
         check-floorplan xcheck scan-sim rules-report clock-report model-test ci signoff clean versions
 
 # Every prerequisite of the targets below, checked without installing anything
@@ -192,6 +192,12 @@ rules-report: $(CHECK_ON)
 clock-report: $(CHECK_ON)
 	$(call need_command,$(PNR))
 	CLOCK_TREE_STAGE=$(FINAL_STAGE) $(PNR) -exit scripts/report_clock_tree.tcl 2>&1 | tee $(FLOW_BUILD)/clock_report.log
+
+# Global routing use of met2 to met4 in the band centre, from the guides of the last routed database
+band-routing: $(CHECK_ON)
+	$(call need_command,$(PNR))
+	BAND_ROUTING_STAGE=$(FINAL_STAGE) $(PNR) -exit flow/band_routing.tcl > $(FLOW_BUILD)/band_routing.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/band_routing.log; exit 1; }
+	python3 scripts/band_routing.py $(FLOW_BUILD)/$(FINAL_STAGE).def $(FLOW_BUILD)/band_routing.guide | tee $(FLOW_BUILD)/band_routing.txt
 
 # Self-tests of the reference model
 model-test:
