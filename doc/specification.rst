@@ -1289,3 +1289,67 @@ the layout, the power grid, IR drop, DRC and LVS. The project's own scripts
 add a scan shift simulation through every chain, a four-state simulation that
 shows no control output unknown after reset, the floorplan and scan targets
 on the placed design, and the report of the three manufacturability rules.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each of the project's own layout and scan checks has a fault that is planted
+in a copy of the built files, listed as a ``[[fault]]`` of
+``signoff/nr_demosaic.toml``. The sign-off copies the project with its build,
+runs the fault's script from ``tests/faults/`` on the copy and then the same
+make target that ``make signoff`` runs, with ``CHECK_ON=`` or ``PLACE_ON=`` so
+that nothing is rebuilt. The target must fail and print the words of the
+fault, and it must pass on an undamaged copy. Each script picks its victim by
+a fixed rule and prints what it changed. You run the faults with
+``signoff run signoff/nr_demosaic.toml --only faults``. Because the
+simulation build takes most of two minutes, the scan fault is planted only in
+a release run (``signoff run signoff/nr_demosaic.toml --release``), which
+always runs every check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Fault
+     - Check
+     - What it proves
+   * - A met3 segment over 3 um of the first clock trunk by name is moved to
+       met2 in the routed DEF
+     - Rule 1 of the rules report
+     - The trunk trace passes through the clock gates, and a segment below
+       met3 longer than a pin landing is counted
+   * - The nearest logic cell west of the first padded cell by name slides
+       into its padding
+     - Rule 2 of the rules report
+     - A padding site that holds anything other than fill is counted
+   * - A signal net gets a met4 wire on the reserved track beside its first
+       long met4 segment clear of the macros
+     - Rule 3 of the rules report
+     - Signal wires are judged on the reserved tracks, not only the power
+       stripes
+   * - The synthesized netlist gets extra buffers worth 12% of its cell area
+     - Floorplan check, utilization
+     - The utilization follows the netlist, and five points more leave the
+       46% band
+   * - A run of flops of chain 1 moves into chain 0 by three SCD connections
+       in the placed DEF, so chain 0 is 20% above the mean
+     - Floorplan check, chain balance
+     - The chains are traced through the placed connections, and an
+       unbalanced set that still traces is caught
+   * - A 0.6 x 2 um met4 obstruction is added across the first reserved
+       track of the abstract
+     - Reserved-track check of the abstract
+     - A short obstruction outside the macros closes a track
+   * - The pin group of the first port that is not a clock is removed from
+       the slow-corner Liberty
+     - Views check
+     - Each timing model is compared with the netlist port by port
+   * - A resistor in series with the driver of the first leaf net of ``clk``
+       by name adds about 1 ns in the slow-corner SPEF
+     - Clock report
+     - The report reads the extracted parasitics and judges every sink of
+       ``clk`` against the insertion and skew limits
+   * - The scan enable of the first scan flop of the hand-off netlist is
+       moved to a tie-low net
+     - Scan shift simulation
+     - A chain that traces but does not shift is caught by the simulation

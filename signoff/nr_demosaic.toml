@@ -129,3 +129,72 @@ built = "build/views/nr_demosaic_ss_100C_1v60.lib"
 [[rebuilt]]
 committed = "views/nr_demosaic_ff_n40C_1v95.lib"
 built = "build/views/nr_demosaic_ff_n40C_1v95.lib"
+
+# Planted faults of the project's checks
+# Each build damages a copy of one built file, and CHECK_ON= or PLACE_ON= keeps the make target from rebuilding it.
+[[fault]]
+name = "clock_trunk_on_met2"
+build = "python3 tests/faults/clock_trunk_on_met2.py"
+command = "make --no-print-directory rules-report CHECK_ON="
+says = "RULE 1 clock trunks on met3 and met4: 1 violations"
+needs = ["build/flow/eco.def", "build/kit/lef/sky130_fd_sc_hd_merged.lef"]
+
+[[fault]]
+name = "padding_taken"
+build = "python3 tests/faults/padding_taken.py"
+command = "make --no-print-directory rules-report CHECK_ON="
+says = "RULE 2 padding of pin-dense cells: 1 violations"
+needs = ["build/flow/eco.def", "build/kit/lef/sky130_fd_sc_hd_merged.lef"]
+
+[[fault]]
+name = "reserved_track_wire"
+build = "python3 tests/faults/reserved_track_wire.py"
+command = "make --no-print-directory rules-report CHECK_ON="
+says = "RULE 3 reserved met4 tracks: 1 violations"
+needs = ["build/flow/eco.def", "build/kit/lef/sky130_fd_sc_hd_merged.lef"]
+
+[[fault]]
+name = "netlist_grown"
+build = "python3 tests/faults/netlist_grown.py"
+command = "make --no-print-directory check-floorplan PLACE_ON="
+says = "check_floorplan: MISS utilization"
+needs = ["build/synth/nr_demosaic.v", "build/flow/place.def", "build/kit/lef/sky130_fd_sc_hd_merged.lef"]
+
+[[fault]]
+name = "chain_unbalanced"
+build = "python3 tests/faults/chain_unbalanced.py"
+command = "make --no-print-directory check-floorplan PLACE_ON="
+says = "check_floorplan: MISS chain balance"
+needs = ["build/flow/place.def", "build/synth/nr_demosaic.v", "build/kit/lef/sky130_fd_sc_hd_merged.lef"]
+
+[[fault]]
+name = "abstract_track_closed"
+build = "python3 tests/faults/abstract_track_closed.py"
+command = "make --no-print-directory check-views CHECK_ON="
+says = "check_reserved_tracks: MISS track at x"
+needs = ["build/views/nr_demosaic.v", "build/views/nr_demosaic.gds", "build/views/nr_demosaic_rcmax.spef",
+         "build/views/nr_demosaic_rcmin.spef", "build/flow/eco.def"]
+
+[[fault]]
+name = "liberty_pin_dropped"
+build = "python3 tests/faults/liberty_pin_dropped.py"
+command = "make --no-print-directory check-views CHECK_ON="
+says = "check_views: MISS build/views/nr_demosaic_ss_100C_1v60.lib: port"
+needs = ["build/views/nr_demosaic.v", "build/views/nr_demosaic.gds", "build/views/nr_demosaic_rcmax.spef",
+         "build/views/nr_demosaic_rcmin.spef", "build/flow/eco.def"]
+
+[[fault]]
+name = "clock_leaf_slowed"
+build = "python3 tests/faults/clock_leaf_slowed.py"
+command = "make --no-print-directory clock-report CHECK_ON="
+says = "report_clock_tree: MISS insertion"
+needs = ["build/flow/eco_slow.spef", "build/flow/eco.odb", "build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"]
+
+# The simulator's build of the hand-off netlist takes most of two minutes.
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py"
+command = "make --no-print-directory scan-sim PLACE_ON= SCAN_NETLIST=build/views/nr_demosaic.v SCAN_STITCH_LOG=build/flow/place.log"
+says = "scan_shift_sim: FAIL"
+needs = ["build/views/nr_demosaic.v"]
+release = true

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Clock trunk on met2."""
+# Deliberate fault for rule 1 of the rules report (clock trunks only on met3 and met4).
+# It moves one met3 segment of a clock trunk in a copy of the routed DEF down to met2.
+
+import os
+import re
+import sys
+
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv)\w*_\d+$")
+SEGMENT = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )met3( \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \))\s*(;?)\s*$")
+LEAST_LENGTH = 3000
+
+
+def refuse_shared_build(path):
+    # Refuse a file reached through a link, since that is the shared build and not a copy
+    if os.path.realpath(path) != os.path.abspath(path):
+        sys.exit(f"clock_trunk_on_met2: {path} is reached through a link, so it is not damaged")
+
+
+def section(lines, name):
+    start = next(number for number, text in enumerate(lines) if text.startswith(f"{name} "))
+    end = next(number for number in range(start, len(lines)) if lines[number].startswith(f"END {name}"))
+    return start, end
+
+
+def net_blocks(lines, start, end):
+    blocks = []
+    first = None
+    for number in range(start + 1, end):
+        if first is None and lines[number].lstrip().startswith("- "):
+            first = number
+        if first is not None and lines[number].rstrip().endswith(";"):
+            blocks.append((first, number))
+            first = None
+    return blocks
+
+
+def main():
+    path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/eco.def"
+    refuse_shared_build(path)
+    with open(path) as handle:
+        lines = handle.readlines()
+
+    # Read the masters
+    start, end = section(lines, "COMPONENTS")
+    masters = {}
+    for text in lines[start + 1:end]:
+        words = text.split()
+        if len(words) > 2 and words[0] == "-":
+            masters[words[1]] = words[2]
+
+    # Find the trunks, clock nets that drive only buffers and inverters
+    start, end = section(lines, "NETS")
+    candidates = []
+    for first, last in net_blocks(lines, start, end):
+        block = "".join(lines[first:last + 1])
+        header = re.split(r"\s\+\s", block, maxsplit=1)[0]
+        if "+ USE CLOCK" not in block:
+            continue
+        loads = [(instance, pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header)
+                 if instance != "PIN"]
+        drivers = [(instance, pin) for instance, pin in loads if pin in ("X", "Y", "GCLK")]
+        loads = [load for load in loads if load not in drivers]
+        if not loads or not all(pin == "A" and BUFFER.match(masters.get(instance, "")) for instance, pin in loads):
+            continue
+        candidates.append((header.split()[1], first, last))
+
+    # Move the first long met3 segment of the first trunk that has one
+    for name, first, last in sorted(candidates):
+        for number in range(first, last + 1):
+            found = SEGMENT.match(lines[number].rstrip("\n"))
+            if not found:
+                continue
+            x0, y0, x1, y1 = found.group(3, 4, 5, 6)
+            length = abs(int(x1) - int(x0)) if x1 != "*" else abs(int(y1) - int(y0)) if y1 != "*" else 0
+            if length <= LEAST_LENGTH:
+                continue
+            before = lines[number].rstrip("\n")
+            lines[number] = f"{found.group(1)}met2{found.group(2)}{' ;' if found.group(7) else ''}\n"
+            with open(path, "w") as handle:
+                handle.writelines(lines)
+            print(f"clock_trunk_on_met2: {path}, {len(candidates)} trunk nets")
+            print(f"clock_trunk_on_met2: net {name}, {length / 1000:.2f} um segment moved from met3 to met2")
+            print(f"  before: {before.strip()}")
+            print(f"  after:  {lines[number].strip()}")
+            return 0
+    sys.exit(f"clock_trunk_on_met2: no trunk among {len(candidates)} has a met3 segment over "
+             f"{LEAST_LENGTH / 1000:g} um")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
