@@ -11,7 +11,7 @@ import sys
 
 CHAINS = 8
 TARGET_EXCESS = 0.20
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate)\w*_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*)_\d+$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
@@ -70,8 +70,9 @@ def main():
                     return None
                 if pin == "SCD":
                     return owner
-                if pin == "A" and BUFFER.match(masters.get(owner, "")) and net_of.get((owner, "X")) not in seen:
-                    waiting.append(net_of[(owner, "X")])
+                output = net_of.get((owner, "X"))
+                if pin == "A" and BUFFER.match(masters.get(owner, "")) and output is not None and output not in seen:
+                    waiting.append(output)
         sys.exit(f"chain_unbalanced: {port} cannot be reached")
 
     def trace(chain):
