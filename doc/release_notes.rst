@@ -1,14 +1,180 @@
 nr_demosaic release notes
 =========================
 
-After version 1.0
------------------
+Version 1.1
+-----------
 
-Commit 383acf6 (run 15) passed the whole sign-off (SIGNOFF PASS, every own
-check of ``make signoff`` passing) with views rebuilt from its layout. No
-version has been cut from it yet; the README and the run-15 record give its
-figures. Run 16 repeated the recording sign-off from an empty build folder at
-commit adbbae0, with the same layout and figures. The notes below are those of version 1.0 as handed off.
+Version 1.1 is commit 0ae58e8. It holds the layout of run 15, built again
+from nothing, and is the first signed-off hand-off of nr_demosaic. Run 17
+ran ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of that commit,
+with the locked limits beside it, an empty build folder and an empty HOME.
+It ended in ``SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen,
+levels``, and every check of the project's own passed (``make signoff:
+every check passed``). The lock, faults and record checks judged: the limits
+equal the locked ones, each planted fault was caught, and the main figures
+equal ``runs/signoff.csv``. The run's record is
+``runs/021_release_1_1.rst``.
+
+What you get
+~~~~~~~~~~~~
+
+``make views`` writes every view from the ECO stage's database, and the
+checksums below are those of run 17. Each view of run 17 equals run 16's
+byte for byte, so a rebuild of commit 0ae58e8 with the same tools gives the
+same files, and a checksum tells a rebuild from a changed file. The stage's
+GDS, which the sign-off reads, is streamed without dates from this version
+on; runs 15r and 16 differed only in those dates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - View
+     - Where
+     - Check
+     - SHA-256 (run 17)
+   * - Abstract LEF
+     - ``views/nr_demosaic.lef`` (committed, equal to the built one)
+     - ``scripts/check_views.py`` (pins, edges, layers, straps, blockages), ``scripts/check_reserved_tracks.py`` (every reserved met4 track open outside the macros) and the sign-off's ``rebuilt``
+     - ``c6e838d3ca0f6220167e5b6aeb0f35dec89debb318958fd5636522b55a49d015``
+   * - Timing model at ss_100C_1v60
+     - ``views/nr_demosaic_ss_100C_1v60.lib`` (committed)
+     - ``scripts/check_views.py`` (arcs on every port, insertion, limits) and ``rebuilt``
+     - ``81ec1f7fc23f54603e7c63a90849b37754f37994a3c904eaf104dfc5508e62c8``
+   * - Timing model at ff_n40C_1v95
+     - ``views/nr_demosaic_ff_n40C_1v95.lib`` (committed)
+     - as above, written in a session of its own
+     - ``09ec00558cced034782b4529a6c3ec0265b71e2759d1a91a7657177d5c58734f``
+   * - GDS, top cell ``nr_demosaic``, SRAM layout merged
+     - ``build/views/nr_demosaic.gds``
+     - ``scripts/check_views.py``; the sign-off's DRC and LVS ran on the stage's GDS of the same database
+     - ``40fa869f4f29e4151651fb83160a3bfa238560dd0f4ad639360f4980256994b2``
+   * - Stage GDS that the sign-off read
+     - ``build/flow/nr_demosaic_eco.gds``
+     - sign-off drc and lvs
+     - ``c25d75751a8a3bf96448dc7a82ae8b3b0332ea18643fb56f4700e3d843ab881d``
+   * - Scan-inserted netlist
+     - ``build/views/nr_demosaic.v``
+     - ``scripts/check_views.py``, ``make scan-sim``, sign-off equiv and rtl (on the same database)
+     - ``bc07eff78354a0e04a530a407550a8b33d046dd34ade6c92a649da30ae225a62``
+   * - Scan chain listing
+     - ``build/views/nr_demosaic_scan_chains.json``
+     - ``scripts/check_views.py``
+     - ``309d1a2fd1a273f62d6cf492c247702cded63cea574579e307fdd3edf8656817``
+   * - SPEF at the maximum RC corner
+     - ``build/views/nr_demosaic_rcmax.spef``
+     - ``scripts/check_views.py``
+     - ``e59719266736e819735dbc577fbf9b6d6b7d8d2afa671de47c23110f1c9e8873``
+   * - SPEF at the minimum RC corner
+     - ``build/views/nr_demosaic_rcmin.spef``
+     - ``scripts/check_views.py``
+     - ``90cc22c7be089311fed86b4743afd141076986cfe8877de340d2d3b56dd71aaf``
+   * - Constraints of the functional mode
+     - ``build/views/nr_demosaic_func.sdc``
+     - ``scripts/check_views.py``
+     - ``31975b4271429bbfb4a7374bc016dd86c8d7de45c5e2ee1bd6688758ccc0ffcc``
+   * - Constraints of the shift mode
+     - ``build/views/nr_demosaic_shift.sdc``
+     - ``scripts/check_views.py``
+     - ``bf4957c4a60f545a9d8861702c83d012961621e632b4089153bd7510c5798ca2``
+   * - Constraints of the timing models
+     - ``build/views/nr_demosaic_model.sdc``
+     - ``scripts/check_views.py``
+     - ``a521eae7e86b362bff5e4669de9b3bf0bbd96ac45973269597a738b7e610b16e``
+
+
+Figures of run 17
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack at ss_100C_1v60
+     - +0.531 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.097 ns
+   * - ``clk`` insertion delay and skew at ss_100C_1v60 (``make clock-report``)
+     - 3.088 ns and 0.411 ns
+   * - clock-pin slew at tt_025C_1v80
+     - 134.2 ps worst, 0 of 6,335 pins over 150 ps
+   * - port-register skew at ss_100C_1v60
+     - ``clk`` 0.211 ns, ``hclk`` 0.139 ns
+   * - power and static IR drop (3 mW per SRAM)
+     - 93.9 mW, 0.029%
+   * - rules 1 to 3, DRC, LVS, antenna
+     - 0, 0, 0; 0 markers; clean; clean
+   * - logic cells, flops and cell area
+     - 26,226, 6,335 and 405,682 um2
+   * - utilization over the placeable area
+     - 45.1% (plan 46%)
+   * - die
+     - 2,507.46 x 1,653.76 um (4,146,737 um2)
+   * - scan
+     - eight chains of 714 to 803 flops, longest 1.4% above the mean
+   * - sustained rate, latency
+     - 78.003 Mpix/s, 25 cycles
+
+
+How the misses of 1.0 were closed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Miss of 1.0
+     - Now
+   * - Hold 2 ps short at ff_n40C_1v95 on ``pix_in_data[1]``
+     - +0.097 ns. The port paths are repaired with a margin at the tree
+       stage and checked again on the extracted layout by the ECO stage
+       (run 13).
+   * - 20 ``hclk`` tree buffer inputs at 0.756 ns against 0.75 ns
+     - 0 pins over. The ECO stage sizes every clock driver whose net passes
+       0.70 ns at a clock cell input (runs 13 and 14).
+   * - ``hclk`` registers 1.8 ns around their mean, against 0.6 ns
+     - 0.139 ns. The tree builder now builds and balances the whole ``hclk``
+       tree once the ``clk`` structure stands (run 13).
+   * - 313 register clock pins over 150 ps at the typical corner
+     - 134.2 ps worst, 0 pins over. Leaves step down only under a slew bound
+       and are sized up again over it, and a leaf over its bound on the
+       routed layout hands registers to its neighbours (runs 13 to 15).
+   * - ``clk`` skew 0.621 ns against 0.6 ns
+     - 0.411 ns, insertion 3.088 ns. Taps step down only under a bound on
+       what they drive, and the band keeps free rows for the tree (run 15).
+   * - One m3.7 DRC marker (a met3 hole)
+     - 0 markers. The ECO stage finds holes under the minimum area and
+       patches them (run 13).
+
+Weaknesses
+~~~~~~~~~~
+
+None of these fails a check.
+
+- The flow's antenna check is the router's, and it credits a diode that
+  the sign-off's check does not credit: a diode that reaches a met4 leg
+  only through another met4 leg. The layer range on the SRAM tie nets
+  removes that pattern where it was seen; only the sign-off would find it
+  elsewhere.
+- An ECO cell that finds no free site within 10 um of its driver keeps its
+  old size, and a buffer beside the driver stands in.
+- Control mutant 99 (``flush_step == 2'd2`` stuck at 0 in row 4 of the
+  demosaic window) survives, since it cannot be reached.
+- The sign-off's size check reads ``cells = 52000`` of the limits as the
+  planned count, where the limits file calls it a ceiling at twice the plan
+  of 26,000. It passes either way.
+- Routing margin in the band centre. Between x = 1,100 and 1,500 um the
+  global router's stored routes of this layout use 65% of the free met2 tracks, 88% of met3 and
+  68% of met4 at their gcell edges, and 54 met3 and 89 met4 edges carry more
+  routes than tracks
+  (``make band-routing``). Detailed routing cleared every one, with 0
+  router violations, but a change that adds wires there finds little room
+  on met3 and met4, and the 40% bound that placement holds on that stretch
+  must stay. A fix in that area should take its wires on met2, which has
+  the most room left.
+
+
 
 Version 1.0
 -----------

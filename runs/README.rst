@@ -662,6 +662,16 @@ without taps and fill.
      - 0 (router, sign-off DRC)
      - 405,682 (sign-off cell area)
      - 020_record_run16.rst
+   * - 17 release of version 1.1: make signoff SIGNOFF_ARGS=--release, lock beside the clone, from an empty build folder
+     - 0ae58e8
+     - whole flow and release sign-off: SIGNOFF PASS, 32 passed (lock, faults 9 of 9, record); every own check passed; same DEF and views as run 16, byte for byte
+     - +0.531 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 405,682 (sign-off cell area)
+     - 021_release_1_1.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout

@@ -64,7 +64,7 @@ done
 [ -n "${PDK_ROOT:-}" ] && [ -d "${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd" ] \
   && [ -d "${PDK_ROOT:-}/sky130A/libs.ref/sky130_sram_macros" ] \
   || miss "the sky130A kit under \$PDK_ROOT (sky130_fd_sc_hd and sky130_sram_macros)"
-for command_name in signoff verilator klayout $(make --no-print-directory -s tool-commands 2> /dev/null); do
+for command_name in signoff verilator klayout openroad $(make --no-print-directory -s tool-commands 2> /dev/null); do
   command -v "$command_name" > /dev/null || miss "command $command_name"
 done
 if [ -n "${PYTHON_EXE:-}" ]; then

@@ -11,46 +11,28 @@ differences, and sends 30-bit RGB at the same rate. Software sets it up over a
 
 ![Routed layout](runs/layout_run15.png)
 
-**Status: signed off at commit 383acf6 (run 15), and again at commit adbbae0 (run 16) from an empty build folder.** `make signoff
-SIGNOFF_ARGS=--record` ran in a clean clone of commit 383acf6, with the build
-of that commit's flow copied in (every stage was reported up to date by
-content), and ended in **SIGNOFF PASS**: 29 checks passed, none failed, and
-lock, frozen, levels, faults and record had nothing to judge (no lock folder
-beside the clone, nothing frozen, no hardened block, no fault listed, and
-the record was being written). Every check of the project's own in
-`make signoff` passed too (`make signoff: every check passed`).
-`runs/signoff.csv` is that run's record, and `signoff/pending` is empty. The
-run's record is [runs/019_closure_run15.rst](runs/019_closure_run15.rst).
-A second clean clone, of commit 572a7b6 (the same flow scripts), then ran
-`make signoff` with no build folder at all. It rebuilt everything from the
-kit and synthesis to the same layout (the same DEF, byte for byte), and ended in SIGNOFF
-PASS with 30 checks passed, `record` among them.
-Run 16 then ran `make signoff SIGNOFF_ARGS=--record` in a clean clone of
-commit adbbae0 with no build folder and an empty HOME: SIGNOFF PASS (29
-passed), every own check passed, the same DEF to the byte, and a
-`runs/signoff.csv` equal to the committed one
-([record](runs/020_record_run16.rst)).
-
-Release 1.0 (run 12, commit 86748cc) is still the last release, and it is
-not signed off; its [release notes](doc/release_notes.rst) list its misses.
-No new release has been cut from run 15.
+**Status: version 1.1, commit 0ae58e8, signed off by run 17.** `make signoff
+SIGNOFF_ARGS=--release` ran in a clean clone of that commit, with the locked
+limits beside it, an empty build folder and an empty HOME. It ended in
+**SIGNOFF PASS** with every check judged except `frozen` and `levels`, which
+have nothing to judge here, and every check of the project's own passed. The
+run's record is [runs/021_release_1_1.rst](runs/021_release_1_1.rst), and the
+[release notes](doc/release_notes.rst) list the views with their checks and
+checksums. `signoff/pending` is empty.
 
 ## Targets and measured results
 
-Figures come from run 15 at commit 383acf6: the whole `signoff run` on the
-ECO stage's layout (`build/signoff/report.json` of that run) and the
-project's own checks in the same `make signoff`. Records are in
-[runs/](runs/README.rst).
-Run 16 at commit adbbae0 gave the same figures: the same DEF and an equal
-`runs/signoff.csv`.
+Figures come from run 17 at commit 0ae58e8: the whole `signoff run` on the
+ECO stage's layout and the project's own checks in the same `make signoff`.
+Records of every run are in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Source | Status |
 |---|---|---|---|---|
 | Sustained rate inside a line | 78.0 Mpix/s | 78.003 Mpix/s, latency 25 cycles | bench `+test=workload` | met |
 | Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | >= 0 | +0.531 ns | sign-off slack | met |
 | Hold at every corner, 50 ps uncertainty | >= 0 | +0.097 ns at ff_n40C_1v95 | sign-off slack | met |
-| Clock insertion delay, slow corner | <= 3.5 ns | 3.088 ns (run 14 at 9ab54cf: 3.537 ns) | `make clock-report` | met |
-| Clock skew, slow corner, macros included | <= 0.6 ns | 0.411 ns (run 14 at 9ab54cf: 0.960 ns) | `make clock-report` | met |
+| Clock insertion delay, slow corner | <= 3.5 ns | 3.088 ns | `make clock-report` | met |
+| Clock skew, slow corner, macros included | <= 0.6 ns | 0.411 ns | `make clock-report` | met |
 | Clock-pin slew, typical corner (sign-off) | <= 150 ps | 134.2 ps worst, 0 of 6,335 pins over | sign-off clocks | met |
 | Port-register skew (sign-off) | <= 0.5 ns clk, 0.6 ns hclk (func) | clk 0.211 ns, hclk 0.139 ns at ss_100C_1v60 | sign-off clocks | met |
 | Slew, capacitance, fanout (sign-off) | Liberty and SDC | 0 pins over; worst slew 0.556 ns at an SRAM address pin | sign-off electrical | met |
@@ -70,7 +52,7 @@ Run 16 at commit adbbae0 gave the same figures: the same DEF and an equal
 | Equivalence | proved | sign-off equiv and rtl pass on the routed netlist; own job proves the placed netlist in CI | sign-off, `make equiv` | met |
 | Hand-off views | built and checked | LEF, Liberty at two corners, GDS, scan netlist and chains, SPEF, SDC; `rebuilt` 3 of 3 | `make views`, sign-off rebuilt | met |
 
-Sign-off report lines of run 15 (excerpt of its log):
+Sign-off report lines of run 17 (excerpt of its log):
 
 ```
 PASS  antenna      1 of 1 items passed, 138 s
@@ -91,23 +73,10 @@ the self-checking testbench with every review finding covered; constraints by
 mode, with the scan-enable change timed in the shift mode; the flow from
 synthesis to GDS with a scripted clock tree, an ECO stage that ends clean or
 fails, and every hand-off view written and checked; the three
-manufacturability rules; the fixed outline and the scan balance; and the
-whole sign-off (run 15).
-
-Run 15 closed the misses that run 14 left ([record](runs/019_closure_run15.rst)):
-
-- Electrical and clock-pin slew. Both came from rows with no free site in
-  the east of the band, where an ECO buffer and a clock leaf were legalized
-  190 and 440 um from their nets. Placement now caps the placer's packing
-  at 0.85 and holds the middle of the band to 40% while placing globally
-  (commit 14bdce9).
-- The project's clock targets. Taps step down again, but only while the
-  inputs that they drive stay under 0.55 ns (commit 9226a97).
-- Antenna. Two SRAM tie nets failed the sign-off's antenna check on the
-  first whole run of the new layout (commit 14fc7fc). These nets are now
-  held to met1-met3 in every route (commits 3631377 and 7e98ce8).
-- `rebuilt` and `record`. The views were rebuilt and committed, and the run
-  recorded its figures.
+manufacturability rules; the fixed outline and the scan balance; a planted
+fault for each check of the project's own; and the whole sign-off with its
+release bars (run 17). How the layout got there is told in the
+[run records](runs/README.rst).
 
 Weaknesses that remain, none of them a failing check:
 
@@ -123,6 +92,12 @@ Weaknesses that remain, none of them a failing check:
 - Control mutant 99 (`flush_step == 2'd2` stuck at 0 in row 4 of the
   demosaic window) survives. It cannot be reached, as
   [runs/006_mutants.rst](runs/006_mutants.rst) explains.
+- Routing margin in the middle of the band. On the release layout the
+  global router's routes use 65% of the met2 tracks, 88% of met3 and 68% of
+  met4 between x = 1,100 and 1,500 um, and 54 met3 and 89 met4 gcell edges
+  there are over their tracks (`make band-routing`, run 17). Detailed
+  routing clears them, but a later change that adds wires there has little
+  room, and the 40% placement bound on that stretch must stay.
 - The sign-off's size check reads `cells = 52000` as the planned count
   ("52000 planned", up to 78,000 allowed). The limits file calls it a
   ceiling at twice the plan of 26,000. The check passes either way.
@@ -156,11 +131,22 @@ commit d38955d.
 
 ## Building
 
-The flow needs the sky130A PDK (`$PDK_ROOT`), the open tools of the machine
-(OpenROAD, Yosys, Verilator, KLayout, Magic, Netgen), the four tools named in
-[tools/](tools/README.rst), and the `signoff` command, which is the project's
-sign-off. Everything is driven by make from the repository root, and `build/`
-holds all results.
+You need these on the machine:
+
+- the sky130A PDK under `$PDK_ROOT`, with sky130_fd_sc_hd and sky130_sram_macros;
+- the four tools named in [tools/](tools/README.rst) and the `signoff`
+  command, which is the project's sign-off;
+- OpenROAD (for the placement picture), Verilator, KLayout with its Python
+  module for `python3` and for `$PYTHON_EXE`;
+- make, bash, python3 with pip, tclsh and coreutils;
+- the Python packages pytest, numpy and klayout.
+
+`bash scripts/install_prerequisites.sh` installs the system and Python
+packages that are missing and then checks the rest, naming anything that it
+cannot install. `make prerequisites` only checks. The continuous integration
+runs the same script, and every make target stops at once, naming the
+command, package or kit that it lacks. Everything is driven by make from the
+repository root, and `build/` holds all results.
 
 | Command | What it does |
 |---|---|
@@ -170,6 +156,8 @@ holds all results.
 | `make views` | GDS, abstract LEF, Liberty at both corners, scan-inserted netlist with its chain listing, SPEF and SDC of each mode under `build/views/`, each checked |
 | `make update-views` | copies the abstract and both timing models into `views/` for a commit; the sign-off holds them equal to those `make views` builds |
 | `make clock-report`, `make rules-report` | clock insertion and skew, and the three manufacturability rules, on the last routed database |
+| `make band-routing` | the global router's use of met2, met3 and met4 in the band centre, per gcell edge, on the last routed database |
+| `make prerequisites` | checks that every prerequisite above is on the machine |
 | `make pictures` | placement by unit and the clock tree as built, under `build/pictures/` |
 
 A stage is redone only when the content of its inputs changes.
