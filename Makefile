@@ -97,7 +97,7 @@ pdn: floorplan
 	$(call pnr_stage,pdn,$(FLOW_BUILD)/floorplan.odb)
 
 place: pdn
-	$(call pnr_stage,place,$(FLOW_BUILD)/pdn.odb,$(wildcard flow/scan_*.tcl) flow/flow.mk)
+	$(call pnr_stage,place,$(FLOW_BUILD)/pdn.odb,$(wildcard flow/scan_*.tcl) flow/spare_cells.tcl flow/flow.mk)
 
 # Clock tree, routing, finishing and ECO
 # Stages after placement also read the corner setup and the layout settings, and the last two stream GDS.

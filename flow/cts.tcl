@@ -667,6 +667,12 @@ clock_tree_synthesis -apply_ndr none -no_timing -clone_clock_gates \
     -sink_clustering_size $hclk_leaf_size \
     -sink_clustering_max_diameter $hclk_leaf_span
 
+# Keep the spare flops out of the later repairs
+set spare_flops [get_cells -quiet spare_g*_ff*]
+if {[llength $spare_flops] > 0} {
+    set_dont_touch $spare_flops
+}
+
 # Switch the constraints to propagated clocks
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -188,6 +188,10 @@ foreach {name label} $macro_labels {
     lappend strip_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
 }
 
+# Place the spare cell groups
+# They are fixed before global placement, so that the logic is placed around them.
+source flow/spare_cells.tcl
+
 # Place globally
 # The placer judges the routes of this band badly overfull and then lets
 # cells pack up to 0.99 where they swell. The band's ends came out 92 to 93%

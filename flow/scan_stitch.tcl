@@ -42,6 +42,12 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
         continue
     }
+
+    # Leave the spare flops off the chains
+    # A metal-only fix that uses one joins it to the nearest chain.
+    if {[string match spare_g* [$inst getName]]} {
+        continue
+    }
     set root [clock_root $inst]
     if {![dict exists $domains $root]} {
         error "scan_stitch: [$inst getName] is clocked from '$root'"
