@@ -120,19 +120,21 @@ eco: finish
 FINAL_STAGE ?= $(if $(wildcard flow/eco.tcl),eco,finish)
 export VIEWS_DIR ?= build/views
 VIEWS_SESSIONS  := slow fast func shift
-VIEWS_SCRIPTS   := flow/views.tcl flow/merge_gds.py scripts/prune_gds.py scripts/scan_listing.py scripts/scan_chains.py
+VIEWS_SCRIPTS   := flow/views.tcl flow/merge_gds.py scripts/prune_gds.py scripts/scan_listing.py scripts/scan_chains.py \
+                   scripts/spare_listing.py
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss_100C_1v60.lib $(TOP)_ff_n40C_1v95.lib
 views_session = VIEWS_SESSION=$(1) VIEWS_FROM=$(FLOW_BUILD)/$(FINAL_STAGE).odb $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$(1).log
 
 views: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS_DIR)
-	$(call hashed,$(VIEWS_DIR)/views.sha,$(VIEWS_SCRIPTS) $(SDC_FILES) $(KIT_STAMP) $(FLOW_BUILD)/$(FINAL_STAGE).odb,$(foreach session,$(VIEWS_SESSIONS),$(call views_session,$(session));) python3 scripts/scan_listing.py $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_scan_chains.json,$(VIEWS_DIR)/$(TOP)_scan_chains.json)
+	$(call hashed,$(VIEWS_DIR)/views.sha,$(VIEWS_SCRIPTS) $(SDC_FILES) $(KIT_STAMP) $(FLOW_BUILD)/$(FINAL_STAGE).odb,$(foreach session,$(VIEWS_SESSIONS),$(call views_session,$(session));) python3 scripts/scan_listing.py $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_scan_chains.json; python3 scripts/spare_listing.py write $(FLOW_BUILD)/$(FINAL_STAGE).def $(VIEWS_DIR)/$(TOP)_spares.csv,$(VIEWS_DIR)/$(TOP)_spares.csv)
 	$(MAKE) --no-print-directory check-views CHECK_ON=
 
 # Checks of the hand-off views: each view, and the reserved met4 tracks of the abstract
 check-views: $(if $(CHECK_ON),views)
 	python3 scripts/check_views.py $(VIEWS_DIR)
 	python3 scripts/check_reserved_tracks.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_BUILD)/$(FINAL_STAGE).def
+	python3 scripts/spare_listing.py check $(FLOW_BUILD)/$(FINAL_STAGE).def $(VIEWS_DIR)/$(TOP)_spares.csv
 
 # Copy the abstract and both timing models into views/ for a commit
 # The sign-off then holds the committed copies equal to the ones that make views builds from the same checkout.
@@ -253,4 +255,5 @@ pictures: $(FINAL_STAGE)
 	@mkdir -p $(PICTURES_DIR)
 	$(or $(PYTHON_EXE),python3) scripts/draw_pictures.py --lef $(KIT_DIR)/lef \
 	  --placement $(FLOW_BUILD)/place.def $(PICTURES_DIR)/placement.png \
-	  --clock $(FLOW_BUILD)/$(FINAL_STAGE).def $(PICTURES_DIR)/clock_tree.png
+	  --clock $(FLOW_BUILD)/$(FINAL_STAGE).def $(PICTURES_DIR)/clock_tree.png \
+	  --spares $(FLOW_BUILD)/$(FINAL_STAGE).def $(PICTURES_DIR)/spares.png

@@ -21,6 +21,7 @@ CHAIN_EXCESS = 10.0
 DIE = (2507.46, 1653.76)
 TOP_PERIOD = 6.9
 TOP_PHASE = 0.8
+SPARE = re.compile(r"^spare_g\d+_")
 
 # Rows, pin edges and orientations of the plan, west to east
 PLAN = {
@@ -100,6 +101,57 @@ def macro_box(component, lef):
     if component["orient"] in ("W", "E", "FW", "FE"):
         width, height = height, width
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def kit_lef(kit):
+    return Lef([os.path.join(kit, "lef", name) for name in (
+        "sky130_fd_sc_hd.tlef", "sky130_fd_sc_hd_merged.lef", f"{SRAM}.lef")])
+
+
+def placeable_area(layout, lef):
+    """Core box and the area left for cells once the macros and placement blockages are taken out."""
+    macros = [macro_box(c, lef) for c in layout.components.values() if c["master"] == SRAM]
+    boxes = macros + layout.placement_blockages + [
+        (r["x"], r["y"], r["x"] + r["sites"] * r["step"], r["y"] + 2.72) for r in layout.rows]
+    core = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+            max(b[2] for b in boxes), max(b[3] for b in boxes))
+    macro_area = union_area(macros)
+    blocked = union_area(macros + layout.placement_blockages) - macro_area
+    return core, (core[2] - core[0]) * (core[3] - core[1]) - macro_area - blocked
+
+
+def spare_area(layout, lef):
+    spares = [c["master"] for name, c in layout.components.items() if SPARE.match(name)]
+    return len(spares), sum(lef.sizes[master][0] * lef.sizes[master][1] for master in spares)
+
+
+def pin_nets(layout):
+    pins = {}
+    for net_name, net in layout.nets.items():
+        for inst, pin in net["connections"]:
+            pins.setdefault(inst, {})[pin] = net_name
+    return pins
+
+
+def clock_root(layout, lef, pins, inst):
+    """Port that a register's clock comes from, through buffers, inverters and gates."""
+    net = pins.get(inst, {}).get("CLK")
+    for _ in range(30):
+        if net is None:
+            return None
+        connections = layout.nets[net]["connections"]
+        for owner, pin in connections:
+            if owner == "PIN":
+                return pin
+        driver = None
+        for owner, pin in connections:
+            direction = lef.pins[layout.components[owner]["master"]].get(pin, ("", ""))[0]
+            if direction == "OUTPUT":
+                driver = owner
+        if driver is None:
+            return None
+        net = pins[driver].get("CLK", pins[driver].get("A"))
+    return None
 
 
 def check_macros(layout, lef, core):
@@ -216,32 +268,10 @@ def check_layers(kit):
 
 
 def check_scan(layout, lef):
-    pins = {}
-    for net_name, net in layout.nets.items():
-        for inst, pin in net["connections"]:
-            pins.setdefault(inst, {})[pin] = net_name
+    pins = pin_nets(layout)
 
     def is_buffer(inst):
         return re.search(r"__(buf|clkbuf|dlygate)", layout.components[inst]["master"]) is not None
-
-    def clock_root(inst):
-        net = pins[inst].get("CLK")
-        for _ in range(30):
-            if net is None:
-                return None
-            connections = layout.nets[net]["connections"]
-            for owner, pin in connections:
-                if owner == "PIN":
-                    return pin
-            driver = None
-            for owner, pin in connections:
-                direction = lef.pins[layout.components[owner]["master"]].get(pin, ("", ""))[0]
-                if direction == "OUTPUT":
-                    driver = owner
-            if driver is None:
-                return None
-            net = pins[driver].get("CLK", pins[driver].get("A"))
-        return None
 
     def next_stage(net_name, port):
         """Next flop on the chain, or 'end' when the net reaches the port."""
@@ -263,6 +293,7 @@ def check_scan(layout, lef):
 
     lengths = []
     domains = []
+    chained = set()
     for index in range(CHAIN_COUNT):
         start = [net for net, data in layout.nets.items()
                  if ("PIN", f"scan_in[{index}]") in data["connections"]]
@@ -280,13 +311,14 @@ def check_scan(layout, lef):
                 raise ReadError(f"chain {index} loops")
             chain.append(stage)
             net = pins[stage].get("Q", pins[stage].get("Q_N"))
-        roots = {clock_root(inst) for inst in chain}
+        roots = {clock_root(layout, lef, pins, inst) for inst in chain}
         last = chain[-1] if chain else ""
         synchronizer = re.search(r"(^|[./])stage1(\$|$)", last) is not None
         report(f"chain {index}", f"{len(chain)} flops on {' '.join(sorted(str(r) for r in roots))}",
                len(roots) == 1 and not synchronizer and len(chain) > 0,
                f"ends on {last}")
         lengths.append(len(chain))
+        chained.update(chain)
         domains.append(next(iter(roots)) if len(roots) == 1 else None)
     # Test time follows the longest chain, so it is held to the mean length
     # (all scan flops over the chain count). A shorter chain costs no time.
@@ -296,12 +328,15 @@ def check_scan(layout, lef):
            f"(shortest {min(lengths)})", excess <= CHAIN_EXCESS)
     report("chain clocks", f"{domains.count('clk')} on clk, {domains.count('hclk')} on hclk",
            domains.count("clk") == 7 and domains.count("hclk") == 1)
-    scan_flops = [name for name, c in layout.components.items()
-                  if "SCD" in lef.pins.get(c["master"], {})]
-    plain = [name for name, c in layout.components.items()
-             if re.search(r"__e?df\w+_\d+$", c["master"])]
+
+    # Leave out the spare flops, except one that a fix has put on a chain
+    spares = {name for name, c in layout.components.items()
+              if SPARE.match(name) and "CLK" in lef.pins.get(c["master"], {})} - chained
+    flops = [(name, c["master"]) for name, c in layout.components.items() if name not in spares]
+    scan_flops = [name for name, master in flops if "SCD" in lef.pins.get(master, {})]
+    plain = [name for name, master in flops if re.search(r"__e?df\w+_\d+$", master)]
     report("scan flops on chains", f"{sum(lengths)} of {len(scan_flops)}, {len(plain)} plain flops",
-           sum(lengths) == len(scan_flops) and not plain)
+           sum(lengths) == len(scan_flops) and not plain, f"{len(spares)} spare flops left out")
 
 
 def main():
@@ -312,31 +347,29 @@ def main():
     parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit"))
     arguments = parser.parse_args()
     try:
-        lef = Lef([os.path.join(arguments.kit, "lef", name) for name in (
-            "sky130_fd_sc_hd.tlef", "sky130_fd_sc_hd_merged.lef", f"{SRAM}.lef")])
+        lef = kit_lef(arguments.kit)
         print(f"check_floorplan: reading {arguments.def_file}")
         layout = Def(arguments.def_file)
-        macros = [macro_box(c, lef) for c in layout.components.values() if c["master"] == SRAM]
-        boxes = macros + layout.placement_blockages + [
-            (r["x"], r["y"], r["x"] + r["sites"] * r["step"], r["y"] + 2.72) for r in layout.rows]
-        core = (min(b[0] for b in boxes), min(b[1] for b in boxes),
-                max(b[2] for b in boxes), max(b[3] for b in boxes))
+        core, placeable = placeable_area(layout, lef)
         width, height = core[2] - core[0], core[3] - core[1]
         report("core", f"{width:.2f} x {height:.2f} um, aspect {width / height:.3f}",
                ASPECT[0] <= width / height <= ASPECT[1])
         die = (layout.die[2] - layout.die[0], layout.die[3] - layout.die[1])
         report("die", f"{die[0]:.2f} x {die[1]:.2f} um", all(abs(a - b) < 0.005 for a, b in zip(die, DIE)),
                f"fixed at {DIE[0]:.2f} x {DIE[1]:.2f} um")
-        macro_area = union_area(macros)
-        blocked = union_area(macros + layout.placement_blockages) - macro_area
-        placeable = width * height - macro_area - blocked
         row_area = sum(r["sites"] * r["step"] * 2.72 for r in layout.rows)
         report("placeable area", f"{placeable:.0f} um2, rows {row_area:.0f} um2",
                abs(row_area - placeable) < 0.03 * placeable, "rows only where cells may go")
+
+        # Judge the synthesized cells alone, and give the figure with the spares beside it
         area, count = synthesized_area(arguments.netlist, lef)
+        spares, spare_cell_area = spare_area(layout, lef)
         utilization = 100.0 * area / placeable
-        report("utilization", f"{utilization:.1f}% ({count} cells, {area:.0f} um2)",
-               abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE)
+        with_spares = 100.0 * (area + spare_cell_area) / placeable
+        report("utilization", f"{utilization:.1f}% without the spares ({count} cells, {area:.0f} um2), "
+               f"{with_spares:.1f}% with them ({spares} cells, {spare_cell_area:.0f} um2)",
+               abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+               f"judged without the spares, {TARGET_UTILIZATION:g}% +/- {UTILIZATION_TOLERANCE:g} points")
         report("placement blockages", f"{len(layout.placement_blockages)}", len(layout.placement_blockages) >= 14)
         boxes = check_macros(layout, lef, core)
         check_pins(layout, boxes)

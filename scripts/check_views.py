@@ -14,6 +14,7 @@ SUPPLIES = {"vccd1": "POWER", "vssd1": "GROUND"}
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SRAM_COUNT = 10
 CHAIN_CLOCKS = ("clk",) * 7 + ("hclk",)
+SPARE = re.compile(r"^spare_g\d+_")
 
 # Ports without a full set of arcs in the timing models
 NO_ARCS = {
@@ -359,12 +360,16 @@ def check_scan(path, ports, scan_flops, failures):
         listed += [flop.get("instance") for flop in chain.get("flops", [])]
     if len(set(listed)) != len(listed):
         failures.append(f"{path} lists {len(listed) - len(set(listed))} flops twice")
+
+    # Leave out the spare flops, except one that a fix has put on a chain
+    spares = {name for name in scan_flops if SPARE.match(name)} - set(listed)
+    scan_flops = scan_flops - spares
     if set(listed) != scan_flops:
         failures.append(f"{path} lists {len(set(listed) - scan_flops)} flops that are no scan flops of the "
                         f"netlist and misses {len(scan_flops - set(listed))}")
     lengths = [chain.get("length") for chain in chains]
     print(f"check_views: {len(chains)} scan chains of {min(lengths)} to {max(lengths)} flops, "
-          f"{len(listed)} of {len(scan_flops)} scan flops")
+          f"{len(listed)} of {len(scan_flops)} scan flops, {len(spares)} spare flops left out")
 
 
 def check_gds(path, top, failures):
@@ -432,7 +437,9 @@ def main():
     # Check each view against the netlist's ports
     try:
         ports, scan_flops = netlist_ports(os.path.join(folder, f"{top}.v"), top)
-        print(f"check_views: netlist {top}, {len(ports)} ports, {len(scan_flops)} scan flops")
+        spares = sum(1 for name in scan_flops if SPARE.match(name))
+        print(f"check_views: netlist {top}, {len(ports)} ports, {len(scan_flops) - spares} scan flops "
+              f"and {spares} spare flops")
         check_lef(os.path.join(folder, f"{top}.lef"), top, ports, failures)
         for condition in CORNERS:
             check_liberty(os.path.join(folder, f"{top}_{condition}.lib"), condition, top, ports, failures)

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "flow", "rules"))
 from layout_reader import Def, Lef, ReadError  # noqa: E402
 
 USAGE = """$PYTHON_EXE scripts/draw_pictures.py --lef build/kit/lef
-       [--placement PLACED.def PLACEMENT.png] [--clock ROUTED.def CLOCK.png]
+       [--placement PLACED.def PLACEMENT.png] [--clock ROUTED.def CLOCK.png] [--spares ROUTED.def SPARES.png]
 
 The script needs the klayout Python module, which $PYTHON_EXE carries."""
 
@@ -25,6 +25,8 @@ MARGIN = 12.0
 TEXT_SCALE = 0.7
 LEAVE_OUT = re.compile(r"__(fill|decap|tap)")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
+SPARE_NAME = re.compile(r"^(spare_g\d+)_")
+SPARE_REACH = 150.0
 
 UNITS = ["u_raw_lines", "u_raw_window", "u_distance", "u_weight", "u_normalize", "u_dm_lines", "u_dm_window",
          "u_direction", "u_interpolate", "u_stream", "u_settings", "u_ahb", "u_core_reset", "u_settings_reset"]
@@ -531,26 +533,72 @@ def straight_lines(design, lef, net, driver, port):
     return lines
 
 
+def draw_spares(design, lef, path):
+    say(f"spare cell groups from {design.path}")
+    groups = defaultdict(list)
+    logic = []
+    for name, (master, *_) in design.components.items():
+        if LEAVE_OUT.search(master) or lef.classes.get(master) == "BLOCK":
+            continue
+        found = SPARE_NAME.match(name)
+        if found:
+            groups[found.group(1)].append(name)
+        else:
+            logic.append(name)
+    if not groups:
+        fail(f"{design.path} has no spare cells (names spare_gNN_*)")
+    picture = Picture(design.die)
+    logic_layer = picture.style(NO_UNIT, content=True)
+    reach_layer = picture.style(0x0060ff, hollow=True, width=1)
+    spare_layer = picture.style(0xe6194b, content=True)
+    label_layer = picture.text_style()
+    draw_outline(picture, design, lef, 0x000000, labelled=False)
+    for name in logic:
+        picture.box_shape(logic_layer, *cell_box(lef, *design.components[name]))
+    cells = 0
+    for group, names in sorted(groups.items()):
+        boxes = [cell_box(lef, *design.components[name]) for name in names]
+        cells += len(boxes)
+        for box in boxes:
+            picture.box_shape(spare_layer, *box)
+        x = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
+        y = sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)
+        picture.marker(spare_layer, x, y, 7)
+        circle = [(x + SPARE_REACH * numpy.cos(angle), y + SPARE_REACH * numpy.sin(angle))
+                  for angle in numpy.linspace(0.0, 2.0 * numpy.pi, 73)]
+        picture.path(reach_layer, circle, 1)
+        picture.text(label_layer, group[len("spare_"):], x + 5 * picture.pixel, y + 5 * picture.pixel)
+    say(f"{len(groups)} spare groups of {cells} cells, {len(logic)} other cells")
+    entries = [(spare_layer, f"spare groups ({len(groups)}, {cells} cells with their tie cells)"),
+               (reach_layer, f"{SPARE_REACH:g} um around each group"),
+               (logic_layer, f"other cells ({len(logic)})")]
+    note = [f"Spare cell groups of {os.path.basename(design.path)}, each marked at its centre and labelled "
+            "with its number. Fill, tap and decap cells are left out."]
+    picture.legend(entries, 3, note)
+    picture.save(path)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Placement and clock tree pictures", usage=USAGE)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files, or a folder that holds them")
     parser.add_argument("--placement", nargs=2, metavar=("DEF", "PNG"), help="placement coloured by unit")
     parser.add_argument("--clock", nargs=2, metavar=("DEF", "PNG"), help="clock tree as built")
     parser.add_argument("--clock-port", default="clk", help="port at the root of the tree (clk)")
+    parser.add_argument("--spares", nargs=2, metavar=("DEF", "PNG"), help="spare cell groups")
     args = parser.parse_args()
-    if not args.placement and not args.clock:
-        parser.error("give --placement, --clock or both")
+    if not args.placement and not args.clock and not args.spares:
+        parser.error("give --placement, --clock, --spares or several")
     load_klayout()
 
     # Remove earlier pictures, so that a failed run leaves none behind
-    for option in (args.placement, args.clock):
+    for option in (args.placement, args.clock, args.spares):
         if option and os.path.isfile(option[1]):
             os.remove(option[1])
 
     try:
         lef = read_lef(args.lef)
         designs = {}
-        for option in (args.placement, args.clock):
+        for option in (args.placement, args.clock, args.spares):
             if option and option[0] not in designs:
                 say(f"reading {option[0]}")
                 designs[option[0]] = Design(option[0])
@@ -558,6 +606,8 @@ def main():
             draw_placement(designs[args.placement[0]], lef, args.placement[1])
         if args.clock:
             draw_clock(designs[args.clock[0]], lef, args.clock[1], args.clock_port)
+        if args.spares:
+            draw_spares(designs[args.spares[0]], lef, args.spares[1])
     except ReadError as error:
         fail(str(error))
 

@@ -11,6 +11,7 @@ CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "dout0", "dout1"}
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|\.)u_[^.]*sync[^.]*\.stage1(\$|$)")
+SPARE = re.compile(r"^spare_g\d+_")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.([A-Za-z_]\w*)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)")
@@ -62,6 +63,9 @@ class Netlist:
 
     def scan_flop(self, name):
         return "SCD" in self.pins[name]
+
+    def spare(self, name):
+        return SPARE.match(plain(name)) is not None
 
     def clock_root(self, name):
         """Walk a flop's clock back through gates, buffers and inverters to a port."""
@@ -158,9 +162,10 @@ def main():
     except (OSError, TraceError) as error:
         print(f"scan_chains: cannot read the netlist: {error}", file=sys.stderr)
         return 2
-    scan_flops = [name for name in netlist.masters if netlist.scan_flop(name)]
+    scan_flops = [name for name in netlist.masters if netlist.scan_flop(name) and not netlist.spare(name)]
+    spares = [name for name in netlist.masters if netlist.scan_flop(name) and netlist.spare(name)]
     print(f"scan_chains: {args.netlist}, top {netlist.top}, {len(netlist.masters)} instances, "
-          f"{len(scan_flops)} scan flops")
+          f"{len(scan_flops)} scan flops and {len(spares)} spare flops")
 
     # Trace every chain
     failures = []
@@ -257,7 +262,8 @@ def main():
     if failures:
         print(f"scan_chains: FAIL, {len(failures)} check{'s' if len(failures) > 1 else ''} failed")
         return 1
-    print(f"scan_chains: {len(chains)} chains traced")
+    left_out = [name for name in spares if name not in placed]
+    print(f"scan_chains: {len(chains)} chains traced, {len(left_out)} spare flops left out")
     return 0
 
 

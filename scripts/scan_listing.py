@@ -68,8 +68,9 @@ def main():
     except (OSError, TraceError) as error:
         print(f"scan_listing: FAIL: cannot read the netlist: {error}")
         return 2
-    scan_flops = {name for name in netlist.masters if netlist.scan_flop(name)}
-    print(f"scan_listing: {arguments.netlist}, {len(scan_flops)} scan flops")
+    scan_flops = {name for name in netlist.masters if netlist.scan_flop(name) and not netlist.spare(name)}
+    spares = {name for name in netlist.masters if netlist.scan_flop(name) and netlist.spare(name)}
+    print(f"scan_listing: {arguments.netlist}, {len(scan_flops)} scan flops and {len(spares)} spare flops")
 
     # Trace every chain
     chains = []
@@ -119,7 +120,8 @@ def main():
         json.dump(listing, handle, indent=1)
         handle.write("\n")
     print(f"scan_listing: wrote {arguments.output}, {len(chains)} chains of "
-          f"{min(chain['length'] for chain in chains)} to {max(chain['length'] for chain in chains)} flops")
+          f"{min(chain['length'] for chain in chains)} to {max(chain['length'] for chain in chains)} flops, "
+          f"{len(spares - placed)} spare flops left out")
     return 0
 
 

@@ -198,3 +198,13 @@ command = "make --no-print-directory scan-sim PLACE_ON= SCAN_NETLIST=build/views
 says = "scan_shift_sim: FAIL"
 needs = ["build/views/nr_demosaic.v"]
 release = true
+
+# Spare input left floating in the routed layout
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/faults/spare_input_floating.py"
+command = "make --no-print-directory check-views CHECK_ON="
+says = "floats, on no net"
+needs = ["build/flow/eco.def", "build/kit/lef/sky130_fd_sc_hd_merged.lef", "build/synth/nr_demosaic.v",
+         "build/views/nr_demosaic.v", "build/views/nr_demosaic.gds", "build/views/nr_demosaic_rcmax.spef",
+         "build/views/nr_demosaic_rcmin.spef"]
