@@ -293,6 +293,74 @@ reset pins still act directly. Every clock gate is transparent while
 longest chain (803 flops) is 1.4% above the mean of 791.9, within the
 specification's 10%, and the ``hclk`` chain is the shortest (714).
 
+Spare cells
+-----------
+
+The block holds 44 groups of spare cells (``spare_g01`` to ``spare_g44``)
+for fixes in metal alone. The view ``build/views/nr_demosaic_spares.csv``
+lists every spare cell of the layout that you hand off, one a row, and
+``make views`` writes it from the same routed DEF as the other views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Contents
+   * - ``group``
+     - the group, ``spare_g01`` to ``spare_g44``
+   * - ``instance``
+     - the instance, ``spare_gNN_`` and its kind (``spare_g14_ff0``)
+   * - ``cell``
+     - the library cell
+   * - ``x_um``, ``y_um``
+     - the centre of the cell in um, from the block's lower left corner
+   * - ``region``
+     - the rows that hold it, ``band`` or the register strip beside a macro
+       (``strip_L1`` to ``strip_L6``, ``strip_D1`` to ``strip_D4``)
+   * - ``clock_domain``
+     - the clocks with a register within 50 um of the group's centre
+       (``clk``, ``hclk`` or ``clk+hclk``), or else the clock of the
+       nearest register: the leaf nets that a flop of the group would join
+   * - ``tie_net``
+     - the group's tie net, ``spare_gNN_lo``
+
+Each group holds two flops (``ff0`` and ``ff1``, sdfrtp_2), a mux2, an
+xor2, an xnor2, an a21oi, an o21ai, a nand2, a nor2, a buf and an inv, all
+of drive strength 2, and a conb_1 tie cell (``tie``). Thirteen groups stand
+on the centre line of the band, one (g14) beside the AHB pins, and three in
+each register strip, so every logic cell lies within 150 um of a spare. Every
+input of a group, the flops' clock, reset and scan pins included, is tied
+low by the tie cell's LO through ``spare_gNN_lo``, and every output is open.
+The spare flops sit on no scan chain and on no clock leaf.
+
+A fix in metal alone uses the spares as follows:
+
+#. Choose the group nearest to the logic that you change, from the listing.
+   For a flop, prefer a group whose ``clock_domain`` names the clock of the
+   fix, because its clock pin then reaches a leaf of that clock nearby. The
+   register strips hold few registers, so a strip group can be far from
+   any leaf.
+#. Cut the nets that change and reconnect them in metal to the spare's
+   pins. The base layers and the cell placement stay as they are, and no
+   wire may use a reserved met4 track.
+#. Take every input that the fix uses off the tie net, by cutting its
+   branch of ``spare_gNN_lo``, and connect it to its new net. The inputs
+   that the fix leaves unused stay on the tie net, so the tie cell stays.
+#. For a flop, also connect CLK to the nearest leaf net of its clock, and
+   RESET_B to the reset of the registers that it joins, or to the tie
+   cell's HI for a bit without reset. The tree and its other leaves stay as
+   they are.
+#. Put a used flop on a scan chain. Cut the chain between two neighbouring
+   chain flops, route the first one's Q to the spare's SCD and the spare's Q
+   to the second one's SCD, and connect SCE to their scan-enable net.
+#. Re-extract the layout, run timing at both corners in both modes, and run
+   ``make views`` and the sign-off.
+
+Note that the listing check holds every group to its full mix with every
+input tied. After a fix it therefore names each cell that the fix used, and
+you must compare that list with the fix before you hand the layout off.
+
 Hand-off views
 --------------
 
@@ -344,6 +412,10 @@ committed.
    * - SDC of the models
      - ``build/views/nr_demosaic_model.sdc``
      - the functional constraints as the timing models were written from them
+   * - Spare cells
+     - ``build/views/nr_demosaic_spares.csv``
+     - every spare cell with its group, position, clock domain and tie net
+       (see `Spare cells`_)
 
 The timing models are written one corner a session, because with both corners
 loaded the fast model takes the slow clock-to-output delays and hides hold at
@@ -374,8 +446,10 @@ own derate applies to them. Setup and hold already include the derate. In run
 or a model's pins differ from the netlist's ports, when a pin is off its edge
 or layer, when an input lacks a setup or hold arc, an output its
 clock-to-output arc or a clock its insertion, when the GDS has another top cell
-or lacks a macro's layout, when the scan listing misses a flop, and when a
-reserved track is closed outside the macros.
+or lacks a macro's layout, when the scan listing misses a flop, when a
+reserved track is closed outside the macros, and when the spare listing
+differs from the layout, a spare is not tied as above or a logic cell lies
+beyond the spares' reach.
 
 Estimates
 ---------

@@ -1013,6 +1013,177 @@ and a report script checks the routed database for each of them:
 
 The routed database must show zero violations of each rule.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are placed with the logic so that a late fix can be
+made in metal alone. Every group holds the same mix, chosen for the fixes
+that this design is likely to need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 40 28
+
+   * - Instance
+     - Cell
+     - Use in a fix
+     - Output while tied
+   * - ``ff0``, ``ff1``
+     - sdfrtp_2
+     - a register bit or a state bit
+     - Q low, held in reset
+   * - ``mux2``
+     - mux2_2
+     - a 2:1 select, or the load enable of a spare flop
+     - X low
+   * - ``xor2``, ``xnor2``
+     - xor2_2, xnor2_2
+     - a compare of one bit, or an inversion under control
+     - X low, Y high
+   * - ``a21oi``, ``o21ai``
+     - a21oi_2, o21ai_2
+     - an AND-OR or OR-AND term in one stage
+     - Y high
+   * - ``nand2``, ``nor2``
+     - nand2_2, nor2_2
+     - one more AND or OR term
+     - Y high
+   * - ``buf``
+     - buf_2
+     - a longer or reloaded net
+     - X low
+   * - ``inv``
+     - inv_2
+     - a changed polarity
+     - Y high
+   * - ``tie``
+     - conb_1
+     - holds every input of the group low from LO
+     - LO low, HI high and open
+
+Each instance is named after its group and the first column of the table
+(``spare_g07_xor2``), and the tie net of a group is ``spare_gNN_lo``. Every
+input of the group's eleven cells is on that net, the flops' D, SCD, SCE,
+CLK and RESET_B included, and every output is open. A tied cell therefore
+holds a fixed level and never switches.
+
+The cells are all of drive strength 2, which is enough for the wire of a fix
+within one group's reach. At ss_100C_1v60 a _2 cell drives 150 um of met2
+plus one input (20.4 fF of wire at 0.136 fF/um and 2.3 fF of a nand2_1
+input, 22.8 fF) as below, with a 0.2 ns input slew and without derate. The
+wire's 134 ohm adds under 2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cell
+     - Slowest arc
+     - Delay (ns)
+     - Output slew (ns)
+   * - sdfrtp_2
+     - CLK to Q
+     - 0.90
+     - 0.17
+   * - mux2_2
+     - S to X
+     - 0.85
+     - 0.19
+   * - xnor2_2
+     - A to Y
+     - 0.54
+     - 0.52
+   * - xor2_2
+     - A to X
+     - 0.53
+     - 0.49
+   * - a21oi_2
+     - A2 to Y
+     - 0.52
+     - 0.47
+   * - o21ai_2
+     - A1 to Y
+     - 0.51
+     - 0.48
+   * - nor2_2
+     - A to Y
+     - 0.46
+     - 0.43
+   * - buf_2
+     - A to X
+     - 0.37
+     - 0.12
+   * - nand2_2
+     - B to Y
+     - 0.27
+     - 0.21
+   * - inv_2
+     - A to Y
+     - 0.23
+     - 0.18
+
+A spare stage thus costs at most 0.9 ns of the 12.82 ns period, and every
+slew stays under the 0.75 ns limit.
+
+There are 44 groups (``spare_g01`` to ``spare_g44``) with 484 logic cells,
+1.85% of the design's 26,226 logic cells. They are placed as follows:
+
+- 13 groups (g01 to g13) on the band's centre line, west to east. The step
+  is chosen so that a cell at the band's edge midway between two groups is
+  within 145 um of a group centre, which leaves 5 um of the 150 um reach for
+  the spread of the group. The band's 209.44 um height allows a step of
+  200.6 um, and 13 equal steps over the band's length come to 192.2 um.
+- One group (g14) in the band beside the AHB pins, for ``hclk`` fixes in the
+  AHB slave.
+- Three groups in each of the ten register strips (g15 to g44), at even steps
+  of 226.7 um along the strip's 680 um of rows.
+
+Every logic cell, that is every standard cell other than fill, decap, tap,
+diode and the spares, must have its centre within 150 um of the centre of a
+spare cell. The spare listing check (``scripts/spare_listing.py``) holds the
+layout to this and to the mix, the ties and the open outputs.
+
+The spare flops are tied off, clock, reset and scan inputs included. A fix
+that uses one connects its clock pin to the nearest leaf net of its domain.
+This adds one clock pin and a short wire to that leaf and leaves the tree,
+its insertion, its skew and every other leaf as they are. Flops put on
+leaves now would load the leaves, enter the tree's balancing and the
+clock-pin slew check, and do nothing. Note that the register strips hold
+few registers (none beside L3 and D1 on the routed spare-cell trial layout),
+so for a strip group the nearest leaf can lie up to 600 um away in the band.
+The spares are scan flops, so a used
+one joins a chain in metal alone. You cut the chain between two neighbouring
+chain flops, route the first one's Q to the spare's SCD and the spare's Q to
+the second one's SCD, and connect SCE to the scan-enable net. The chains
+leave the spares out until then, and so do the scan checks.
+
+Three fixes show what a group has to offer:
+
+- A changed compare, such as the column-end compare in ``u_stream`` against
+  a value that changes by a bit, takes an XNOR2 (or XOR2) for each changed
+  bit and a NAND2 or NOR2 to join the result, from one group.
+- An added register bit, such as a STATUS bit in ``u_ahb``, takes a flop and
+  the mux2 as its load enable from g14, and an a21oi or o21ai to merge the
+  bit into its read data, from the same group or the next one.
+- An added gating term on a clock-gate enable or a valid bit takes a NAND2
+  or NOR2 with the INV, or one a21oi or o21ai where the term joins an
+  AND-OR, and a BUF from a second group if the new signal comes from across
+  the band.
+
+The spare cells are placed and fixed before global placement, so the logic
+is placed around them. The flops and the tie cells are given one free site
+on each side, the padding that the placer keeps for scan flops (rule 2 above)
+and for tie cells. No spare holds a reserved met4 track. The gates and the tie
+nets are ``dont_touch`` from placement on, and the flops from the clock tree
+stage on, so no repair resizes, buffers or removes them.
+
+On the spare-cell trial placement the spares take 6,661 um2 in 528 cells
+with the tie cells. Over the placeable area of 665,702 um2, the starting
+utilization is 45.1% without the spares and 46.1% with them. The figure
+without the spares is the one held to 46% (see `Band height and core
+size`_). The farthest logic cell lay 135.8 um from a spare cell, and 136.0 um
+on the routed layout of the same trial.
+
 Sizes and margins
 -----------------
 
