@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Scan enable tied low."""
 # Deliberate fault for the scan shift simulation (every chain shifts a pattern from scan_in to scan_out).
-# In a copy of the hand-off netlist, the first scan flop's SCE moves to the net of a tie-low cell,
+# In a copy of the hand-off netlist, the first chain flop's SCE moves to the net of a tie-low cell,
 # so its chain still traces through SCD but takes functional data while the others shift.
+# Spare flops are on no chain and their SCE is tied already, so they are passed over.
 
 import os
 import re
@@ -28,13 +29,16 @@ def main():
     if not low:
         sys.exit(f"scan_enable_tied: {path} has no tie-low cell")
     flop = next((found for found in INSTANCE.finditer(text)
-                 if ".SCD(" in found.group(3) and ".SCE(" in found.group(3)), None)
+                 if ".SCD(" in found.group(3) and ".SCE(" in found.group(3)
+                 and not found.group(2).lstrip("\\").startswith("spare_g")), None)
     if not flop:
-        sys.exit(f"scan_enable_tied: {path} has no scan flop")
+        sys.exit(f"scan_enable_tied: {path} has no scan flop on a chain")
 
     # Tie its scan enable
     pins = flop.group(3)
     enable = re.search(r"\.SCE\(\s*(\S+?)\s*\)", pins)
+    if enable.group(1) == low.group(1):
+        sys.exit(f"scan_enable_tied: the SCE of {flop.group(2)} is on {low.group(1)} already")
     pins = pins[:enable.start(1)] + low.group(1) + pins[enable.end(1):]
     with open(path, "w") as handle:
         handle.write(text[:flop.start(3)] + pins + text[flop.end(3):])
