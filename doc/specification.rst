@@ -1459,12 +1459,13 @@ the clock-domain crossings, timing in both modes at the slow and fast corners,
 the layout, the power grid, IR drop, DRC and LVS. The project's own scripts
 add a scan shift simulation through every chain, a four-state simulation that
 shows no control output unknown after reset, the floorplan and scan targets
-on the placed design, and the report of the three manufacturability rules.
+on the placed design, the report of the three manufacturability rules, and
+the check of the spare cells on the routed layout.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each of the project's own layout and scan checks has a fault that is planted
+Each of the project's own layout, scan and spare checks has a fault that is planted
 in a copy of the built files, listed as a ``[[fault]]`` of
 ``signoff/nr_demosaic.toml``. The sign-off copies the project with its build,
 runs the fault's script from ``tests/faults/`` on the copy and then the same
@@ -1524,3 +1525,8 @@ always runs every check.
        moved to a tie-low net
      - Scan shift simulation
      - A chain that traces but does not shift is caught by the simulation
+   * - The first input on the first spare tie net by name is taken off it in
+       the routed DEF, so it floats
+     - Spare listing check
+     - Every spare input is traced to its group's tie cell in the layout,
+       not only in the listing
