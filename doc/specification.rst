@@ -1149,7 +1149,7 @@ This adds one clock pin and a short wire to that leaf and leaves the tree,
 its insertion, its skew and every other leaf as they are. Flops put on
 leaves now would load the leaves, enter the tree's balancing and the
 clock-pin slew check, and do nothing. Note that the register strips hold
-few registers (none beside L3 and D1 on the routed spare-cell trial layout),
+few registers (none beside L3 and D1 on the routed layout of run 18),
 so for a strip group the nearest leaf can lie up to 600 um away in the band.
 The spares are scan flops, so a used
 one joins a chain in metal alone. You cut the chain between two neighbouring
@@ -1177,12 +1177,13 @@ and for tie cells. No spare holds a reserved met4 track. The gates and the tie
 nets are ``dont_touch`` from placement on, and the flops from the clock tree
 stage on, so no repair resizes, buffers or removes them.
 
-On the spare-cell trial placement the spares take 6,661 um2 in 528 cells
-with the tie cells. Over the placeable area of 665,702 um2, the starting
-utilization is 45.1% without the spares and 46.1% with them. The figure
-without the spares is the one held to 46% (see `Band height and core
-size`_). The farthest logic cell lay 135.8 um from a spare cell, and 136.0 um
-on the routed layout of the same trial.
+On the placement of run 18, the spare-cell trial, the spares take
+6,661 um2 in 528 cells with the tie cells. Over the placeable area of
+665,702 um2, the starting utilization is 45.1% without the spares and
+46.1% with them. The figure without the spares is the one held to 46% (see
+`Band height and core size`_). The farthest logic cell lay 135.8 um from a
+spare cell, and 136.0 um on the routed layout of the same trial. Run 20,
+the release of version 1.2, gave the same figures.
 
 Sizes and margins
 -----------------

@@ -672,6 +672,56 @@ without taps and fill.
      - 0 (router, sign-off DRC)
      - 405,682 (sign-off cell area)
      - 021_release_1_1.rst
+   * - 18 spare cells: 44 groups placed and fixed before global placement, whole flow and sign-off
+     - working tree of d915ad4 and 957a5c2
+     - whole sign-off: SIGNOFF FAIL, rebuilt (views of 1.1 still committed) and record (excepted endpoints 24,649 against 24,690) failed, all else passed
+     - +0.331 (flow)
+     - 0
+     - +0.086 (flow)
+     - 0
+     - 0 (router)
+     - -
+     - 022_spare_cells_1_2.rst
+   * - 19a signoff run --record on a clean build of the spare-cell layout, lock beside the clone
+     - 35d0367 (tree of a9ec8a7)
+     - whole sign-off: SIGNOFF PASS, 31 passed (record written); every own check passed
+     - +0.484 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 411,685 (sign-off cell area)
+     - 022_spare_cells_1_2.rst
+   * - 19 release try: make signoff SIGNOFF_ARGS=--release from an empty build folder
+     - 065251b
+     - whole flow and release sign-off: SIGNOFF FAIL, 31 passed, faults 9 of 10 (the scan-enable fault picked a spare flop and changed nothing); same DEF as 19a
+     - +0.484 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 411,685 (sign-off cell area)
+     - 022_spare_cells_1_2.rst
+   * - 20 release of version 1.2: make signoff SIGNOFF_ARGS=--release, lock beside the clone, from an empty build folder
+     - 0766a40
+     - whole flow and release sign-off: SIGNOFF PASS, 32 passed (lock, faults 10 of 10, record); every own check passed; same DEF as 19a and 19
+     - +0.484 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 411,685 (sign-off cell area)
+     - 022_spare_cells_1_2.rst
+   * - 21 version 1.1 rebuilt by make views from an empty build folder
+     - 0ae58e8
+     - whole flow and views: same DEF and the same twelve views as run 17, byte for byte; no sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 022_spare_cells_1_2.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
@@ -699,7 +749,10 @@ of 15i's layout in a script run on its own.
 ``layout.png`` is the routed layout of run 12 (finishing stage), drawn by
 ``flow/layout_picture.py``; ``layout_run13q.png`` is trial 13q's finishing
 stage at commit 8aa9e03, ``layout_run14.png`` run 14's ECO stage at commit
-9ab54cf, and ``layout_run15.png`` the signed-off layout, run 15's ECO stage
-at commit 383acf6, all drawn the same way. ``placement.png`` (placement by
-unit) and ``clock_tree.png`` (the clk tree as built, from the ECO stage)
-come from run 15, drawn by ``scripts/draw_pictures.py`` (``make pictures``).
+9ab54cf, ``layout_run15.png`` run 15's ECO stage at commit 383acf6 (the
+layout of version 1.1), and ``layout_run20.png`` run 20's ECO stage at
+commit 0766a40 (version 1.2), all drawn the same way.
+``spares_run20.png`` (the spare groups with their 150 um reach),
+``placement.png`` (placement by unit) and ``clock_tree.png`` (the clk tree
+as built, from the ECO stage) come from run 20, drawn by
+``scripts/draw_pictures.py`` (``make pictures``).
