@@ -1,6 +1,195 @@
 nr_demosaic release notes
 =========================
 
+Version 1.2
+-----------
+
+Version 1.2 is commit 0766a40. It adds 44 groups of spare cells for fixes
+in metal alone to the block of version 1.1; the RTL, the testbench and the
+constraints are unchanged, and the layout was built again around the
+spares. Run 20 ran ``make signoff SIGNOFF_ARGS=--release`` in a clean clone
+of that commit, with the locked limits beside it, an empty build folder and
+an empty HOME. It ended in ``SIGNOFF PASS nr_demosaic: 32 passed; not
+applicable: frozen, levels``, and every check of the project's own passed
+(``make signoff: every check passed``). The lock, faults (10 of 10) and
+record checks judged. The run's record is
+``runs/022_spare_cells_1_2.rst``.
+
+What is new
+~~~~~~~~~~~
+
+- 44 spare groups, ``spare_g01`` to ``spare_g44``: 13 on the band's centre
+  line, one beside the AHB pins for ``hclk``, and three in each register
+  strip. Each holds two scan flops (sdfrtp_2), mux2_2, xor2_2, xnor2_2,
+  a21oi_2, o21ai_2, nand2_2, nor2_2, buf_2 and inv_2, with every input tied
+  low through the group's conb_1 on the net ``spare_gNN_lo`` and every
+  output open. The spare flops are on no chain and no clock leaf. The
+  specification's floorplan section ("Spare cells") gives the plan, and the
+  integration notes ("Spare cells") how a metal-only fix uses a group.
+- A new hand-off view, the spare listing ``build/views/nr_demosaic_spares.csv``
+  (group, instance, cell, position, region, clock domain, tie net), written
+  by ``make views`` and checked against the layout by ``make check-views``.
+- A tenth planted fault, ``spare_input_floating``, for the listing's check.
+
+What you get
+~~~~~~~~~~~~
+
+``make views`` writes every view from the ECO stage's database; the
+checksums are those of run 20. Runs 19a, 19 and 20 built the same
+``eco.def`` (SHA-256 ``7148f6522a811107b63dc6b4fc671ffce8b9e164c7065ce87c7cd8fac32b6542``)
+from clean clones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - View
+     - Where
+     - Check
+     - SHA-256 (run 20)
+   * - Abstract LEF
+     - ``views/nr_demosaic.lef`` (committed, equal to the built one)
+     - ``scripts/check_views.py``, ``scripts/check_reserved_tracks.py`` and the sign-off's ``rebuilt``
+     - ``a622b048f1858fcb8f30ec047aa3652206366c264a3d098bef93e176913fa0cd``
+   * - Timing model at ss_100C_1v60
+     - ``views/nr_demosaic_ss_100C_1v60.lib`` (committed)
+     - ``scripts/check_views.py`` and ``rebuilt``
+     - ``80d0a36d55c2558cab7ac3af5a72a60334f98bd004c805cdeb54819c7392f3d4``
+   * - Timing model at ff_n40C_1v95
+     - ``views/nr_demosaic_ff_n40C_1v95.lib`` (committed)
+     - as above, written in a session of its own
+     - ``37faf5e92488baa3b9f9f838e03cc82cd448096f55e9a6661e4176b8859f6289``
+   * - GDS, top cell ``nr_demosaic``, SRAM layout merged
+     - ``build/views/nr_demosaic.gds``
+     - ``scripts/check_views.py``; the sign-off's DRC and LVS ran on the stage's GDS of the same database
+     - ``2cec1a3808bdbd9dd5baa6c4629bfff17176b8b78eb2c82e3ab4115bfeb6dc09``
+   * - Stage GDS that the sign-off read
+     - ``build/flow/nr_demosaic_eco.gds``
+     - sign-off drc and lvs
+     - ``2cdaa9e41c62e07aae512a10b65756de2372bdaa4f56ceca60a24bcb010b42e1``
+   * - Scan-inserted netlist, spares included
+     - ``build/views/nr_demosaic.v``
+     - ``scripts/check_views.py``, ``make scan-sim``, sign-off equiv and rtl (on the same database)
+     - ``3ac6a18e54e73c1c89cf3a79b7e615c6264eaf19e1088c4a930b28df51b34ee6``
+   * - Scan chain listing
+     - ``build/views/nr_demosaic_scan_chains.json``
+     - ``scripts/check_views.py``
+     - ``baac1f0930c4758732d763bd7a261e5b81ef1fef2b11808bcf591806ab4503bb``
+   * - Spare listing
+     - ``build/views/nr_demosaic_spares.csv``
+     - ``scripts/spare_listing.py`` (in ``make check-views``)
+     - ``b9e09b9097e2631746cd444016c905b31c366c618d95c02bcef2305584c93fd5``
+   * - SPEF at the maximum RC corner
+     - ``build/views/nr_demosaic_rcmax.spef``
+     - ``scripts/check_views.py``
+     - ``843b6f3081287c565ddb16db05a4a46bbb0d9a52ee5cb1789d94968f4110d613``
+   * - SPEF at the minimum RC corner
+     - ``build/views/nr_demosaic_rcmin.spef``
+     - ``scripts/check_views.py``
+     - ``c990bb8a1638fc8cd47158ac3aa09a8bdd6f65c0c1e9c4ff55a37d8c44b44a3a``
+   * - Constraints of the functional mode
+     - ``build/views/nr_demosaic_func.sdc``
+     - ``scripts/check_views.py``
+     - ``393e10556cbba3f38e80236f1a42f4f5dcd865ca1c50d983fc5e1a35dd9fac3c``
+   * - Constraints of the shift mode
+     - ``build/views/nr_demosaic_shift.sdc``
+     - ``scripts/check_views.py``
+     - ``a7df5719c772c3c5c3ed0cbd37c03300a101c72c621bc118895fa6c66165eae5``
+   * - Constraints of the timing models
+     - ``build/views/nr_demosaic_model.sdc``
+     - ``scripts/check_views.py``
+     - ``e546ac92fe9b5bd132543648ad3cccb9f669bde32ea11fde3975f19731fce3d6``
+
+Figures against version 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run 17)
+     - 1.2 (run 20)
+   * - setup slack at ss_100C_1v60
+     - +0.531 ns
+     - +0.484 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.097 ns
+     - +0.078 ns
+   * - ``clk`` insertion delay and skew at ss_100C_1v60 (``make clock-report``; limits 3.5 and 0.6 ns)
+     - 3.088 ns and 0.411 ns
+     - 3.122 ns and 0.455 ns
+   * - clock-pin slew at tt_025C_1v80 (limit 150 ps)
+     - 134.2 ps, 0 of 6,335 pins over
+     - 129.5 ps, 0 of 6,335 pins over
+   * - port-register skew at ss_100C_1v60
+     - ``clk`` 0.211 ns, ``hclk`` 0.139 ns
+     - ``clk`` 0.211 ns, ``hclk`` 0.252 ns
+   * - power and static IR drop (3 mW per SRAM)
+     - 93.9 mW, 0.029%
+     - 93.7 mW, 0.029%
+   * - rules 1 to 3, DRC, LVS, antenna
+     - 0, 0, 0; 0 markers; clean; clean
+     - 0, 0, 0; 0 markers; clean; clean
+   * - logic cells, flops and cell area
+     - 26,226, 6,335 and 405,682 um2
+     - 26,226, 6,335 (spares not counted) and 411,685 um2
+   * - spare cells
+     - none
+     - 484 logic cells (1.85% of the logic) and 44 tie cells, 6,661 um2; every logic cell within 136.0 um of a spare
+   * - utilization over the placeable area (plan 46%)
+     - 45.1%
+     - 45.1% without the spares, 46.1% with them
+   * - die
+     - 2,507.46 x 1,653.76 um (4,146,737 um2)
+     - the same
+   * - scan
+     - eight chains of 714 to 803 flops, longest 1.4% above the mean
+     - the same; the 88 spare flops are on no chain
+   * - sustained rate, latency
+     - 78.003 Mpix/s, 25 cycles
+     - 78.003 Mpix/s, 25 cycles
+
+Weaknesses
+~~~~~~~~~~
+
+None of these fails a check. Those of version 1.1 stand, with the band
+figures renewed:
+
+- The flow's antenna check is the router's, and it credits a diode that
+  the sign-off's check does not credit (a diode that reaches a met4 leg
+  only through another met4 leg); only the sign-off would find such a net
+  outside the SRAM tie nets.
+- An ECO cell that finds no free site within 10 um of its driver keeps its
+  old size, and a buffer beside the driver stands in.
+- Control mutant 99 (``flush_step == 2'd2`` stuck at 0 in row 4 of the
+  demosaic window) survives, since it cannot be reached.
+- The sign-off's size check reads ``cells = 52000`` of the limits as the
+  planned count, where the limits file calls it a ceiling at twice the plan
+  of 26,000. It passes either way.
+- Routing margin in the band centre. Between x = 1,100 and 1,500 um the
+  global router's stored routes use 64% of the free met2 tracks, 90% of
+  met3 and 64% of met4, and 126 met3 and 64 met4 gcell edges carry more
+  routes than tracks (1.1: 54 and 89; ``make band-routing``, run 20).
+  Detailed routing cleared them with 0 violations, but a metal-only fix
+  there finds little room on met3 and should take its wires on met2.
+
+New with the spares:
+
+- No metal-only fix has been carried out on this layout; the steps in the
+  integration notes have not been run.
+- The reach of 150 um is held between cell centres, not along routed wire.
+- The register strips hold few registers, so a spare flop of a strip group
+  can have its nearest clock leaf some 600 um away in the band, and a fix
+  that clocks it there adds that wire to a leaf.
+- The spare listing check wants every spare tied and open, so after a
+  metal-only fix that uses a spare it fails until the check is told which
+  spares the fix used; it has no such setting yet.
+- The floorplan check holds the chain balance on the placed layout. The
+  views check and the scan shift simulation trace the chains of the
+  routed netlist and print their lengths (the same 714 to 803 flops), but
+  hold no balance bound there.
+
+
 Version 1.1
 -----------
 

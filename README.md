@@ -9,59 +9,66 @@ differences, and sends 30-bit RGB at the same rate. Software sets it up over a
 32-bit AHB-Lite slave on its own clock. It is one flat sky130_fd_sc_hd block at
 78 MHz with ten 512x32 SRAM macros as line buffers.
 
-![Routed layout](runs/layout_run15.png)
+![Routed layout of version 1.2](runs/layout_run20.png)
 
-**Status: version 1.1, commit 0ae58e8, signed off by run 17.** `make signoff
+**Status: version 1.2, commit 0766a40, signed off by run 20.** `make signoff
 SIGNOFF_ARGS=--release` ran in a clean clone of that commit, with the locked
 limits beside it, an empty build folder and an empty HOME. It ended in
 **SIGNOFF PASS** with every check judged except `frozen` and `levels`, which
-have nothing to judge here, and every check of the project's own passed. The
-run's record is [runs/021_release_1_1.rst](runs/021_release_1_1.rst), and the
+have nothing to judge here (lock, faults 10 of 10 and record judged), and
+every check of the project's own passed. The run's record is
+[runs/022_spare_cells_1_2.rst](runs/022_spare_cells_1_2.rst), and the
 [release notes](doc/release_notes.rst) list the views with their checks and
-checksums. `signoff/pending` is empty.
+checksums. Version 1.1 (commit 0ae58e8, run 17) still builds from its commit
+to the same bytes (run 21). `signoff/pending` is empty.
 
 ## Targets and measured results
 
-Figures come from run 17 at commit 0ae58e8: the whole `signoff run` on the
-ECO stage's layout and the project's own checks in the same `make signoff`.
-Records of every run are in [runs/](runs/README.rst).
+Figures come from run 20 at commit 0766a40: the whole `signoff run` on the
+ECO stage's layout and the project's own checks in the same `make signoff`,
+and `make band-routing` on the same build. Records of every run are in
+[runs/](runs/README.rst).
 
 | Target | Required | Measured | Source | Status |
 |---|---|---|---|---|
 | Sustained rate inside a line | 78.0 Mpix/s | 78.003 Mpix/s, latency 25 cycles | bench `+test=workload` | met |
-| Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | >= 0 | +0.531 ns | sign-off slack | met |
-| Hold at every corner, 50 ps uncertainty | >= 0 | +0.097 ns at ff_n40C_1v95 | sign-off slack | met |
-| Clock insertion delay, slow corner | <= 3.5 ns | 3.088 ns | `make clock-report` | met |
-| Clock skew, slow corner, macros included | <= 0.6 ns | 0.411 ns | `make clock-report` | met |
-| Clock-pin slew, typical corner (sign-off) | <= 150 ps | 134.2 ps worst, 0 of 6,335 pins over | sign-off clocks | met |
-| Port-register skew (sign-off) | <= 0.5 ns clk, 0.6 ns hclk (func) | clk 0.211 ns, hclk 0.139 ns at ss_100C_1v60 | sign-off clocks | met |
-| Slew, capacitance, fanout (sign-off) | Liberty and SDC | 0 pins over; worst slew 0.556 ns at an SRAM address pin | sign-off electrical | met |
+| Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | >= 0 | +0.484 ns | sign-off slack | met |
+| Hold at every corner, 50 ps uncertainty | >= 0 | +0.078 ns at ff_n40C_1v95 | sign-off slack | met |
+| Clock insertion delay, slow corner | <= 3.5 ns | 3.122 ns | `make clock-report` | met |
+| Clock skew, slow corner, macros included | <= 0.6 ns | 0.455 ns | `make clock-report` | met |
+| Clock-pin slew, typical corner (sign-off) | <= 150 ps | 129.5 ps worst, 0 of 6,335 pins over | sign-off clocks | met |
+| Port-register skew (sign-off) | <= 0.5 ns clk, 0.6 ns hclk (func) | clk 0.211 ns, hclk 0.252 ns at ss_100C_1v60 | sign-off clocks | met |
+| Slew, capacitance, fanout (sign-off) | Liberty and SDC | 0 pins over; worst slew 0.604 ns at an SRAM address pin | sign-off electrical | met |
 | Antenna (sign-off) | clean | clean | sign-off antenna | met |
-| Static IR drop, 3 mW per SRAM | <= 3% | 0.029%, power 93.9 mW | sign-off ir, power | met |
-| Rule 1, clock trunks on met3 and met4 | 0 | 0 (467 trunk nets) | `make rules-report` | met |
-| Rule 2, pin-dense cells padded | 0 | 0 (13,005 padded cells) | `make rules-report` | met |
+| Static IR drop, 3 mW per SRAM | <= 3% | 0.029%, power 93.7 mW | sign-off ir, power | met |
+| Rule 1, clock trunks on met3 and met4 | 0 | 0 (459 trunk nets) | `make rules-report` | met |
+| Rule 2, pin-dense cells padded | 0 | 0 (13,103 padded cells) | `make rules-report` | met |
 | Rule 3, every fifth met4 track free | 0 | 0 | `make rules-report` | met |
 | Routing and LVS | clean | 0 router violations, LVS clean | sign-off routing, lvs | met |
 | DRC (kit deck) | clean | 0 markers | sign-off drc | met |
-| Standard cells | about 26,000 | 26,226 logic cells at CANDIDATES = 8, 6,335 flops | sign-off size | met |
-| Utilization over the placeable area | 46% | 45.1% | `make check-floorplan` | met within 2 points |
+| Standard cells | about 26,000 | 26,226 logic cells at CANDIDATES = 8, 6,335 flops (spares not counted) | sign-off size | met |
+| Spare cells | about 1 to 2% of the logic, every logic cell within about 150 um | 44 groups, 484 logic cells (1.85%) and 44 tie cells; farthest logic cell 136.0 um from a spare; every input tied, every output open | `make check-views` (spare listing) | met |
+| Utilization over the placeable area | 46% | 45.1% without the spares, 46.1% with them | `make check-floorplan` | met within 2 points |
 | Outline | die 2,507.46 x 1,653.76 um, fixed | 4,146,737 um2 (goal 4,140,000 to 4,150,000) | sign-off goals | met |
-| Scan | eight chains, longest within 10% of the mean | 7 x 803 and 1 x 714 flops, longest 1.4% above the mean of 791.9; all 8 shift | `make check-floorplan`, `make scan-sim` | met |
+| Scan | eight chains, longest within 10% of the mean | 7 x 803 and 1 x 714 flops, longest 1.4% above the mean of 791.9; all 8 shift; 88 spare flops on no chain | `make check-floorplan`, `make scan-sim` | met |
 | Coverage | 90% lines and branches | 99.9% and 99.4% | sign-off coverage | met |
 | Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | sign-off mutants | met |
-| Equivalence | proved | sign-off equiv and rtl pass on the routed netlist; own job proves the placed netlist in CI | sign-off, `make equiv` | met |
-| Hand-off views | built and checked | LEF, Liberty at two corners, GDS, scan netlist and chains, SPEF, SDC; `rebuilt` 3 of 3 | `make views`, sign-off rebuilt | met |
+| Equivalence | proved | sign-off equiv and rtl pass on the routed netlist, spares included; own job proves the placed netlist in CI | sign-off, `make equiv` | met |
+| Hand-off views | built and checked | LEF, Liberty at two corners, GDS, scan netlist and chains, spare listing, SPEF, SDC; `rebuilt` 3 of 3 | `make views`, sign-off rebuilt | met |
 
-Sign-off report lines of run 17 (excerpt of its log):
+Sign-off report lines of run 20 (excerpt of its log):
 
 ```
-PASS  antenna      1 of 1 items passed, 138 s
-PASS  electrical   19 of 19 items passed, 152 s
-PASS  slack        48 of 48 items passed, 159 s
-PASS  clocks       16 of 16 items passed, 268 s
-PASS  lvs          10 of 10 items passed, 1048 s
-PASS  drc          3 of 3 items passed, 1609 s
-SIGNOFF PASS nr_demosaic: 29 passed; not applicable: lock, frozen, levels, faults, record
+PASS  lock         2 of 2 items passed, 0 s
+PASS  rebuilt      3 of 3 items passed, 0 s
+PASS  slack        48 of 48 items passed, 113 s
+PASS  clocks       16 of 16 items passed, 200 s
+PASS  lvs          10 of 10 items passed, 708 s
+PASS  drc          3 of 3 items passed, 1288 s
+N/A   levels       no macro is a hardened block with a gds and no netlist
+PASS  faults       10 of 10 items passed, 196 s
+PASS  record       18 of 18 items passed, 0 s
+SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels
 make signoff: every check passed
 ```
 
@@ -73,9 +80,10 @@ the self-checking testbench with every review finding covered; constraints by
 mode, with the scan-enable change timed in the shift mode; the flow from
 synthesis to GDS with a scripted clock tree, an ECO stage that ends clean or
 fails, and every hand-off view written and checked; the three
-manufacturability rules; the fixed outline and the scan balance; a planted
-fault for each check of the project's own; and the whole sign-off with its
-release bars (run 17). How the layout got there is told in the
+manufacturability rules; the fixed outline and the scan balance; spare cells
+for metal-only fixes with their listing and its check; a planted fault for
+each check of the project's own; and the whole sign-off with its release
+bars (run 20). How the layout got there is told in the
 [run records](runs/README.rst).
 
 Weaknesses that remain, none of them a failing check:
@@ -87,17 +95,26 @@ Weaknesses that remain, none of them a failing check:
   still pass such a net elsewhere; only the sign-off would find it.
 - An ECO cell that finds no free site within 10 um of its driver keeps its
   old size. Only a buffer beside the driver stands in, and that buffer is
-  legalized wherever a site is free. In run 15 this served one net; the
-  rows of the band are 74 to 86% full at placement.
+  legalized wherever a site is free.
 - Control mutant 99 (`flush_step == 2'd2` stuck at 0 in row 4 of the
   demosaic window) survives. It cannot be reached, as
   [runs/006_mutants.rst](runs/006_mutants.rst) explains.
 - Routing margin in the middle of the band. On the release layout the
-  global router's routes use 65% of the met2 tracks, 88% of met3 and 68% of
-  met4 between x = 1,100 and 1,500 um, and 54 met3 and 89 met4 gcell edges
-  there are over their tracks (`make band-routing`, run 17). Detailed
-  routing clears them, but a later change that adds wires there has little
-  room, and the 40% placement bound on that stretch must stay.
+  global router's routes use 64% of the met2 tracks, 90% of met3 and 64% of
+  met4 between x = 1,100 and 1,500 um, and 126 met3 and 64 met4 gcell edges
+  there are over their tracks (`make band-routing`, run 20; 54 and 89 on
+  version 1.1). Detailed routing clears them, but a later change that adds
+  wires there has little room on met3, and the 40% placement bound on that
+  stretch must stay.
+- No metal-only fix has been tried on the spare cells; the steps in the
+  integration notes have not been run. The 150 um reach is held between
+  cell centres, not along routed wire, and a spare flop in a register strip
+  can be some 600 um from the nearest clock leaf.
+- The spare listing check wants every spare tied and open, so it fails
+  after a fix that uses a spare until it is told which spares the fix used.
+- The floorplan check holds the chain balance on the placed layout; the
+  routed netlist's chains are traced and shifted, with their lengths
+  printed, but no balance bound is held there.
 - The sign-off's size check reads `cells = 52000` as the planned count
   ("52000 planned", up to 78,000 allowed). The limits file calls it a
   ceiling at twice the plan of 26,000. The check passes either way.
@@ -113,6 +130,8 @@ at the floorplan's margins is a core of 2,498.26 x 1,642.88 um. The RTL has
 been frozen since commit 3ddbbcc apart from the one-gate test-mode fix of
 commit d38955d.
 
+![Spare cell groups with their 150 um reach](runs/spares_run20.png)
+
 ![Placement by unit](runs/placement.png)
 
 ![Clock tree as built](runs/clock_tree.png)
@@ -123,9 +142,9 @@ commit d38955d.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | function, arithmetic, stream timing, errors, settings, resets, clocking, floorplan, sizes and margins, verification |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, bus and stream protocol, requests that meet |
-| [doc/integration.rst](doc/integration.rst) | outline and pins, clocks, resets, budgets, power, reserved tracks, scan, hand-off views, rebuilding |
+| [doc/integration.rst](doc/integration.rst) | outline and pins, clocks, resets, budgets, power, reserved tracks, scan, spare cells, hand-off views, rebuilding |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, both reviews, and the test or run that covers each |
-| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0: its commit and run, the hand-off views and their checks, open items |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.2, 1.1 and 1.0: commit and run of each, the hand-off views with their checks and checksums, figures, weaknesses |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
 
@@ -153,11 +172,11 @@ repository root, and `build/` holds all results.
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | model self-tests, the testbench with coverage and mutants, synthesis, floorplan to placement, the early sign-off on the placed design, equivalence of the placed netlist with the RTL, the floorplan check and the scan shift simulation |
 | `make signoff` | the whole flow from a clean checkout to GDS and the hand-off views, the whole `signoff run`, and every check of the project's own; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make views` | GDS, abstract LEF, Liberty at both corners, scan-inserted netlist with its chain listing, SPEF and SDC of each mode under `build/views/`, each checked |
+| `make views` | GDS, abstract LEF, Liberty at both corners, scan-inserted netlist with its chain listing, spare listing, SPEF and SDC of each mode under `build/views/`, each checked |
 | `make update-views` | copies the abstract and both timing models into `views/` for a commit; the sign-off holds them equal to those `make views` builds |
 | `make clock-report`, `make rules-report` | clock insertion and skew, and the three manufacturability rules, on the last routed database |
 | `make band-routing` | the global router's use of met2, met3 and met4 in the band centre, per gcell edge, on the last routed database |
 | `make prerequisites` | checks that every prerequisite above is on the machine |
-| `make pictures` | placement by unit and the clock tree as built, under `build/pictures/` |
+| `make pictures` | placement by unit, the clock tree as built and the spare groups, under `build/pictures/` |
 
 A stage is redone only when the content of its inputs changes.
