@@ -79,7 +79,9 @@ build folder and an empty HOME, at eight router threads. It built the kit,
 synthesis and every layout stage, wrote the views, ran the whole
 ``signoff run --release`` and then every check of the project's own. It
 took 36 minutes, of which the sign-off's DRC took 1,288 s and its faults
-check 196 s.
+check 196 s. The sign-off command printed its version as 1.6d, and the
+four tools printed the version lines listed in the tool notes
+(``make versions``).
 
 - ``SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels``.
   ``frozen`` had nothing to judge, since the configuration freezes nothing,
