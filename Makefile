@@ -29,7 +29,10 @@ define require
 endef
 need_command = $(call require,command -v $(firstword $(1)),the command $(firstword $(1)))
 need_python  = $(call require,python3 -c 'import $(1)',the Python package $(1) for python3)
-need_kit     = $(call require,test -d "$$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd",the sky130A kit under $$PDK_ROOT)
+define need_kit
+$(call require,test -d "$${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd",the sky130A kit under PDK_ROOT=$${PDK_ROOT:-})
+$(call require,test -f "$${FLOW_HOME:-}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef",the OpenROAD flow's sky130hd platform under FLOW_HOME=$${FLOW_HOME:-})
+endef
 
 # Stage that a report target builds first; CHECK_ON= judges the built files as they are
 CHECK_ON ?= $(FINAL_STAGE)

@@ -64,6 +64,10 @@ done
 [ -n "${PDK_ROOT:-}" ] && [ -d "${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd" ] \
   && [ -d "${PDK_ROOT:-}/sky130A/libs.ref/sky130_sram_macros" ] \
   || miss "the sky130A kit under \$PDK_ROOT (sky130_fd_sc_hd and sky130_sram_macros)"
+platform="${FLOW_HOME:-}/platforms/sky130hd"
+[ -n "${FLOW_HOME:-}" ] && [ -f "$platform/lef/sky130_fd_sc_hd.tlef" ] \
+  && [ -f "$platform/lef/sky130_fd_sc_hd_merged.lef" ] && [ -f "$platform/setRC.tcl" ] \
+  || miss "the OpenROAD flow's sky130hd platform under \$FLOW_HOME (technology LEF, merged cell LEF, setRC.tcl; used by make kit)"
 for command_name in signoff verilator klayout openroad $(make --no-print-directory -s tool-commands 2> /dev/null); do
   command -v "$command_name" > /dev/null || miss "command $command_name"
 done

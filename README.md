@@ -153,6 +153,9 @@ commit d38955d.
 You need these on the machine:
 
 - the sky130A PDK under `$PDK_ROOT`, with sky130_fd_sc_hd and sky130_sram_macros;
+- the OpenROAD flow's sky130hd platform under `$FLOW_HOME`
+  (`platforms/sky130hd`: its technology LEF, merged cell LEF and
+  `setRC.tcl`), from which `make kit` builds the run-time kit;
 - the four tools named in [tools/](tools/README.rst) and the `signoff`
   command, which is the project's sign-off;
 - OpenROAD (for the placement picture), Verilator, KLayout with its Python
