@@ -131,10 +131,10 @@ the netlist, the chain listing, both SPEF files and the three SDC files)
 has the SHA-256 listed there. No sign-off was run on it: the layout is
 run 17's, byte for byte.
 
-A missing prerequisite found after run 20
------------------------------------------
+Run 22: a missing prerequisite found after run 20
+-------------------------------------------------
 
-A first try of the continuous integration after run 20 ran ``.ci/run``
+A first try of the continuous integration after run 20, at be6dfe6, ran ``.ci/run``
 with an empty environment, and ``make kit`` stopped with a Tcl error:
 ``FLOW_HOME`` was unset. The run-time kit starts from the OpenROAD flow's
 sky130hd platform under ``$FLOW_HOME``, which the README's Building section
@@ -148,7 +148,8 @@ prerequisite script checks it, and ``make kit`` stops at once without it:
 
 The same change reads ``PDK_ROOT`` so that an unset variable gives the
 message instead of a shell error. No built file depends on this change;
-versions 1.1 and 1.2 are not affected.
+versions 1.1 and 1.2 are not affected. ``.ci/run`` then passed on a
+clean clone of 8e25b93 with an empty HOME.
 
 Figures against version 1.1
 ---------------------------

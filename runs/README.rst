@@ -722,6 +722,16 @@ without taps and fill.
      - -
      - -
      - 022_spare_cells_1_2.rst
+   * - 22 continuous integration with an empty environment (FLOW_HOME unset)
+     - be6dfe6
+     - make kit: failed with a shell error, the platform under FLOW_HOME being no listed prerequisite; fixed in 8e25b93, whose CI passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 022_spare_cells_1_2.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
