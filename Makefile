@@ -243,6 +243,29 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: every check passed"
 
+# Functional ECO on version 1.2: the ERROR bit of STATUS, built on the spare cells
+# The patches under eco/status_error/ apply to a copy in the build folder, so the frozen design's RTL, bench and
+# scripts stay as they are and the targets above rebuild version 1.2 to the same bytes.
+ECO_NAME    := status_error
+ECO_DIR     := eco/$(ECO_NAME)
+ECO_BUILD   := build/eco/$(ECO_NAME)
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_CONFIG  := signoff/$(TOP)_$(ECO_NAME).toml
+ECO_SYNTH   := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH)/build/synth/$(TOP).v
+.PHONY: status-error-source status-error-synth
+
+status-error-source:
+	$(call need_command,patch)
+	$(call hashed,$(ECO_BUILD)/source.sha,design.json $(RTL_FILES) tb/*.sv $(SDC_FILES) $(ECO_DIR)/*.patch scripts/eco_source.py,python3 scripts/eco_source.py $(ECO_DIR) $(ECO_BUILD),$(ECO_BUILD)/design.json)
+
+# The patched copy is synthesized on its own, as the reference for the ECO's equivalence
+# Synthesis runs in a copy of its own, since the script reads design.json and writes build/synth where it starts.
+status-error-synth: status-error-source kit
+	$(call need_command,$(SYNTH))
+	$(call hashed,$(ECO_BUILD)/synth.sha,$(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.v $(ECO_SRC)/constraints/*.sdc $(SYNTH_SCRIPT) $(KIT_STAMP) tools/tools.mk,rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH) && cp -r $(ECO_SRC)/design.json $(ECO_SRC)/rtl $(ECO_SRC)/constraints $(ECO_SYNTH)/ && (cd $(ECO_SYNTH) && KIT_DIR=$(abspath $(KIT_DIR)) $(SYNTH) $(abspath $(SYNTH_SCRIPT))) > $(ECO_BUILD)/synth.log 2>&1 || { tail -n 30 $(ECO_BUILD)/synth.log; exit 1; },$(ECO_NETLIST))
+	@grep -E '^(cells|registers|area|worst slack) ' $(ECO_BUILD)/synth.log
+
 versions:
 	@$(TOOL_VERSIONS)
 
