@@ -342,6 +342,14 @@ register in the next transfer returns the new value.
        its last output pixel (synchronized)
    * -
      -
+     - 3
+     - RO
+     - 0
+     - ERROR: 1 while any of the sticky bits 12:8 reads 1 (see `STATUS and
+       errors`_). Version 1.3 and later. On version 1.2 and earlier the bit
+       reads 0
+   * -
+     -
      - 8
      - W1C
      - 0
@@ -472,6 +480,30 @@ which loses nothing because they set the same bit.
 The recovery from each error is described in "nr_demosaic specification",
 section Errors and recovery.
 
+ERROR (bit 3, version 1.3 and later) is the OR of the sticky bits as they
+stand at the read, and has no state of its own. A read returns the sticky bits
+and ERROR from the same edge, and bit 3 always equals the OR of bits 12:8 in
+the same word. ERROR follows every set and clear without delay:
+
+- The read in the transfer right after a write that clears the last set
+  sticky bit returns ERROR at 0.
+- After clearing one of two set bits, ERROR still reads 1.
+- A read whose data phase follows the ``hclk`` edge at which an event sets a
+  sticky bit returns ERROR at 1.
+
+Writes to bit 3 are ignored, alone or together with other bits. ERROR is
+cleared only by clearing the sticky bits. A fabric reset clears the sticky
+bits, and ERROR reads 0 from the first transfer after ``hresetn`` is released.
+A core reset alone keeps the sticky bits, and ERROR keeps its value through
+the reset and in the first transfer after it.
+
+No register holds a version number. Versions 1.2 and 1.3 differ only in
+STATUS bit 3 while a sticky error bit is set, which reads 1 on version 1.3
+and 0 on version 1.2. To tell the two apart, you read STATUS while one of
+bits 12:8 reads 1. While no sticky bit is set, both versions return the same
+word. A write cannot set a sticky bit, and the error must come from the pixel
+input (for example a frame whose lines are shorter than WIDTH).
+
 Resets
 ------
 
@@ -525,7 +557,16 @@ fixed as follows.
    * - STATUS write clears a sticky bit in the cycle in which a new event of
        that bit arrives
      - The event wins and the bit stays set. Other bits of the same write are
-       cleared.
+       cleared. ERROR stays 1.
+   * - STATUS read in the cycle in which a new error and a clear meet (the
+       read's address phase is in the clearing write's data phase, and the
+       event is taken at the edge that ends it)
+     - The read returns the state after that edge: the new error's bit reads
+       1, bits that the write cleared and no event set read 0, and ERROR
+       reads 1. This holds whether the clear is for the new error's bit or
+       for another one, and no transfer reads ERROR at 0 between the clear
+       and the event. A clear that acts one cycle ahead of the event is read
+       as 0, and the event shows in the next transfer.
    * - Staging or UPDATE write during or right after a core reset
      - Answered as at any other time: OKAY when pending is 0. A core reset
        raises no request.

@@ -1445,6 +1445,26 @@ timing against the input's plus LAT. You select a run with ``+test=NAME``.
      - every register, reset values, sizes, misaligned and unmapped
        addresses, the two-cycle ERROR and back-to-back transfers
 
+Version 1.3 adds STATUS bit 3 (ERROR) as a patch of the RTL and of this
+testbench, kept apart from version 1.2's files and applied to a copy in the
+build folder. Its testbench adds the run below, and every STATUS read of
+every run checks that bit 3 equals the OR of bits 12:8. The sign-off takes at
+most twelve runs, so the patched list runs the two ``gaps`` seeds in one run
+(``+seed=1 +reseed=7``), which plays the five frames again on the second seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - status_error
+     - ERROR at reset and after each error alone, one of two errors cleared,
+       the last cleared with a read in the next transfer, writes to bit 3
+       alone and with other bits, reads in the first transfer after a core
+       and a fabric reset, and five clears timed against an error event from
+       one ``hclk`` edge before to one after
+
 Figures
 ~~~~~~~
 
