@@ -24,6 +24,8 @@ MIX = {
 }
 MIX = {kind: "sky130_fd_sc_hd__" + cell for kind, cell in MIX.items()}
 COLUMNS = ["group", "instance", "cell", "x_um", "y_um", "region", "clock_domain", "tie_net"]
+USE_COLUMNS = ["use", "nets"]
+TABLE_COLUMNS = ["spare", "function", "inputs", "output", "x_um", "y_um"]
 CLOCKS = ("clk", "hclk")
 NEAR = 50.0
 SPARE = re.compile(r"^(spare_g\d+)_(\w+)$")
@@ -101,8 +103,17 @@ def row_region(layout):
     return region
 
 
-def expected_rows(layout, lef, pins):
-    """Listing rows of the DEF as it stands, by instance."""
+def pin_list(layout, lef, pins, instance):
+    """Signal pins of an instance with their nets, inputs first: A=net B=net Y=net."""
+    master_pins = lef.pins.get(layout.components[instance]["master"], {})
+    signal = [(direction != "INPUT", pin) for pin, (direction, use) in master_pins.items()
+              if use not in ("POWER", "GROUND")]
+    return " ".join(f"{pin}={pins[instance][pin]}" for _, pin in sorted(signal)
+                    if pins.get(instance, {}).get(pin))
+
+
+def expected_rows(layout, lef, pins, used=None):
+    """Listing rows of the DEF as it stands, by instance, with the use columns when a table is given."""
     region = row_region(layout)
 
     # Index the registers of each clock by their centres
@@ -143,6 +154,9 @@ def expected_rows(layout, lef, pins):
                 "x_um": f"{x:.3f}", "y_um": f"{y:.3f}", "region": region(component),
                 "clock_domain": domain, "tie_net": tie_net,
             }
+            if used is not None:
+                rows[instance]["use"] = "used" if instance in used else "spare"
+                rows[instance]["nets"] = pin_list(layout, lef, pins, instance) if instance in used else ""
     return rows
 
 
@@ -153,12 +167,49 @@ def read_layout(path):
     return Def(path)
 
 
+def read_table(path):
+    """Spares that the ECO's mapping table uses, each as {pin: net} in plain net names, and their cells."""
+    if path is None:
+        return None, None
+    try:
+        with open(path, newline="") as handle:
+            lines = [line for line in handle if line.strip() and not line.lstrip().startswith("#")]
+        reader = csv.DictReader(lines)
+        if reader.fieldnames != TABLE_COLUMNS:
+            raise ReadError(f"{path} has the columns {reader.fieldnames}, not {TABLE_COLUMNS}")
+        used = {}
+        functions = {}
+        others = []
+        for row in reader:
+            spare = row["spare"]
+            if not spare or spare in used:
+                raise ReadError(f"{path} names the spare '{spare}' {'twice' if spare else 'without a name'}")
+
+            # Pass over a row for a cell of the design, such as a buffer whose input moves to the new logic
+            if not SPARE.match(spare):
+                others.append(spare)
+                continue
+            used[spare] = {}
+            functions[spare] = row["function"]
+            for word in f"{row['inputs'] or ''} {row['output'] or ''}".split():
+                pin, _, net = word.partition("=")
+                if not pin or not net or pin in used[spare]:
+                    raise ReadError(f"{path}: {spare} has the pin entry '{word}', not one PIN=net per pin")
+                used[spare][pin] = net
+    except (OSError, UnicodeDecodeError, csv.Error) as error:
+        raise ReadError(f"cannot read {path}: {error}")
+    print(f"spare_listing: reading {path}, {len(used)} used spares"
+          f"{', and rows for ' + ' '.join(others) + ', which are no spare cells' if others else ''}")
+    return used, functions
+
+
 def write(arguments):
     try:
         lef = kit_lef(arguments.kit)
+        used, _ = read_table(arguments.used)
         layout = read_layout(arguments.def_file)
         pins = pin_nets(layout)
-        rows = expected_rows(layout, lef, pins)
+        rows = expected_rows(layout, lef, pins, used)
     except (ReadError, OSError, KeyError, ValueError) as error:
         print(f"spare_listing: FAIL: cannot write: {error}")
         return 2
@@ -166,20 +217,23 @@ def write(arguments):
         print(f"spare_listing: FAIL: no spare cells in {arguments.def_file}")
         return 1
     with open(arguments.listing, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
+        writer = csv.DictWriter(handle, fieldnames=COLUMNS + (USE_COLUMNS if used is not None else []),
+                                lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows.values())
     groups = len({row["group"] for row in rows.values()})
     print(f"spare_listing: wrote {arguments.listing}, {groups} groups, {len(rows)} cells")
+    if used is not None:
+        print(f"spare_listing: {sum(row['use'] == 'used' for row in rows.values())} cells marked used")
     return 0
 
 
-def read_listing(path):
+def read_listing(path, columns):
     try:
         with open(path, newline="") as handle:
             reader = csv.DictReader(handle)
-            if reader.fieldnames != COLUMNS:
-                raise ReadError(f"{path} has the columns {reader.fieldnames}, not {COLUMNS}")
+            if reader.fieldnames != columns:
+                raise ReadError(f"{path} has the columns {reader.fieldnames}, not {columns}")
             return list(reader)
     except (OSError, UnicodeDecodeError, csv.Error) as error:
         raise ReadError(f"cannot read {path}: {error}")
@@ -209,7 +263,7 @@ def check_mix(layout, groups):
           f"{len(MIX) - 1} cells and a tie cell")
 
 
-def check_listing(path, listed, expected):
+def check_listing(path, listed, expected, columns):
     seen = set()
     for row in listed:
         instance = row["instance"]
@@ -221,7 +275,7 @@ def check_listing(path, listed, expected):
         if wanted is None:
             miss(f"{path} lists {instance}, which is no spare of the DEF")
             continue
-        for column in COLUMNS:
+        for column in columns:
             if column in ("x_um", "y_um"):
                 try:
                     same = abs(float(row[column]) - float(wanted[column])) < 0.0015
@@ -250,8 +304,27 @@ def check_domains(expected):
           ", ".join(f"{count} groups {domain}" for domain, count in sorted(counts.items())))
 
 
-def check_pins(layout, lef, pins, groups):
-    inputs = outputs = 0
+def check_table(layout, lef, groups, used, functions):
+    spares = {instance for members in groups.values() for instance in members.values()}
+    for instance, wanted in used.items():
+        if instance not in spares:
+            miss(f"the table uses {instance}, which is no spare of the DEF")
+            continue
+        master = layout.components[instance]["master"]
+        if SPARE.match(instance).group(2) == "tie":
+            miss(f"the table uses the tie cell {instance}")
+        if master != "sky130_fd_sc_hd__" + functions[instance]:
+            miss(f"the table uses {instance} as {functions[instance]}, but it is {master}")
+        master_pins = lef.pins.get(master, {})
+        for pin in wanted:
+            if pin not in master_pins or master_pins[pin][1] in ("POWER", "GROUND"):
+                miss(f"the table puts {instance}/{pin} on {wanted[pin]}, but {master} has no signal pin {pin}")
+
+
+def check_pins(layout, lef, pins, groups, used=None):
+    inputs = outputs = moved = 0
+    table = used is not None
+    used = used or {}
     for group, members in groups.items():
         tie = members.get("tie")
         tie_net = pins.get(tie, {}).get("LO") if tie else None
@@ -270,40 +343,62 @@ def check_pins(layout, lef, pins, groups):
 
         for instance in members.values():
             master_pins = lef.pins.get(layout.components[instance]["master"], {})
+            wanted = used.get(instance, {})
+            suffix = f", and the table does not use {instance}" if table and instance not in used else ""
             for pin, (direction, use) in sorted(master_pins.items()):
                 if use in ("POWER", "GROUND"):
                     continue
                 net = pins.get(instance, {}).get(pin)
+
+                # Hold a pin that the table names to the table's net
+                if pin in wanted:
+                    moved += 1
+                    if net == wanted[pin]:
+                        continue
+                    if net is None:
+                        miss(f"{instance}/{pin} is used but on no net, not on {wanted[pin]}")
+                    elif net == tie_net:
+                        miss(f"{instance}/{pin} is used but still on its tie net {tie_net}, not on {wanted[pin]}")
+                    else:
+                        miss(f"{instance}/{pin} is used but on {net}, not on {wanted[pin]}")
+                    continue
+
                 if direction == "INPUT":
                     inputs += 1
                     if net is None:
                         miss(f"{instance}/{pin} floats, on no net")
                     elif tie_net is not None and net != tie_net:
-                        miss(f"{instance}/{pin} is on {net}, not on its tie net {tie_net}")
+                        miss(f"{instance}/{pin} is on {net}, not on its tie net {tie_net}{suffix}")
                 elif direction == "OUTPUT" and (instance, pin) != (tie, "LO"):
                     outputs += 1
                     others = [f"{owner}/{other}" for owner, other in layout.nets[net]["connections"]
                               if (owner, other) != (instance, pin)] if net else []
                     if others:
                         miss(f"{instance}/{pin} is not open: {net} reaches {' '.join(others[:3])}"
-                             f"{' and more' if len(others) > 3 else ''}")
+                             f"{' and more' if len(others) > 3 else ''}{suffix}")
+    if used:
+        print(f"spare_listing: {len(used)} used spares, {moved} of their pins checked for the table's nets")
     print(f"spare_listing: {inputs} spare inputs checked for their tie nets, {outputs} outputs for being open")
 
 
-def check_reach(layout, lef):
+def check_reach(layout, lef, used=None):
     spares = []
     logic = []
+    used = used or {}
     for name, component in layout.components.items():
         master = component["master"]
         if component["status"] == "UNPLACED" or lef.classes.get(master) != "CORE" or NOT_LOGIC.search(master):
             continue
         found = SPARE.match(name)
-        if found and found.group(2) != "tie":
+
+        # Count a used spare as logic, which a later fix may need a spare near
+        if found and found.group(2) != "tie" and name not in used:
             spares.append((*centre(component, lef), name))
-        elif not found:
+        elif not found or name in used:
             logic.append((*centre(component, lef), name))
+    kind = "unused spare" if used else "spare"
     if not spares:
-        miss("no spare cell to reach")
+        miss(f"no {kind} cell to reach")
         return
     grid = Grid(spares, REACH)
     reached = sorted(((*grid.nearest(x, y), name, x, y) for x, y, name in logic), reverse=True)
@@ -312,31 +407,37 @@ def check_reach(layout, lef):
     # Name the farthest cells, and count the rest, since a lost group leaves hundreds
     for distance, spare, name, x, y in beyond[:SHOWN]:
         miss(f"{name} ({layout.components[name]['master']}) at {x:.1f} {y:.1f} um is {distance:.1f} um "
-             f"from the nearest spare, {spare}")
+             f"from the nearest {kind}, {spare}")
     if len(beyond) > SHOWN:
         print(f"spare_listing: MISS {len(beyond) - SHOWN} more logic cells beyond {REACH:g} um, not named")
         findings.extend(item[2] for item in beyond[SHOWN:])
     distance, spare, name, _, _ = reached[0]
-    print(f"spare_listing: {len(logic)} logic cells, {len(beyond)} beyond {REACH:g} um of a spare cell, worst "
+    counted = f"{len(logic)} logic cells ({len(used)} of them used spares)" if used else f"{len(logic)} logic cells"
+    nearest = "an unused spare" if used else "a spare"
+    print(f"spare_listing: {counted}, {len(beyond)} beyond {REACH:g} um of {nearest} cell, worst "
           f"{distance:.1f} um from {name} ({layout.components[name]['master']}) to {spare}")
 
 
 def check(arguments):
     try:
         lef = kit_lef(arguments.kit)
-        listed = read_listing(arguments.listing)
+        used, functions = read_table(arguments.used)
+        columns = COLUMNS + (USE_COLUMNS if used is not None else [])
+        listed = read_listing(arguments.listing, columns)
         area, count = synthesized_area(arguments.netlist, lef)
         layout = read_layout(arguments.def_file)
         pins = pin_nets(layout)
-        expected = expected_rows(layout, lef, pins)
+        expected = expected_rows(layout, lef, pins, used)
         groups = spares_of(layout)
 
-        # Check the groups, the listing, the pins and the reach
+        # Check the groups, the listing, the table, the pins and the reach
         check_mix(layout, groups)
-        check_listing(arguments.listing, listed, expected)
+        check_listing(arguments.listing, listed, expected, columns)
         check_domains(expected)
-        check_pins(layout, lef, pins, groups)
-        check_reach(layout, lef)
+        if used is not None:
+            check_table(layout, lef, groups, used, functions)
+        check_pins(layout, lef, pins, groups, used)
+        check_reach(layout, lef, used)
 
         # Report the area
         _, placeable = placeable_area(layout, lef)
@@ -363,6 +464,8 @@ def main():
     parser.add_argument("listing")
     parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit"))
     parser.add_argument("--netlist", default=os.environ.get("NETLIST", "build/synth/nr_demosaic.v"))
+    parser.add_argument("--used", metavar="TABLE",
+                        help="ECO mapping table (spare,function,inputs,output,x_um,y_um) of the spares in use")
     arguments = parser.parse_args()
     return write(arguments) if arguments.mode == "write" else check(arguments)
 
