@@ -218,3 +218,97 @@ and in the reference model's settings control.
        required to leave the bit as the rule says. Bits kept through a core
        reset and cleared by a fabric reset
 
+
+Review of the STATUS.ERROR change
+---------------------------------
+
+Before the layout scripts of the STATUS.ERROR change (version 1.3) were
+written, its plan was reviewed against the requirements and the
+specification alone. The review checked the mapped logic in all 128 input
+cases of its six cells and found no wrong cone. It found the eight cases
+below. The last column names the run, check or record that covers each fix;
+cases 1, 4, 6 and 8 are only partly closed, as the column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The last spare gate of the plan drives 566 um of wire to the output
+       buffer of ``hrdata[3]``. At the slow corner its slew is about 1.4 ns
+       against the 0.75 ns limit, and three other new nets are longer than a
+       drive-2 spare can carry.
+     - high
+     - The mapping weights wire on existing nets ten times, keeps every net
+       that a spare drives within 280 um and every new branch of an
+       existing net within 150 um of its driver by spare buffers, and the
+       layout stage reports slew and load on every changed net.
+     - Sign-off ``electrical`` on the change. Not closed: the best layout
+       still has 25 pins over 0.75 ns, up to 1.87 ns (runs/023)
+   * - 18
+     - The plan removes and reroutes the whole wire of each net that only
+       gains a load. A net with via3 or met4 on it would then change a held
+       mask.
+     - medium
+     - The mapping refuses an existing net with wire on via3 to met5 (it
+       dropped the cut on ``net5489``, which has 338 um of met4), the
+       routing session holds every net with such wire as special wiring,
+       and the splice refuses any wire above met3.
+     - Sign-off ``frozen`` on via3, met4, via4 and met5; the splice's
+       refusal was seen on a wire moved to met4
+   * - 19
+     - "nr_demosaic ports and registers" does not define bit 3, so a
+       testbench written from it expects 0x00000102 after a SHORT_LINE
+       where version 1.3 returns 0x0000010A.
+     - medium
+     - Bit 3 is in the register map with its version, in STATUS and errors,
+       and in the table of requests that meet.
+     - ``status_error`` and ``ahb`` on the patched copy
+   * - 20
+     - The mapping's random states could match the select net to a net
+       that differs from it only in rare states.
+     - medium
+     - None before layout. The select term is hit in 110 of the 4,096
+       states, since it decodes five registered bits, not twelve.
+     - Sign-off ``equiv`` against the patched netlist and ``rtl`` against
+       the patched RTL, in which an undecided point fails. No exhaustive
+       proof runs before layout
+   * - 21
+     - Comparing every output fails at once on ``scan_out``, which the
+       layout drives and the RTL ties low.
+     - low
+     - The comparison leaves out ``scan_out*`` and compares only the
+       patched netlist's registers, so spare flops need no counterpart.
+     - ``make status-error-map``; on the unpatched netlist it stops with
+       "hrdata[3] is unchanged by the patch"
+   * - 22
+     - The hand-off views are not rebuilt for version 1.3, so integration
+       would time ``hrdata[3]`` against version 1.2's Liberty.
+     - medium
+     - The views are to be written from the change's database when the
+       version is cut.
+     - Not done: no version 1.3 is cut
+   * - 23
+     - The plan names the new run but not its cases.
+     - medium
+     - ``status_error`` checks each error alone, one of two cleared, the
+       last cleared with a read in the next transfer, writes to bit 3, the
+       reset value and a read after each reset, and five same-cycle clears.
+       Every STATUS read of every run also checks that bit 3 equals the OR
+       of bits 12:8.
+     - ``status_error`` and the changed checks of ``ahb`` and
+       ``fabric_reset``; the run fails on version 1.2's RTL
+   * - 24
+     - The change's configuration has no targets of its own, and the
+       project's own checks do not run on it.
+     - low
+     - Goals of zero cells added, removed, moved and resized. ``make
+       signoff`` runs the spare listing, the rules report and the scan
+       shift on the change.
+     - Sign-off ``goals``; ``make check-status-error``. The four-state
+       reset simulation does not run on the patched RTL

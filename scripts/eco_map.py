@@ -89,6 +89,14 @@ INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^(){}\s]+)\s*\)")
 BUS = re.compile(r"\.(\w+)\s*\(\s*\{(.*?)\}\s*\)", re.S)
 CANDIDATES = 4
+# Wire on a frontier net counts ten times, since its driver was sized for its present loads
+FRONTIER_WEIGHT = 10.0
+# Longest new wire for a spare of drive 2 at the slow corner, and for an existing driver's new branch
+# Routes in the band run up to twice the distance, and a NOR2 or A21OI of drive 2 passed 0.75 ns of slew at
+# 250 um of wire there.
+REACH = 280.0
+FRONTIER_REACH = 150.0
+REPEATERS = {"buf_2": ("A", "X")}
 MACRO_PREFIX = "sky130_sram_"
 MACRO_OUTPUTS = ("dout0", "dout1")
 
@@ -226,6 +234,24 @@ def read_components(def_path):
     return places, pins
 
 
+def routed_layers(def_path, names):
+    """Layers and via names in the routing of the given nets of a DEF."""
+    text = pathlib.Path(def_path).read_text()
+    start = text.index("\nNETS ")
+    end = text.index("END NETS", start)
+    wanted = {name.replace("[", "\\[").replace("]", "\\]"): name for name in names}
+    found = {name: set() for name in names}
+    for entry in text[start:end].split(";\n"):
+        match = re.search(r"- (\S+)", entry)
+        if not match or match.group(1) not in wanted:
+            continue
+        routing = entry.split("+ ROUTED", 1)[1] if "+ ROUTED" in entry else ""
+        for statement in re.split(r"\bNEW\b", routing):
+            words = re.sub(r"\([^()]*\)", " ", statement).split()
+            found[wanted[match.group(1)]].update(words)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--frozen", required=True)
@@ -237,6 +263,10 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--top", default="nr_demosaic")
     parser.add_argument("--work", default=None)
+    parser.add_argument("--held", default="via3,met4,via4,met5,M3M4_PR,M4M5_PR",
+                        help="layers and vias that the change must not touch")
+    parser.add_argument("--keep-out", action="append", default=[], metavar="X0,Y0,X1,Y1",
+                        help="region in um whose spares are not used")
     parser.add_argument("--ignore", action="append", default=[],
                         help="outputs that layout adds or rewires (scan), left out of the comparison")
     args = parser.parse_args()
@@ -246,6 +276,7 @@ def main():
     header, cells = read_liberty(args.lib)
     frozen = Netlist(args.frozen, cells, args.top)
     patched = Netlist(args.patched, cells, args.top)
+    args.patched_netlist = patched
     port = args.output
     for netlist in (frozen, patched):
         if port not in netlist.outputs:
@@ -336,15 +367,58 @@ def main():
     for net, (existing, inverted) in sorted(frontier.items()):
         print(f"eco_map: frontier {net} = {'~' if inverted else ''}{existing} of the frozen netlist")
 
-    # The frozen net that feeds PORT's output buffer, and that buffer
-    port_driver, _ = frozen.driver[port]
-    buffer_cell, buffer_pins = frozen.instances[port_driver]
-    buffer_inputs = [p for p in cells[buffer_cell]["inputs"] if p in buffer_pins]
-    if len(buffer_inputs) != 1 or cells[buffer_cell]["out"][frozen.driver[port][1]].strip("() ") != buffer_inputs[0]:
-        fail(f"{port} is not driven by a buffer in the frozen netlist ({buffer_cell})")
-    feed = buffer_pins[buffer_inputs[0]]
-    print(f"eco_map: {port} is driven by {port_driver} ({buffer_cell[len(KIT):]}) from net {feed}")
+    # Places to cut: the input of each buffer or inverter on PORT's chain, back from the port
+    # A net on the chain with one load can take the new term, so the change may sit where its inputs are.
+    places, _ = read_components(args.def_path)
+    cuts = []
+    net = port
+    while net in frozen.driver:
+        name, out_pin = frozen.driver[net]
+        cell, pins = frozen.instances[name]
+        function = (cells[cell]["out"][out_pin] or "").replace(" ", "")
+        inputs = [p for p in cells[cell]["inputs"] if p in pins]
+        if len(inputs) != 1 or function.strip("()") not in (inputs[0], "!" + inputs[0]):
+            break
+        feed = pins[inputs[0]]
+        polarity = frozen.value(feed)
+        if polarity not in (old, ~old & MASK):
+            fail(f"net {feed} on the chain of {port} is neither it nor its inverse")
+        cuts.append((name, inputs[0], feed, polarity != old))
+        if len(frozen.loads.get(feed, [])) != 1 or feed not in frozen.driver:
+            break
+        net = feed
+    if not cuts:
+        fail(f"{port} is not driven by a buffer in the frozen netlist")
 
+    # Refuse a frontier net or cut net with wire on a held layer, since its wire is taken off and routed anew
+    held = set(args.held.split(","))
+    layers = routed_layers(args.def_path, [cut[2] for cut in cuts] + [e for e, _i in frontier.values()])
+    for existing, _inverted in frontier.values():
+        if layers[existing] & held:
+            fail(f"frontier net {existing} has wire on {', '.join(sorted(layers[existing] & held))}")
+    for cut in list(cuts):
+        if layers[cut[2]] & held:
+            print(f"eco_map: no cut on net {cut[2]}, which has wire on {', '.join(sorted(layers[cut[2]] & held))}")
+            cuts.remove(cut)
+    if not cuts:
+        fail(f"every net on the chain of {port} has wire on a held layer")
+    for name, pin, feed, inverted in cuts:
+        print(f"eco_map: cut candidate {name}/{pin} on net {feed} ({'inverse of' if inverted else 'equal to'} "
+              f"the old {port}), {name} at ({places[name][1]:.1f}, {places[name][2]:.1f}) um")
+
+    plans = [plan_cut(args, cells, header, frozen, places, work, frontier, gates, root, port, cut)
+             for cut in cuts]
+    best = min(plans, key=lambda plan: plan[0])
+    print(f"eco_map: cut at {best[2]}, least weighted wire of all cuts")
+    pathlib.Path(args.table).write_text("\n".join(best[1]) + "\n")
+    print("\n".join(best[1]))
+    print(f"eco_map: wrote {args.table}")
+
+
+def plan_cut(args, cells, header, frozen, places, work, frontier, gates, root, port, cut):
+    """Map the change onto spares for one cut: total wire, table lines and a label."""
+    load_name, load_pin, feed, inverted = cut
+    patched = args.patched_netlist
     # 3. The patch as a module over the frontier, mapped on the spare cells
     names = {}
     inputs = []
@@ -363,15 +437,82 @@ def main():
         lines.append(f"  assign {verilog_name(net)} = {function};")
     if feed not in inputs:
         inputs.append(feed)
-    lines.append(f"  assign y = {verilog_name('F:' + feed)} | {verilog_name(root)};")
+    if inverted:
+        lines.append(f"  assign y = {verilog_name('F:' + feed)} & ~{verilog_name(root)};")
+    else:
+        lines.append(f"  assign y = {verilog_name('F:' + feed)} | {verilog_name(root)};")
     ports = [verilog_name("F:" + net) for net in inputs]
     module = ["module eco_patch (" + ", ".join(ports + ["y"]) + ");"]
     module += [f"  input {p};" for p in ports] + ["  output y;"]
     module += [f"  wire {names[n]};" for n in names if not n.startswith("F:")]
     module += lines + ["endmodule", ""]
+    work = work / f"cut_{load_name}"
+    work.mkdir(parents=True, exist_ok=True)
     (work / "eco_patch.v").write_text("\n".join(module))
+    # Map on every library of spare cells with at most one type left out, and keep the least weighted wire
+    # One type fewer can let ABC use cells of which the nearest groups still have one.
+    results = []
+    for left_out in [None] + [t for t in SPARE_TYPES if t not in ("inv_2", "buf_2")]:
+        types = [t for t in SPARE_TYPES if t != left_out]
+        variant = work / f"without_{left_out}" if left_out else work / "all"
+        variant.mkdir(parents=True, exist_ok=True)
+        result = map_and_place(args, cells, header, frozen, places, variant, types, names, fixed_inputs=None,
+                               load_name=load_name)
+        if result is not None:
+            results.append(result)
+    if not results:
+        fail(f"no mapping fits the spares for the cut at {load_name}/{load_pin}")
+    cost, mapped, choice, by_name, spares, variant = min(results, key=lambda r: r[0])
+    print(f"eco_map: cut at {load_name}/{load_pin}: {len(mapped)} cells from {variant.name}, "
+          f"least weighted wire {cost:.0f} um")
+
+    def net_of(name):
+        key = by_name.get(name, "")
+        return key[2:] if key.startswith("F:") else None
+
+    best = (cost, choice)
+    internal = {}
+    rows = []
+    for index, (cell, name, pins) in enumerate(mapped):
+        spare, x, y = best[1][index]
+        output_pin = [p for p in pins if p in cells[cell]["out"]][0]
+        out_name = pins[output_pin]
+        out_net = f"{args.prefix}_{port.replace('[', '').replace(']', '')}" if out_name == "y" \
+            else f"{args.prefix}_n{index}"
+        internal[out_name] = out_net
+        rows.append([spare, cell[len(KIT):], pins, output_pin, out_net, x, y])
+    cells_used = []
+    for spare, cell, pins, output_pin, out_net, x, y in rows:
+        connections = []
+        for pin in cells[KIT + cell]["inputs"]:
+            name = pins[pin]
+            net = internal.get(name) or net_of(name)
+            if net is None:
+                fail(f"input {pin} of {spare} is on no known net ({name})")
+            connections.append([pin, net])
+        cells_used.append({"spare": spare, "cell": cell, "inputs": connections, "output": [output_pin, out_net],
+                           "x": x, "y": y})
+    load_net = add_repeaters(args, frozen, places, spares, cells_used, internal["y"], places[load_name][1:])
+    table = [f"# Generated by scripts/eco_map.py from {args.patched} and {args.frozen}; do not edit",
+             "spare,function,inputs,output,x_um,y_um"]
+    for used in cells_used:
+        inputs = " ".join(f"{pin}={net}" for pin, net in used["inputs"])
+        table.append(f"{used['spare']},{used['cell']},{inputs},{used['output'][0]}={used['output'][1]},"
+                     f"{used['x']:.2f},{used['y']:.2f}")
+    # The cut cell keeps its place and output, and takes the new net on its input
+    load_x, load_y = places[load_name][1:]
+    load_cell, load_pins = frozen.instances[load_name]
+    load_output = [p for p in load_pins if p in cells[load_cell]["out"]][0]
+    table.append(f"{load_name},{load_cell[len(KIT):]},{load_pin}={load_net},"
+                 f"{load_output}={load_pins[load_output]},{load_x:.2f},{load_y:.2f}")
+    return best[0], table, f"{load_name}/{load_pin}"
+
+
+def map_and_place(args, cells, header, frozen, places, work, types, names, fixed_inputs, load_name):
+    """Map the patch module on the given spare types and choose spares: (cost, cells, choice, names, spares, work)."""
+    (work / "eco_patch.v").write_text((work.parent / "eco_patch.v").read_text())
     spare_lib = work / "spare_cells.lib"
-    spare_lib.write_text(header + "".join(cells[KIT + t]["text"] for t in SPARE_TYPES) + "\n}\n")
+    spare_lib.write_text(header + "".join(cells[KIT + t]["text"] for t in types) + "\n}\n")
     script = (f"read_verilog {work / 'eco_patch.v'}; synth -top eco_patch -flatten; "
               f"abc -liberty {spare_lib}; opt_clean; write_verilog -noattr {work / 'eco_mapped.v'}")
     env = dict(os.environ, TMPDIR="/tmp")
@@ -394,12 +535,11 @@ def main():
     # 4. Spares by type, nearest to where each mapped cell would sit
     # A cell's place is the mean of the places its nets reach: the frontier's drivers, the output buffer, and the
     # other mapped cells, found by repeated averaging.
-    places, _ = read_components(args.def_path)
     fixed = {}
     for name, key in by_name.items():
         if key.startswith("F:") and key[2:] in frozen.driver:
             fixed[name] = places[frozen.driver[key[2:]][0]][1:]
-    fixed_loads = {"y": [places[port_driver][1:]]}
+    fixed_loads = {"y": [places[load_name][1:]]}
     drivers = {}
     for index, (cell, name, pins) in enumerate(mapped):
         for pin, net in pins.items():
@@ -422,20 +562,20 @@ def main():
                     points.append(where[drivers[net]])
             moved.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
         where = moved
+    keep_out = [tuple(float(v) for v in region.split(",")) for region in args.keep_out]
     spares = {}
     for name, (master, x, y) in places.items():
-        if name.startswith("spare_g") and master.startswith(KIT):
-            spares.setdefault(master, []).append((name, x, y))
-
-    def net_of(name):
-        key = by_name.get(name, "")
-        return key[2:] if key.startswith("F:") else None
+        if not name.startswith("spare_g") or not master.startswith(KIT):
+            continue
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in keep_out):
+            continue
+        spares.setdefault(master, []).append((name, x, y))
 
     # Choose among the nearest spares of each type the set with the least total wire (half perimeter of each net)
     candidates = []
     for index, (cell, name, pins) in enumerate(mapped):
         if not spares.get(cell):
-            fail(f"no spare {cell} in the layout")
+            return None
         ideal = where[index]
         ranked = sorted(spares[cell], key=lambda spare: abs(spare[1] - ideal[0]) + abs(spare[2] - ideal[1]))
         candidates.append(ranked[:CANDIDATES])
@@ -455,7 +595,8 @@ def main():
             for point in fixed_loads.get(net, []):
                 xs.append(point[0])
                 ys.append(point[1])
-            total += max(xs) - min(xs) + max(ys) - min(ys)
+            weight = FRONTIER_WEIGHT if net in fixed else 1.0
+            total += weight * (max(xs) - min(xs) + max(ys) - min(ys))
         return total
 
     best = None
@@ -466,34 +607,84 @@ def main():
         if best is None or length < best[0]:
             best = (length, choice)
     if best is None:
-        fail("no set of distinct spares fits the mapped cells")
-    print(f"eco_map: least wire {best[0]:.0f} um (half perimeters) over the nearest {CANDIDATES} spares of each type")
+        return None
+    return best[0], mapped, best[1], by_name, spares, work
 
-    internal = {}
-    rows = []
-    for index, (cell, name, pins) in enumerate(mapped):
-        spare, x, y = best[1][index]
-        output_pin = [p for p in pins if p in cells[cell]["out"]][0]
-        out_name = pins[output_pin]
-        out_net = f"{args.prefix}_{port.replace('[', '').replace(']', '')}" if out_name == "y" \
-            else f"{args.prefix}_n{index}"
-        internal[out_name] = out_net
-        rows.append([spare, cell[len(KIT):], pins, output_pin, out_net, x, y])
-    table = ["spare,function,inputs,output,x_um,y_um"]
-    for spare, cell, pins, output_pin, out_net, x, y in rows:
-        connections = []
-        for pin in cells[KIT + cell]["inputs"]:
-            name = pins[pin]
-            net = internal.get(name) or net_of(name)
-            if net is None:
-                fail(f"input {pin} of {spare} is on no known net ({name})")
-            connections.append(f"{pin}={net}")
-        table.append(f"{spare},{cell},{' '.join(connections)},{output_pin}={out_net},{x:.2f},{y:.2f}")
-    table.append(f"# {port_driver}/{buffer_inputs[0]} moves from {feed} to {internal['y']}")
-    pathlib.Path(args.table).write_text("\n".join(table) + "\n")
-    print("\n".join(table))
-    print(f"eco_map: wrote {args.table}")
 
+
+def add_repeaters(args, frozen, places, spares, cells_used, output_net, load_point):
+    """Buffer long new wire with spare buffers, in place.
+
+    A spare drives at most REACH um to its farthest load, and a frontier net
+    reaches its new loads through a spare buffer within FRONTIER_REACH um of
+    its driver when they lie farther than that.
+    """
+    # A repeater is a spare buffer; an XOR2 or MUX2 with its other inputs on the tie net drove 230 um at 1.2 ns
+    taken = {used["spare"] for used in cells_used}
+    pool = [spare + (cell, pins) for cell, pins in REPEATERS.items()
+            for spare in spares.get(KIT + cell, []) if spare[0] not in taken]
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def take(spare):
+        pool.remove(spare)
+        return spare
+
+    def repeater(spare, source, target):
+        cell, (input_pin, output_pin) = spare[3], spare[4]
+        return {"spare": spare[0], "cell": cell, "inputs": [[input_pin, source]], "output": [output_pin, target],
+                "x": spare[1], "y": spare[2]}
+
+    count = 0
+    # Frontier nets with far new loads
+    frontier_nets = sorted({net for used in cells_used for _pin, net in used["inputs"]
+                            if not net.startswith(args.prefix)})
+    for net in frontier_nets:
+        driver = places[frozen.driver[net][0]][1:]
+        loads = [(used, index) for used in cells_used for index, (_pin, n) in enumerate(used["inputs"]) if n == net]
+        if max(distance(driver, (used["x"], used["y"])) for used, _i in loads) <= FRONTIER_REACH:
+            continue
+        near = [spare for spare in pool if distance(driver, spare[1:3]) <= FRONTIER_REACH]
+        if not near:
+            print(f"eco_map: WARNING: net {net} reaches far loads and no spare buffer lies near its driver")
+            continue
+        spare = take(min(near, key=lambda spare: distance(driver, spare[1:3])))
+        count += 1
+        buffered = f"{args.prefix}_r{count}"
+        for used, index in loads:
+            used["inputs"][index][1] = buffered
+        cells_used.append(repeater(spare, net, buffered))
+        print(f"eco_map: {spare[0]} buffers {net} for its new loads")
+
+    # New nets longer than a spare can drive
+    for used in list(cells_used):
+        net = used["output"][1]
+        loads = [(other, index) for other in cells_used for index, (_pin, n) in enumerate(other["inputs"]) if n == net]
+        points = [(other["x"], other["y"]) for other, _i in loads] + ([load_point] if net == output_net else [])
+        start = (used["x"], used["y"])
+        if len(points) != 1 or distance(start, points[0]) <= REACH:
+            continue
+        target = points[0]
+        current, here = net, start
+        while distance(here, target) > REACH:
+            steps = [spare for spare in pool if distance(here, spare[1:3]) <= REACH
+                     and distance(spare[1:3], target) < distance(here, target)]
+            if not steps:
+                print(f"eco_map: WARNING: no spare buffer carries net {net} on towards ({target[0]:.0f}, {target[1]:.0f})")
+                break
+            spare = take(min(steps, key=lambda spare: distance(spare[1:3], target)))
+            count += 1
+            following = f"{args.prefix}_r{count}"
+            cells_used.append(repeater(spare, current, following))
+            print(f"eco_map: {spare[0]} repeats net {current}")
+            current, here = following, spare[1:3]
+        if current != net:
+            if net == output_net:
+                output_net = current
+            for other, index in loads:
+                other["inputs"][index][1] = current
+    return output_net
 
 if __name__ == "__main__":
     main()

@@ -126,3 +126,36 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "The slave treats NONSEQ and SEQ transfers alike, so only htrans[1] decides whether a transfer is taken."
 
+# Own targets of the change: a metal-only edit adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Planted faults of the spare listing after the change
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/faults/spare_input_floating.py build/eco/status_error/nr_demosaic.def"
+command = "make --no-print-directory check-status-error CHECK_ON="
+says = "floats, on no net"
+needs = ["build/eco/status_error/nr_demosaic.def", "build/eco/status_error/nr_demosaic_spares.csv",
+         "build/eco/status_error/synth/build/synth/nr_demosaic.v", "build/kit/lef/sky130_fd_sc_hd_merged.lef"]
+
+[[fault]]
+name = "spare_used_left_tied"
+build = "python3 tests/faults/spare_used_left_tied.py build/eco/status_error/nr_demosaic.def"
+command = "make --no-print-directory check-status-error CHECK_ON="
+says = "is used but still on its tie net"
+needs = ["build/eco/status_error/nr_demosaic.def", "build/eco/status_error/nr_demosaic_spares.csv",
+         "build/eco/status_error/synth/build/synth/nr_demosaic.v", "build/kit/lef/sky130_fd_sc_hd_merged.lef"]
