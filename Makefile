@@ -242,10 +242,11 @@ signoff:
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEWS_DIR)/$(TOP).v SCAN_STITCH_LOG=$(FLOW_BUILD)/place.log || failed="$$failed scan-sim"; \
-	if $(MAKE) status-error; then \
+	if $(MAKE) status-error-views; then \
 	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff_status_error || failed="$$failed status-error-signoff-run"; \
 	  $(MAKE) check-status-error || failed="$$failed check-status-error"; \
-	  $(MAKE) scan-sim SCAN_NETLIST=$(ECO_BUILD)/$(TOP).v SCAN_STITCH_LOG=$(FLOW_BUILD)/place.log || failed="$$failed status-error-scan-sim"; \
+	  $(MAKE) status-error-xcheck || failed="$$failed status-error-xcheck"; \
+	  $(MAKE) scan-sim SCAN_NETLIST=$(ECO_VIEWS)/$(TOP).v SCAN_STITCH_LOG=$(FLOW_BUILD)/place.log || failed="$$failed status-error-scan-sim"; \
 	else \
 	  failed="$$failed status-error"; \
 	fi; \
@@ -296,10 +297,33 @@ status-error: status-error-map
 	$(call need_command,klayout)
 	$(call hashed,$(ECO_BUILD)/layout.sha,$(ECO_DIR)/edit.tcl $(ECO_DIR)/route.tcl $(ECO_DIR)/finish.tcl scripts/def_splice.py scripts/spare_listing.py flow/merge_gds.py $(ECO_TABLE) $(FLOW_BUILD)/$(FINAL_STAGE).def $(ECO_NETLIST) $(KIT_STAMP) $(SDC_FILES),ECO_BUILD=$(ECO_BUILD) ECO_TABLE=$(ECO_TABLE) ECO_START_DEF=$(FLOW_BUILD)/$(FINAL_STAGE).def $(PNR) -exit $(ECO_DIR)/edit.tcl > $(ECO_BUILD)/edit.log 2>&1 || { tail -n 20 $(ECO_BUILD)/edit.log; exit 1; }; ECO_BUILD=$(ECO_BUILD) $(PNR) -exit $(ECO_DIR)/route.tcl > $(ECO_BUILD)/route.log 2>&1 || { tail -n 20 $(ECO_BUILD)/route.log; exit 1; }; python3 scripts/def_splice.py $(ECO_BUILD)/edited.def $(ECO_BUILD)/routed_changed.def $(ECO_BUILD)/free_nets.txt $(KIT_DIR)/lef/sky130_fd_sc_hd.tlef $(ECO_LAYERS) $(ECO_DEF); ECO_BUILD=$(ECO_BUILD) $(PNR) -exit $(ECO_DIR)/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 || { grep 'status_error finish' $(ECO_BUILD)/finish.log; exit 1; }; grep 'status_error finish' $(ECO_BUILD)/finish.log; python3 scripts/spare_listing.py write $(ECO_DEF) $(ECO_LISTING) --used $(ECO_TABLE) --netlist $(ECO_NETLIST),$(ECO_BUILD)/$(TOP).gds)
 
+# Hand-off views of the change, written and checked as version 1.2's are
+ECO_VIEWS := $(ECO_BUILD)/views
+eco_views_session = VIEWS_DIR=$(ECO_VIEWS) VIEWS_SESSION=$(1) VIEWS_FROM=$(ECO_BUILD)/$(TOP).odb $(PNR) -exit flow/views.tcl > $(ECO_VIEWS)/views_$(1).log 2>&1 || { tail -n 20 $(ECO_VIEWS)/views_$(1).log; exit 1; }
+.PHONY: status-error-views update-status-error-views
+
+status-error-views: status-error
+	@mkdir -p $(ECO_VIEWS)
+	$(call hashed,$(ECO_VIEWS)/views.sha,$(VIEWS_SCRIPTS) $(SDC_FILES) $(KIT_STAMP) $(ECO_BUILD)/$(TOP).odb $(ECO_DEF) $(ECO_TABLE),$(foreach session,$(VIEWS_SESSIONS),$(call eco_views_session,$(session));) python3 scripts/scan_listing.py $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP)_scan_chains.json; python3 scripts/spare_listing.py write $(ECO_DEF) $(ECO_VIEWS)/$(TOP)_spares.csv --used $(ECO_TABLE) --netlist $(ECO_NETLIST),$(ECO_VIEWS)/$(TOP)_spares.csv)
+	python3 scripts/check_views.py $(ECO_VIEWS)
+	python3 scripts/check_reserved_tracks.py $(ECO_VIEWS)/$(TOP).lef $(ECO_DEF)
+	python3 scripts/spare_listing.py check $(ECO_DEF) $(ECO_VIEWS)/$(TOP)_spares.csv --used $(ECO_TABLE) --netlist $(ECO_NETLIST)
+
+# Copy the change's abstract and timing models into views/status_error/ for a commit
+update-status-error-views: status-error-views
+	@mkdir -p views/status_error
+	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/status_error/
+
 # The project's own checks on the change: spare listing and manufacturability rules
 check-status-error: $(if $(CHECK_ON),status-error)
 	python3 scripts/spare_listing.py check $(ECO_DEF) $(ECO_LISTING) --used $(ECO_TABLE) --netlist $(ECO_NETLIST)
 	python3 flow/rules/report_rules.py $(ECO_DEF) 2>&1 | tee $(ECO_BUILD)/rules_report.log
+
+# No unknown control output after reset, on the patched copy
+.PHONY: status-error-xcheck
+status-error-xcheck: status-error-source
+	$(call need_command,$(SIM4))
+	SIM4="$(SIM4)" bash $(ECO_SRC)/tb/reset_xcheck.sh
 
 # Design and bench of the patched copy, for continuous integration
 status-error-bench: status-error-source

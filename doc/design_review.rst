@@ -226,8 +226,7 @@ Before the layout scripts of the STATUS.ERROR change (version 1.3) were
 written, its plan was reviewed against the requirements and the
 specification alone. The review checked the mapped logic in all 128 input
 cases of its six cells and found no wrong cone. It found the eight cases
-below. The last column names the run, check or record that covers each fix;
-cases 1, 4, 6 and 8 are only partly closed, as the column says.
+below. The last column names the run, check or record that covers each fix.
 
 .. list-table::
    :header-rows: 1
@@ -244,12 +243,13 @@ cases 1, 4, 6 and 8 are only partly closed, as the column says.
        against the 0.75 ns limit, and three other new nets are longer than a
        drive-2 spare can carry.
      - high
-     - The mapping weights wire on existing nets ten times, keeps every net
-       that a spare drives within 280 um and every new branch of an
-       existing net within 150 um of its driver by spare buffers, and the
-       layout stage reports slew and load on every changed net.
-     - Sign-off ``electrical`` on the change. Not closed: the best layout
-       still has 25 pins over 0.75 ns, up to 1.87 ns (runs/023)
+     - The term is built whole in the one spare group nearest its drivers,
+       with pins chosen for the least load on them, and spare buffers at
+       most 330 um apart carry it to the join beside the output buffer.
+       Half the present loads of the weak select net move to its twin. The
+       layout stage lists every slew and load miss.
+     - Sign-off ``electrical`` on the change: 19 of 19 in run 24. The first
+       layout (run 23) had 20 pins up to 1.736 ns
    * - 18
      - The plan removes and reroutes the whole wire of each net that only
        gains a load. A net with via3 or met4 on it would then change a held
@@ -273,11 +273,12 @@ cases 1, 4, 6 and 8 are only partly closed, as the column says.
      - The mapping's random states could match the select net to a net
        that differs from it only in rare states.
      - medium
-     - None before layout. The select term is hit in 110 of the 4,096
-       states, since it decodes five registered bits, not twelve.
-     - Sign-off ``equiv`` against the patched netlist and ``rtl`` against
-       the patched RTL, in which an undecided point fails. No exhaustive
-       proof runs before layout
+     - Before layout, each frontier net is proved equal to its counterpart
+       in every state of its support (the select's has five leaves), and
+       any other source of the term likewise.
+     - ``make status-error-map``; then the sign-off's ``equiv`` against the
+       patched netlist and ``rtl`` against the patched RTL, in which an
+       undecided point fails
    * - 21
      - Comparing every output fails at once on ``scan_out``, which the
        layout drives and the RTL ties low.
@@ -290,9 +291,11 @@ cases 1, 4, 6 and 8 are only partly closed, as the column says.
      - The hand-off views are not rebuilt for version 1.3, so integration
        would time ``hrdata[3]`` against version 1.2's Liberty.
      - medium
-     - The views are to be written from the change's database when the
-       version is cut.
-     - Not done: no version 1.3 is cut
+     - ``make status-error-views`` writes and checks every view from the
+       change's database, and its abstract and timing models are committed
+       under ``views/status_error/``.
+     - Sign-off ``rebuilt`` on the change; ``check_views`` and the spare
+       listing check on its views
    * - 23
      - The plan names the new run but not its cases.
      - medium
@@ -308,7 +311,7 @@ cases 1, 4, 6 and 8 are only partly closed, as the column says.
        project's own checks do not run on it.
      - low
      - Goals of zero cells added, removed, moved and resized. ``make
-       signoff`` runs the spare listing, the rules report and the scan
-       shift on the change.
-     - Sign-off ``goals``; ``make check-status-error``. The four-state
-       reset simulation does not run on the patched RTL
+       signoff`` runs the spare listing, the rules report, the scan shift
+       and the four-state reset simulation on the change.
+     - Sign-off ``goals``; ``make check-status-error``,
+       ``status-error-xcheck`` and the scan shift on the change's netlist

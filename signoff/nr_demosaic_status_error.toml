@@ -126,6 +126,19 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "The slave treats NONSEQ and SEQ transfers alike, so only htrans[1] decides whether a transfer is taken."
 
+# Hand-off views of the change, committed under views/status_error/ from make update-status-error-views
+[[rebuilt]]
+committed = "views/status_error/nr_demosaic.lef"
+built = "build/eco/status_error/views/nr_demosaic.lef"
+
+[[rebuilt]]
+committed = "views/status_error/nr_demosaic_ss_100C_1v60.lib"
+built = "build/eco/status_error/views/nr_demosaic_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/status_error/nr_demosaic_ff_n40C_1v95.lib"
+built = "build/eco/status_error/views/nr_demosaic_ff_n40C_1v95.lib"
+
 # Own targets of the change: a metal-only edit adds, removes, moves and resizes no cell
 [[goal]]
 figure = "cells_added"
