@@ -358,8 +358,31 @@ A fix in metal alone uses the spares as follows:
    ``make views`` and the sign-off.
 
 Note that the listing check holds every group to its full mix with every
-input tied. After a fix it therefore names each cell that the fix used, and
-you must compare that list with the fix before you hand the layout off.
+input tied, unless you give it the fix's table (``--used``). It then marks
+each used spare with its new nets, accepts exactly those connections, and
+still holds every unused spare tied and open.
+
+Version 1.3 and STATUS.ERROR
+----------------------------
+
+Version 1.3 differs from version 1.2 only in STATUS bit 3 (ERROR), built in
+metal on eleven spares of groups g05, g14, g30, g31 and g32. The cells,
+their places, the pins, the outline, the clock tree and every shape on via3,
+met4, via4 and met5 are those of version 1.2, and only the mcon to via2
+masks change. The table ``eco/status_error/spare_map.csv`` lists the spares
+used and their nets, and ``views/status_error/`` holds the abstract and the
+timing models of version 1.3. The abstract is the same as version 1.2's
+but for its title line. In the timing models the clock-to-output arcs of
+``hrdata[3]`` change with the new logic, and those of ``hrdata[9]``,
+``hrdata[8]`` and ``hrdata[12]`` grow by up to 0.58, 0.18 and 0.17 ns at
+the slow corner, because the sticky nets that feed them were routed again
+to reach the spares. Every other figure moves by 0.04 ns or less.
+
+No register holds a version number. Software can tell the two versions
+apart only while a sticky error bit is set: STATUS bit 3 then reads 1 on
+version 1.3 and 0 on version 1.2. While no sticky bit is set, both versions
+return the same word ("nr_demosaic ports and registers", section STATUS and
+errors).
 
 Hand-off views
 --------------
@@ -558,6 +581,11 @@ skips a stage whose inputs have not changed. The build output goes to
      - the floorplan and scan targets on the placed design
    * - ``make xcheck``
      - the four-state simulation after reset
+   * - ``make status-error``
+     - version 1.3: the STATUS.ERROR change on version 1.2's routed
+       database, in ``build/eco/status_error/``
+   * - ``make status-error-views``
+     - the hand-off views of version 1.3, with their checks
    * - ``make ci``
      - the continuous-integration sequence, through placement
    * - ``make rules-report``
