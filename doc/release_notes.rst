@@ -1,6 +1,242 @@
 nr_demosaic release notes
 =========================
 
+Version 1.3
+-----------
+
+Version 1.3 is commit 4ec2aa6. It adds STATUS bit 3 (ERROR) to version 1.2
+as a change in metal alone: the RTL change is a patch applied to a copy, and
+the layout is version 1.2's routed database with eleven spare cells wired
+in. Run 25 ran ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of
+that commit, with the locked limits beside it, an empty build folder and an
+empty HOME. It rebuilt version 1.2 (eco.def SHA-256 ``7148f6522a811107b63dc6b4fc671ffce8b9e164c7065ce87c7cd8fac32b6542``, as in run
+20) and signed it off, then built the change on it and signed that off:
+
+- ``SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels``
+- ``SIGNOFF PASS nr_demosaic_status_error: 33 passed; not applicable: levels``
+- ``make signoff: every check passed``
+
+The change's frozen, lock, faults (2 of 2), goals, rebuilt and record checks
+judged. The run took 69 minutes; its record is ``runs/023_status_error.rst``.
+
+What changes for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS (0x00C) bit 3, ERROR, read-only with reset value 0, reads 1 while any
+of the sticky error bits 12:8 reads 1. It is the OR of the sticky bits as
+they stand at the read, so a read in the transfer after the write that
+clears the last one returns 0. Writes to bit 3 are ignored. Every other bit
+of every register is unchanged. "nr_demosaic ports and registers", section
+STATUS and errors, gives the full definition, including a read in the cycle
+in which a new error and a clear meet.
+
+No register holds a version. Software can tell a 1.3 part from a 1.2 part
+only while a sticky error bit is set: STATUS bit 3 then reads 1 on 1.3 and 0
+on 1.2.
+
+Masks
+~~~~~
+
+The sign-off's frozen check compared the change's layout with version 1.2's
+DEF and found the base layers (every cell, fill and tap in its place), the
+pins, their order, the outline, the ports and the clock tree unchanged, and
+every wire, via and fill shape on via3, met4, via4 and met5 unchanged: no
+cell added, removed, moved or resized, and 90 nets routed again.
+``scripts/mask_diff.py`` on the two GDS files gives the masks that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Differing shapes
+     - Held
+   * - li1
+     - 0
+     - not held, unchanged
+   * - mcon
+     - 97
+     - no
+   * - met1
+     - 276
+     - no
+   * - via
+     - 340
+     - no
+   * - met2
+     - 266
+     - no
+   * - via2
+     - 148
+     - no
+   * - met3
+     - 77
+     - no
+   * - via3
+     - 0
+     - yes
+   * - met4
+     - 0
+     - yes
+   * - via4
+     - 0
+     - yes
+   * - met5
+     - 0
+     - yes
+
+Spares used
+~~~~~~~~~~~
+
+``eco/status_error/spare_map.csv`` lists them with their nets. The term is
+built in g05 (O21AI, NAND2, NOR2, A21OI with two inputs joined as a NOR2,
+inverter), buffered out of the band by the buffers of g05, g14, g30 and g31,
+and joined to the old ``hrdata[3]`` in g32 (XNOR2 with one input tied as an
+inverter, O21AI with two inputs joined as a NAND2), beside the output
+buffer ``output8394``, whose input moves to the new net. Two loads of the
+select net ``net3611`` (``_24334_/A``, ``remap10610/A_N``) move to its twin
+``_00962_``. 39 groups are untouched, and every logic cell still lies
+within 136.0 um of an unused spare.
+
+What you get
+~~~~~~~~~~~~
+
+``make status-error-views`` writes every view from the change's database;
+the checksums are those of run 25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - View
+     - Where
+     - Check
+     - SHA-256 (run 25)
+   * - Abstract LEF
+     - ``views/status_error/nr_demosaic.lef`` (committed, equal to the built one; the same as version 1.2 but for its title line)
+     - ``scripts/check_views.py``, ``scripts/check_reserved_tracks.py`` and ``rebuilt``
+     - ``c51df738081bdc92870126c52589b18be2a1d1be299b65a2551549edbd4fa5c8``
+   * - Timing model at ss_100C_1v60
+     - ``views/status_error/nr_demosaic_ss_100C_1v60.lib`` (committed)
+     - ``scripts/check_views.py`` and ``rebuilt``
+     - ``de9f31bd55310eb592ea86625855268e1c9725b98ce0e889e0cf40ced48f533a``
+   * - Timing model at ff_n40C_1v95
+     - ``views/status_error/nr_demosaic_ff_n40C_1v95.lib`` (committed)
+     - as above, written in a session of its own
+     - ``5ca2836ada11dd5392b5db74e5f74c0fe7b2c02b4461208c89720a6d22bd4fb4``
+   * - GDS, top cell ``nr_demosaic``, SRAM layout merged
+     - ``build/eco/status_error/views/nr_demosaic.gds``
+     - ``scripts/check_views.py``; the sign-off's DRC and LVS ran on the stage's GDS of the same database
+     - ``65ac0c32cb6892a02438e28b76072f42e559ab5851294a93012db4b2dfd1ecf4``
+   * - Stage GDS that the sign-off read
+     - ``build/eco/status_error/nr_demosaic.gds``
+     - sign-off drc and lvs
+     - ``7cc60b187f8b8c482fe9096e6e672ba780c1b9db1fe9d0121bdff44b6b9ca9b9``
+   * - Routed DEF of the change
+     - ``build/eco/status_error/nr_demosaic.def``
+     - sign-off frozen, routing, antenna
+     - ``8a856dc0e02ff2f60502f457f78181bee12bc8d66fde24229e88d9ea9d1983d3``
+   * - Scan-inserted netlist, spares included
+     - ``build/eco/status_error/views/nr_demosaic.v``
+     - ``scripts/check_views.py``, ``make scan-sim``, sign-off equiv and rtl (on the same database)
+     - ``c8c8295eeb4ebbfa4424c85b6cf1bb61e80cc0282bff4b7442e284c39df31a0a``
+   * - Scan chain listing
+     - ``build/eco/status_error/views/nr_demosaic_scan_chains.json``
+     - ``scripts/check_views.py``; the same as version 1.2's
+     - ``baac1f0930c4758732d763bd7a261e5b81ef1fef2b11808bcf591806ab4503bb``
+   * - Spare listing, used spares marked
+     - ``build/eco/status_error/views/nr_demosaic_spares.csv``
+     - ``scripts/spare_listing.py check --used``
+     - ``7daf1a0381402184d3531ab29e372298b27612023c9f245c65ac5cb4fb63e6bb``
+   * - SPEF at the maximum RC corner
+     - ``build/eco/status_error/views/nr_demosaic_rcmax.spef``
+     - ``scripts/check_views.py``
+     - ``a48902535cdeca21cba6408bb0e8792b4992cd968c468949e1e34ca2c3458524``
+   * - SPEF at the minimum RC corner
+     - ``build/eco/status_error/views/nr_demosaic_rcmin.spef``
+     - ``scripts/check_views.py``
+     - ``7b68855a2adfbe8266dd74d3e642c515c826c7ced7d7a00dbc8a35f57c8ac160``
+   * - Constraints of the functional mode
+     - ``build/eco/status_error/views/nr_demosaic_func.sdc``
+     - ``scripts/check_views.py``
+     - ``5acb1ad7f257ec01d5ab5d0e65b0bce04625cd59ae8ab5cf3e6b41419d4a5e59``
+   * - Constraints of the shift mode
+     - ``build/eco/status_error/views/nr_demosaic_shift.sdc``
+     - ``scripts/check_views.py``
+     - ``d0d4e82a54920e3c118965afab18c89577481e2bbf862cc0552edea539c27478``
+   * - Constraints of the timing models
+     - ``build/eco/status_error/views/nr_demosaic_model.sdc``
+     - ``scripts/check_views.py``
+     - ``0c1e065e70d96deb2e99a537de523a755ff85b601334a39258300f19b6556648``
+
+Figures against version 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (run 25, as run 20)
+     - 1.3 (run 25)
+   * - setup slack at ss_100C_1v60
+     - +0.484 ns
+     - +0.484 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.078 ns
+     - +0.078 ns
+   * - ``hrdata[3]`` setup and hold at its own corners (layout stage, not sign-off)
+     - +1.843 ns slow, +0.667 ns fast
+     - +1.049 ns slow, +0.858 ns fast
+   * - clock latency and port-register skew (sign-off)
+     - 3.392 and 0.252 ns
+     - 3.395 and 0.252 ns
+   * - slew, capacitance and fanout (sign-off)
+     - 0 pins over; worst 0.604 ns at an SRAM address pin
+     - the same
+   * - power and static IR drop (3 mW per SRAM)
+     - 93.7 mW, 0.029%
+     - 93.7 mW, 0.029%
+   * - rules 1 to 3, DRC, LVS, antenna
+     - 0, 0, 0; 0 markers; clean; clean
+     - the same
+   * - cells, cell area, utilization
+     - 35,244 placed, 411,685 um2, 46.1% with the spares
+     - the same cells in the same places
+   * - wire length and vias
+     - 2,363,153 um, 354,614 vias
+     - 2,364,955 um, 354,876 vias
+   * - spares
+     - 484 logic cells and 44 tie cells, all unused
+     - 11 used in 5 groups; every logic cell within 136.0 um of an unused spare
+   * - sustained rate, latency
+     - 78.003 Mpix/s, 25 cycles
+     - the same
+
+Weaknesses
+~~~~~~~~~~
+
+Those of version 1.2 stand, but for the two that the change answers (no
+fix tried yet, and a listing check that could not be told which spares a
+fix used). New with the change:
+
+- The spares are of drive 2 and the band's met1 to met3 are full. The term
+  meets the slew limit only because it is built whole in g05 and carried
+  out of the band by four spare buffers; a first layout that spread it over
+  three groups missed by up to 1.736 ns (run 23). The flow's own extraction
+  still reads ``net3611`` at 0.80 ns, where the sign-off reads it within
+  0.75 ns.
+- The change's routing moved 90 nets that lie wholly on met1 to met3; only
+  nets with wire on via3 to met5 were held. The rerouted sticky nets make
+  the clock-to-output of ``hrdata[9]``, ``hrdata[8]`` and ``hrdata[12]``
+  up to 0.58, 0.18 and 0.17 ns longer at the slow corner.
+- The spare mapping handles a change that adds a term to one output
+  (new = old | D).
+- Version 1.3's GDS, netlist and parasitics are built, not committed; only
+  its abstract and timing models are under ``views/status_error/``.
+- The sign-off takes at most twelve bench runs, so the patched run list
+  plays the two ``gaps`` seeds in one run to make room for
+  ``status_error``.
+
+
 Version 1.2
 -----------
 

@@ -1,5 +1,5 @@
-Runs 23 and 24: STATUS.ERROR on the spare cells of version 1.2
-===============================================================
+Runs 23 to 25: STATUS.ERROR on the spare cells of version 1.2
+=============================================================
 
 The first metal-only change on the spare cells: STATUS bit 3 (ERROR), the OR
 of the sticky error bits, built on version 1.2's routed database (run 20,
@@ -104,6 +104,93 @@ farthest logic cell 136.0 um from an unused spare, as in version 1.2), the
 rules report (0 violations of each rule), the views with their checks, the
 scan shift on the views' netlist (8 chains) and the four-state reset
 simulation on the patched copy.
+
+Run 25: the release of version 1.3
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 4ec2aa6,
+with the locked limits beside it, an empty build folder and an empty HOME,
+at eight router threads. It took 69 minutes and printed:
+
+::
+
+   SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS nr_demosaic_status_error: 33 passed; not applicable: levels
+   make signoff: every check passed
+
+- Version 1.2 rebuilt to the same bytes: eco.def SHA-256 7148f652... and
+  stage GDS 2cdaa9e4..., as in run 20. Its sign-off judged lock, faults (10
+  of 10), rebuilt and record as before.
+- The change rebuilt to the same bytes as run 24: DEF SHA-256 8a856dc0...,
+  GDS 7cc60b18.... Its sign-off judged lock, frozen (10 of 10), faults (2
+  of 2), goals (7 of 7), rebuilt (3 of 3) and record (18 of 18).
+- The project's own checks on the change passed: the spare listing, the
+  rules report (0, 0, 0), the views' checks, the scan shift on the views'
+  netlist (8 chains) and the four-state reset simulation on the patched
+  copy.
+
+``scripts/mask_diff.py`` on the two stage GDS files of this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Differing shapes
+     - Area (um2)
+   * - li1
+     - 0
+     - 0
+   * - mcon
+     - 97
+     - 2.390
+   * - met1
+     - 276
+     - 102.292
+   * - via
+     - 340
+     - 7.581
+   * - met2
+     - 266
+     - 268.259
+   * - via2
+     - 148
+     - 5.920
+   * - met3
+     - 77
+     - 107.650
+   * - via3, met4, via4, met5
+     - 0
+     - 0
+
+Figures of the change against version 1.2, both from this run's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - setup slack, ss_100C_1v60
+     - +0.484 ns
+     - +0.484 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.078 ns
+     - +0.078 ns
+   * - clock latency and port skew
+     - 3.392 and 0.252 ns
+     - 3.395 and 0.252 ns
+   * - power and IR drop
+     - 93.706 mW, 0.029%
+     - 93.707 mW, 0.029%
+   * - wire length (met1, met2, met3, met4)
+     - 735,067, 702,989, 609,171, 315,926 um
+     - 735,351, 704,262, 609,415, 315,926 um
+   * - vias
+     - 354,614
+     - 354,876
+   * - placed cells and cell area
+     - 35,244 and 411,685 um2
+     - the same
 
 Tries on the way
 ----------------

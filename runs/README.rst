@@ -732,6 +732,36 @@ without taps and fill.
      - -
      - -
      - 022_spare_cells_1_2.rst
+   * - 23 STATUS.ERROR change, first layout: signoff run --record on the change's configuration
+     - 79c9189
+     - change on version 1.2's routed database: SIGNOFF FAIL, 30 passed, electrical failed (20 slew pins up to 1.736 ns)
+     - +0.484 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 411,685 (sign-off cell area)
+     - 023_status_error.rst
+   * - 24 STATUS.ERROR change, second layout: signoff run --record on the change's configuration
+     - 226b7ab
+     - change: SIGNOFF PASS, 31 passed (frozen: 0 cells added, removed, moved or resized, 90 nets rerouted; faults 2 of 2)
+     - +0.484 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 411,685 (sign-off cell area)
+     - 023_status_error.rst
+   * - 25 release of version 1.3: make signoff SIGNOFF_ARGS=--release, lock beside the clone, from an empty build folder
+     - 4ec2aa6
+     - whole flow, the change and both release sign-offs: SIGNOFF PASS for version 1.2 (32 passed) and for the change (33 passed: frozen, lock, faults 2 of 2, rebuilt, record); every own check passed; the same eco.def as run 20 and the same change DEF as run 24
+     - +0.484 (sign-off, both)
+     - 0
+     - +0.078 (sign-off, both)
+     - 0
+     - 0 (router, sign-off DRC, both)
+     - 411,685 (sign-off cell area, both)
+     - 023_status_error.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
@@ -762,6 +792,9 @@ stage at commit 8aa9e03, ``layout_run14.png`` run 14's ECO stage at commit
 9ab54cf, ``layout_run15.png`` run 15's ECO stage at commit 383acf6 (the
 layout of version 1.1), and ``layout_run20.png`` run 20's ECO stage at
 commit 0766a40 (version 1.2), all drawn the same way.
+``status_error_nets_run23.png`` and ``status_error_nets_run24.png`` draw
+the new nets of runs 23 and 24 over the die, by ``scripts/eco_picture.py``;
+tries 23a to 23g and 24a to 24d are described in the record of those runs.
 ``spares_run20.png`` (the spare groups with their 150 um reach),
 ``placement.png`` (placement by unit) and ``clock_tree.png`` (the clk tree
 as built, from the ECO stage) come from run 20, drawn by

@@ -11,20 +11,36 @@ differences, and sends 30-bit RGB at the same rate. Software sets it up over a
 
 ![Routed layout of version 1.2](runs/layout_run20.png)
 
-**Status: version 1.2, commit 0766a40, signed off by run 20.** `make signoff
-SIGNOFF_ARGS=--release` ran in a clean clone of that commit, with the locked
-limits beside it, an empty build folder and an empty HOME. It ended in
-**SIGNOFF PASS** with every check judged except `frozen` and `levels`, which
-have nothing to judge here (lock, faults 10 of 10 and record judged), and
-every check of the project's own passed. The run's record is
-[runs/022_spare_cells_1_2.rst](runs/022_spare_cells_1_2.rst), and the
-[release notes](doc/release_notes.rst) list the views with their checks and
-checksums. Version 1.1 (commit 0ae58e8, run 17) still builds from its commit
-to the same bytes (run 21). `signoff/pending` is empty.
+**Status: version 1.3, commit 4ec2aa6, signed off by run 25.** Version 1.3
+adds STATUS bit 3 (ERROR), the OR of the sticky error bits, as a metal-only
+change on the spare cells of version 1.2
+([eco/status_error/](eco/status_error/README.rst)). `make signoff
+SIGNOFF_ARGS=--release` ran in a clean clone of 4ec2aa6, with the locked
+limits beside it, an empty build folder and an empty HOME. It built and
+signed off version 1.2 and then the change, and ended in **SIGNOFF PASS**
+for both: 32 checks passed for version 1.2 and 33 for the change, whose
+frozen check found no cell added, removed, moved or resized and via3 to met5
+unchanged (lock, faults, rebuilt and record judged for both). Every check of
+the project's own passed (`make signoff: every check passed`). The
+record is [runs/023_status_error.rst](runs/023_status_error.rst), and the
+[release notes](doc/release_notes.rst) list each version's views with their
+checks and checksums.
+
+Version 1.2 (commit 0766a40, run 20) is unchanged: the same checkout
+rebuilds its routed database to the same bytes (eco.def SHA-256
+7148f652..., again in run 25), and version 1.1 (commit 0ae58e8, run 17)
+still builds from its commit to the same bytes (run 21). `signoff/pending`
+is empty.
+
+![New nets of version 1.3 over the die](runs/status_error_nets_run24.png)
 
 ## Targets and measured results
 
-Figures come from run 20 at commit 0766a40: the whole `signoff run` on the
+Version 1.3's sign-off figures in run 25 equal those below, which come from
+run 20 at commit 0766a40 (version 1.2), apart from the wire (2,364,955 um
+against 2,363,153) and the spares, of which 11 are now used; the
+[release notes](doc/release_notes.rst) compare the two. The figures below
+come from the whole `signoff run` on the
 ECO stage's layout and the project's own checks in the same `make signoff`,
 and `make band-routing` on the same build. Records of every run are in
 [runs/](runs/README.rst).
@@ -82,8 +98,10 @@ synthesis to GDS with a scripted clock tree, an ECO stage that ends clean or
 fails, and every hand-off view written and checked; the three
 manufacturability rules; the fixed outline and the scan balance; spare cells
 for metal-only fixes with their listing and its check; a planted fault for
-each check of the project's own; and the whole sign-off with its release
-bars (run 20). How the layout got there is told in the
+each check of the project's own; the whole sign-off with its release bars
+(run 20); and the first metal-only change, STATUS.ERROR, as version 1.3 on
+version 1.2's database, with its own configuration, views and release
+sign-off (run 25). How the layout got there is told in the
 [run records](runs/README.rst).
 
 Weaknesses that remain, none of them a failing check:
@@ -106,12 +124,26 @@ Weaknesses that remain, none of them a failing check:
   version 1.1). Detailed routing clears them, but a later change that adds
   wires there has little room on met3, and the 40% placement bound on that
   stretch must stay.
-- No metal-only fix has been tried on the spare cells; the steps in the
-  integration notes have not been run. The 150 um reach is held between
-  cell centres, not along routed wire, and a spare flop in a register strip
-  can be some 600 um from the nearest clock leaf.
-- The spare listing check wants every spare tied and open, so it fails
-  after a fix that uses a spare until it is told which spares the fix used.
+- The spare cells are of drive 2 and the band's met1 to met3 are full.
+  Version 1.3 met the slew limit only with its new term built whole in one
+  group (g05) and carried out of the band by four spare buffers, after a
+  first layout that spread it over three groups missed by up to 1.736 ns
+  (run 23). The flow's own extraction still reads the select net
+  `net3611` at 0.80 ns, where the sign-off reads it within 0.75 ns. A
+  later change near the band centre will meet the same limits, and a spare
+  flop in a register strip can be some 600 um from the nearest clock leaf.
+  The 150 um reach is held between cell centres, not along routed wire,
+  which runs up to twice as long in the band.
+- The change's routing may move other nets that lie wholly on met1 to met3
+  (90 nets in run 24); only nets with wire on via3 to met5 are held. The
+  rerouted sticky nets make the clock-to-output of `hrdata[9]`, `hrdata[8]`
+  and `hrdata[12]` up to 0.58, 0.18 and 0.17 ns longer than in version 1.2.
+- The spare mapping handles a change that adds a term to one output
+  (new = old | D); any other change needs more of the script.
+- The sign-off takes at most twelve bench runs, so version 1.3's patched
+  run list plays the two `gaps` seeds in one run to make room for
+  `status_error`; its second pass is not an exact copy of version 1.2's
+  seed-7 run.
 - The floorplan check holds the chain balance on the placed layout; the
   routed netlist's chains are traced and shifted, with their lengths
   printed, but no balance bound is held there.
@@ -144,7 +176,8 @@ commit d38955d.
 | [doc/interface.rst](doc/interface.rst) | ports, registers, bus and stream protocol, requests that meet |
 | [doc/integration.rst](doc/integration.rst) | outline and pins, clocks, resets, budgets, power, reserved tracks, scan, spare cells, hand-off views, rebuilding |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, both reviews, and the test or run that covers each |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.2, 1.1 and 1.0: commit and run of each, the hand-off views with their checks and checksums, figures, weaknesses |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.3, 1.2, 1.1 and 1.0: commit and run of each, the hand-off views with their checks and checksums, figures, masks changed by 1.3, weaknesses |
+| [eco/status_error/README.rst](eco/status_error/README.rst) | version 1.3: the STATUS.ERROR change, its patches, spare table and layout steps |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
 
@@ -173,13 +206,23 @@ repository root, and `build/` holds all results.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | model self-tests, the testbench with coverage and mutants, synthesis, floorplan to placement, the early sign-off on the placed design, equivalence of the placed netlist with the RTL, the floorplan check and the scan shift simulation |
+| `make ci` | model self-tests, the testbench with coverage and mutants, the STATUS.ERROR bench on the patched copy, synthesis, floorplan to placement, the early sign-off on the placed design, equivalence of the placed netlist with the RTL, the floorplan check and the scan shift simulation |
 | `make signoff` | the whole flow from a clean checkout to GDS and the hand-off views, the whole `signoff run`, and every check of the project's own; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | GDS, abstract LEF, Liberty at both corners, scan-inserted netlist with its chain listing, spare listing, SPEF and SDC of each mode under `build/views/`, each checked |
 | `make update-views` | copies the abstract and both timing models into `views/` for a commit; the sign-off holds them equal to those `make views` builds |
 | `make clock-report`, `make rules-report` | clock insertion and skew, and the three manufacturability rules, on the last routed database |
 | `make band-routing` | the global router's use of met2, met3 and met4 in the band centre, per gcell edge, on the last routed database |
+| `make status-error` | the STATUS.ERROR change on version 1.2's routed database: patched copy, its synthesis, the spare mapping checked against `eco/status_error/spare_map.csv`, the edit, routing with via3 to met5 held, and the checks and timing, under `build/eco/status_error/` |
+| `make check-status-error` | the spare listing and the manufacturability rules on the change's layout |
 | `make prerequisites` | checks that every prerequisite above is on the machine |
 | `make pictures` | placement by unit, the clock tree as built and the spare groups, under `build/pictures/` |
 
 A stage is redone only when the content of its inputs changes.
+
+Both versions build from the same checkout. `make views` builds version 1.2
+(its eco.def is still SHA-256 7148f652..., as in run 20), and `make
+status-error` then builds the change on that database, leaving version 1.2's
+files as they are. `make signoff` signs off version 1.2 with
+`signoff/nr_demosaic.toml` and then the change with
+`signoff/nr_demosaic_status_error.toml`. `make ci` also runs the patched
+bench (`make status-error-bench`).
