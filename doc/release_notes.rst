@@ -84,6 +84,14 @@ cell added, removed, moved or resized, and 90 nets routed again.
      - 0
      - yes
 
+The change therefore costs six masks, mcon to met3. met3 is not among the
+held layers: 14 of the 24 changed nets and 34 of the 66 nets that the
+router moved aside have wire on it (30 of those 66 had before). A
+trial that held every net with wire on met3 as well, and routed on met1 and
+met2 alone, routed clean, but its buffer hop across the band read 0.97 ns
+of slew at the layout stage, over the 0.75 ns limit, so it was not taken
+(run 23 record, try 25a).
+
 Spares used
 ~~~~~~~~~~~
 

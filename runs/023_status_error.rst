@@ -261,6 +261,22 @@ three minutes each).
      - 0.81 and 0.80 ns at the layout stage; the sign-off passed the second
        (``--only parasitics,electrical``). Run 24's layout
 
+After run 25, one more try kept met3 as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Try
+     - What changed
+     - Result
+   * - 25a
+     - Every net with wire on via2 and above held, the changed nets routed
+       on met1 and met2 alone, on run 25's table
+     - 0 faults, 112 nets spliced, ``hrdata[3]`` setup +1.048 ns; at the
+       layout stage the buffer hop from g05 to g14 read 0.97 ns of slew and
+       ``net3611`` 0.75 ns. Not taken: version 1.3 changes met3 too
+
 Checks seen to fail
 -------------------
 

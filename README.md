@@ -135,7 +135,10 @@ Weaknesses that remain, none of them a failing check:
   The 150 um reach is held between cell centres, not along routed wire,
   which runs up to twice as long in the band.
 - The change's routing may move other nets that lie wholly on met1 to met3
-  (90 nets in run 24); only nets with wire on via3 to met5 are held. The
+  (66 besides the 24 changed ones in run 24); only nets with wire on via3 to
+  met5 are held, so version 1.3 changes six masks, mcon to met3. Holding
+  met3 as well routed clean but left a buffer hop at 0.97 ns of slew (try
+  25a). The
   rerouted sticky nets make the clock-to-output of `hrdata[9]`, `hrdata[8]`
   and `hrdata[12]` up to 0.58, 0.18 and 0.17 ns longer than in version 1.2.
 - The spare mapping handles a change that adds a term to one output
