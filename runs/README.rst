@@ -792,6 +792,9 @@ stage at commit 8aa9e03, ``layout_run14.png`` run 14's ECO stage at commit
 9ab54cf, ``layout_run15.png`` run 15's ECO stage at commit 383acf6 (the
 layout of version 1.1), and ``layout_run20.png`` run 20's ECO stage at
 commit 0766a40 (version 1.2), all drawn the same way.
+``layout_run25.png`` is version 1.3's GDS from run 25 at commit 4ec2aa6,
+drawn the same way; at its 800 pixels it is identical to run 20's, since
+the change moves only small met1 to met3 shapes.
 ``status_error_nets_run23.png`` and ``status_error_nets_run24.png`` draw
 the new nets of runs 23 and 24 over the die, by ``scripts/eco_picture.py``;
 tries 23a to 23g and 24a to 24d are described in the record of those runs.

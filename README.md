@@ -9,7 +9,7 @@ differences, and sends 30-bit RGB at the same rate. Software sets it up over a
 32-bit AHB-Lite slave on its own clock. It is one flat sky130_fd_sc_hd block at
 78 MHz with ten 512x32 SRAM macros as line buffers.
 
-![Routed layout of version 1.2](runs/layout_run20.png)
+![Routed layout of version 1.3, run 25 at commit 4ec2aa6](runs/layout_run25.png)
 
 **Status: version 1.3, commit 4ec2aa6, signed off by run 25.** Version 1.3
 adds STATUS bit 3 (ERROR), the OR of the sticky error bits, as a metal-only
@@ -104,7 +104,9 @@ version 1.2's database, with its own configuration, views and release
 sign-off (run 25). How the layout got there is told in the
 [run records](runs/README.rst).
 
-Weaknesses that remain, none of them a failing check:
+Open: nothing fails. `signoff/pending` is empty and no check of the
+project's own misses; what remains open are the weaknesses below, none of
+them a failing check:
 
 - The flow's antenna check is the router's, and it credits a diode that
   the sign-off's check does not credit: a diode that reaches a met4 leg
