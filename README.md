@@ -131,7 +131,8 @@ them a failing check:
   group (g05) and carried out of the band by four spare buffers, after a
   first layout that spread it over three groups missed by up to 1.736 ns
   (run 23). The flow's own extraction still reads the select net
-  `net3611` at 0.80 ns, where the sign-off reads it within 0.75 ns. A
+  `net3611` at 0.80 ns (layout stage of run 24), where the sign-off of
+  runs 24 and 25 reads it within 0.75 ns. A
   later change near the band centre will meet the same limits, and a spare
   flop in a register strip can be some 600 um from the nearest clock leaf.
   The 150 um reach is held between cell centres, not along routed wire,
@@ -142,7 +143,8 @@ them a failing check:
   met3 as well routed clean but left a buffer hop at 0.97 ns of slew (try
   25a). The
   rerouted sticky nets make the clock-to-output of `hrdata[9]`, `hrdata[8]`
-  and `hrdata[12]` up to 0.58, 0.18 and 0.17 ns longer than in version 1.2.
+  and `hrdata[12]` up to 0.58, 0.18 and 0.17 ns longer than in version 1.2
+  (timing models of run 25 against those of run 20).
 - The spare mapping handles a change that adds a term to one output
   (new = old | D); any other change needs more of the script.
 - The sign-off takes at most twelve bench runs, so version 1.3's patched
