@@ -15,19 +15,3 @@ nr_demosaic,setup_slack_ns,0.483827
 nr_demosaic,synth_cells,26236
 nr_demosaic,timed_endpoints,35205
 nr_demosaic,wire_length_um,2.36315e+06
-nr_demosaic_status_error,bench_cycles,40218
-nr_demosaic_status_error,bench_latency_cycles,25
-nr_demosaic_status_error,bench_mpix_per_s,78.003
-nr_demosaic_status_error,cell_area_um2,411685
-nr_demosaic_status_error,core_area_um2,4.04318e+06
-nr_demosaic_status_error,die_area_um2,4.14674e+06
-nr_demosaic_status_error,excepted_endpoints,24649
-nr_demosaic_status_error,exceptions,10
-nr_demosaic_status_error,hold_slack_ns,0.078313
-nr_demosaic_status_error,max_delays_ns,97.82
-nr_demosaic_status_error,period_ns,12.82
-nr_demosaic_status_error,power_mw,93.7067
-nr_demosaic_status_error,setup_slack_ns,0.483826
-nr_demosaic_status_error,synth_cells,26195
-nr_demosaic_status_error,timed_endpoints,35205
-nr_demosaic_status_error,wire_length_um,2.36495e+06

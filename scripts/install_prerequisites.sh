@@ -15,8 +15,8 @@ mode=install
 [ "${1:-}" != "--check" ] || mode=check
 
 # System packages (Debian names) and the commands that show them
-APT_PACKAGES=(make python3 python3-pip tcl coreutils patch)
-APT_COMMANDS=(make python3 "" tclsh sha256sum patch)
+APT_PACKAGES=(make python3 python3-pip tcl coreutils)
+APT_COMMANDS=(make python3 "" tclsh sha256sum)
 # Python packages that the project's scripts import, with the target that needs each
 PYTHON_PACKAGES=(pytest numpy klayout)
 PYTHON_USERS=("make model-test" "make pictures" "make finish, eco, views (scripts/prune_gds.py)")
@@ -68,7 +68,7 @@ platform="${FLOW_HOME:-}/platforms/sky130hd"
 [ -n "${FLOW_HOME:-}" ] && [ -f "$platform/lef/sky130_fd_sc_hd.tlef" ] \
   && [ -f "$platform/lef/sky130_fd_sc_hd_merged.lef" ] && [ -f "$platform/setRC.tcl" ] \
   || miss "the OpenROAD flow's sky130hd platform under \$FLOW_HOME (technology LEF, merged cell LEF, setRC.tcl; used by make kit)"
-for command_name in signoff verilator klayout openroad yosys $(make --no-print-directory -s tool-commands 2> /dev/null); do
+for command_name in signoff verilator klayout openroad $(make --no-print-directory -s tool-commands 2> /dev/null); do
   command -v "$command_name" > /dev/null || miss "command $command_name"
 done
 if [ -n "${PYTHON_EXE:-}" ]; then
