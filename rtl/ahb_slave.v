@@ -3,6 +3,7 @@ module ahb_slave (
   input  wire         hclk,
   input  wire         hresetn,
   input  wire         scan_en,
+  input  wire         test_mode,
 
   input  wire         hsel,
   input  wire [11:0]  haddr,
@@ -112,26 +113,28 @@ module ahb_slave (
   end
 
   // Compare each toggle with the last value taken
-  // A core reset returns the toggles to 0 and may cross one hclk cycle
-  // ahead of core_in_reset, so toggles are taken one stage late and the
-  // reference is held at 0 while the core is in reset. A toggle that rises
-  // as the reset ends is then still seen as an error. During the fill after
-  // hresetn the reference follows the toggles, so old errors are not raised
-  // again.
+  // A core reset alone leaves the toggles as they are, so a toggle that
+  // changes just before it, or while core_reset_sync is high, is still an
+  // error. During the fill after hresetn the reference follows the toggles,
+  // so old errors are not raised again. In test mode rst_n returns the
+  // toggles to 0: the reference is then held at 0 and edges are masked while
+  // the core is in reset, and toggles are taken one stage late, since the
+  // reset may cross one hclk cycle ahead of core_in_reset.
   reg [4:0] err_reference;
+  wire      test_core_reset = core_reset_sync & test_mode;
 
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn)
       err_reference <= 5'd0;
     else if (fill_hold[3])
       err_reference <= err_seen;
-    else if (core_reset_sync)
+    else if (test_core_reset)
       err_reference <= 5'd0;
     else
       err_reference <= err_seen;
   end
 
-  wire       error_window = fill_hold[3] | core_reset_sync;
+  wire       error_window = fill_hold[3] | test_core_reset;
   wire [4:0] err_event    = (err_seen ^ err_reference) & {5{~error_window}};
 
   // Load staging after hresetn

@@ -86,6 +86,7 @@ module nr_demosaic #(
     .hclk                (hclk),
     .hresetn             (hresetn),
     .scan_en             (scan_en),
+    .test_mode           (test_mode),
     .hsel                (hsel),
     .haddr               (haddr),
     .htrans              (htrans),
@@ -168,6 +169,7 @@ module nr_demosaic #(
   stream_control u_stream (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
+    .settings_rst_n   (settings_rst_n),
     .scan_en          (scan_en),
     .pix_in_valid     (pix_in_valid),
     .pix_in_sof       (pix_in_sof),

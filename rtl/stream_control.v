@@ -2,6 +2,7 @@
 module stream_control (
   input  wire        clk,
   input  wire        core_rst_n,
+  input  wire        settings_rst_n,
   input  wire        scan_en,
 
   input  wire        pix_in_valid,
@@ -341,11 +342,14 @@ module stream_control (
   // Toggle error flags
   // A toggle is held for at least four cycles so that the slower fabric clock
   // sees every change. Events inside that time set the same sticky bit anyway.
+  // The toggles and their hold counts take the settings reset, so a core reset
+  // alone neither cuts a hold short nor returns a toggle to 0. In test mode
+  // that reset follows rst_n alone, like every other core flop.
   reg [9:0] err_hold;
   integer   k;
 
-  always @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always @(posedge clk or negedge settings_rst_n) begin
+    if (!settings_rst_n) begin
       err_toggle <= 5'd0;
       err_hold   <= 10'd0;
     end else begin
