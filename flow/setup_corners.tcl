@@ -50,8 +50,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Find the clock trunk nets
 # A trunk net runs from a clock port, a tree buffer or a clock gate's output
-# to tree buffers alone. Nets that reach a register, macro or gate clock pin
-# are leaves. Trunks must stay on met3 and met4 apart from pin landings.
+# to tree buffers and clock gates alone, since a gate passes the clock on as a
+# buffer does. Nets that reach a register or macro clock pin are leaves.
+# Trunks must stay on met3 and met4 apart from pin landings.
 proc clock_trunk_nets {} {
     set block [ord::get_db_block]
     set pending {}
@@ -80,11 +81,14 @@ proc clock_trunk_nets {} {
                         lappend pending [$output getNet]
                     }
                 }
+            } elseif {[string match *dlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                # A clock gate passes the clock on as a buffer does
+                set gated [[$inst findITerm GCLK] getNet]
+                if {$gated ne "NULL"} {
+                    lappend pending $gated
+                }
             } else {
                 set leaf 1
-                if {[string match *dlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                    lappend pending [[$inst findITerm GCLK] getNet]
-                }
             }
         }
         if {!$leaf} {

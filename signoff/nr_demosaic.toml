@@ -136,7 +136,7 @@ built = "build/views/nr_demosaic_ff_n40C_1v95.lib"
 name = "clock_trunk_on_met2"
 build = "python3 tests/faults/clock_trunk_on_met2.py"
 command = "make --no-print-directory rules-report CHECK_ON="
-says = "RULE 1 clock trunks on met3 and met4: 1 violations"
+says = "RULE 1 clock trunks on met3 and met4: 2 violations"
 needs = ["build/flow/eco.def", "build/kit/lef/sky130_fd_sc_hd_merged.lef"]
 
 [[fault]]

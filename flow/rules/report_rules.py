@@ -59,10 +59,12 @@ def clock_trunks(layout, lef):
                 for output, (direction, use) in directions.items():
                     if direction == "OUTPUT" and output in pins.get(inst, {}):
                         pending.append(pins[inst][output])
+            elif re.search(r"dlclkp", master) and pin == "CLK":
+                # A clock gate passes the clock on as a buffer does
+                if "GCLK" in pins.get(inst, {}):
+                    pending.append(pins[inst]["GCLK"])
             else:
                 leaf = True
-                if re.search(r"dlclkp", master) and pin == "CLK" and "GCLK" in pins.get(inst, {}):
-                    pending.append(pins[inst]["GCLK"])
         if not leaf:
             trunks.add(name)
     return trunks
