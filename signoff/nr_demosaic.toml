@@ -107,9 +107,52 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and stitched at layout. The RTL ties scan_out low and leaves scan_in unread."
 
-# Activity for power
+# Activity for power, and the feed points of the static IR drop
+# met5 is the top layer, so the chip reaches each met5 strap only at its end squares on the west and east
+# edges (x 0 to 1.6 and 2,505.86 to 2,507.46 um). The drop is judged with each rail fed there alone, at the
+# centre of each end square of its nine straps (flow/pdn.tcl), not over the straps' whole length.
 [power]
 workload = "test=workload"
+sources.vccd1 = [
+    ["met5", 0.8, 20.23],
+    ["met5", 2506.66, 20.23],
+    ["met5", 0.8, 692.07],
+    ["met5", 2506.66, 692.07],
+    ["met5", 0.8, 732.80],
+    ["met5", 2506.66, 732.80],
+    ["met5", 0.8, 772.80],
+    ["met5", 2506.66, 772.80],
+    ["met5", 0.8, 812.80],
+    ["met5", 2506.66, 812.80],
+    ["met5", 0.8, 852.80],
+    ["met5", 2506.66, 852.80],
+    ["met5", 0.8, 892.80],
+    ["met5", 2506.66, 892.80],
+    ["met5", 0.8, 958.63],
+    ["met5", 2506.66, 958.63],
+    ["met5", 0.8, 1630.47],
+    ["met5", 2506.66, 1630.47],
+]
+sources.vssd1 = [
+    ["met5", 0.8, 16.83],
+    ["met5", 2506.66, 16.83],
+    ["met5", 0.8, 695.47],
+    ["met5", 2506.66, 695.47],
+    ["met5", 0.8, 752.80],
+    ["met5", 2506.66, 752.80],
+    ["met5", 0.8, 792.80],
+    ["met5", 2506.66, 792.80],
+    ["met5", 0.8, 832.80],
+    ["met5", 2506.66, 832.80],
+    ["met5", 0.8, 872.80],
+    ["met5", 2506.66, 872.80],
+    ["met5", 0.8, 912.80],
+    ["met5", 2506.66, 912.80],
+    ["met5", 0.8, 955.23],
+    ["met5", 2506.66, 955.23],
+    ["met5", 0.8, 1633.87],
+    ["met5", 2506.66, 1633.87],
+]
 
 # AHB transfer type
 [[allow]]
