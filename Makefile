@@ -70,7 +70,7 @@ define pnr_stage
 endef
 
 .PHONY: prerequisites tool-commands check-views band-routing kit synth floorplan pdn place cts route finish eco views update-views bench mutants early equiv \
-        check-floorplan xcheck scan-sim rules-report clock-report model-test ci signoff clean versions
+        check-floorplan xcheck scan-sim rules-report clock-report reset-spacing model-test ci signoff clean versions
 
 # Every prerequisite of the targets below, checked without installing anything
 prerequisites:
@@ -198,6 +198,26 @@ clock-report: $(CHECK_ON)
 	$(call need_command,$(PNR))
 	CLOCK_TREE_STAGE=$(FINAL_STAGE) $(PNR) -exit scripts/report_clock_tree.tcl 2>&1 | tee $(FLOW_BUILD)/clock_report.log
 
+# Spacing of rst_n against hresetn and hclk where the two resets meet, at both corners
+# The two figures are those of the integration notes (Resets): a rising rst_n is kept this far from a falling
+# hresetn, and a falling rst_n from the first hclk rising edge after hresetn rises. They stay out of flow/flow.mk,
+# which every layout stage hashes. Each corner runs in a session of its own, and the worse exit status counts.
+RST_N_RISE_SPACING_NS := 4.0
+RST_N_FALL_SPACING_NS := 5.0
+RESET_SPACING_DIR     ?= build/reset_spacing
+reset-spacing: $(CHECK_ON)
+	$(call need_command,$(PNR))
+	@mkdir -p $(RESET_SPACING_DIR)
+	@worst=0; \
+	for corner in slow fast; do \
+	  status=0; \
+	  RST_N_RISE_SPACING_NS=$(RST_N_RISE_SPACING_NS) RST_N_FALL_SPACING_NS=$(RST_N_FALL_SPACING_NS) \
+	    RESET_SPACING_STAGE=$(FINAL_STAGE) RESET_SPACING_CORNER=$$corner \
+	    $(PNR) -exit scripts/report_reset_spacing.tcl 2>&1 | tee $(RESET_SPACING_DIR)/$$corner.log || status=$$?; \
+	  if [ $$status -gt $$worst ]; then worst=$$status; fi; \
+	done; \
+	exit $$worst
+
 # Global routing use of met2 to met4 in the band centre, from the guides of the last routed database
 band-routing: $(CHECK_ON)
 	$(call need_command,$(PNR))
@@ -236,7 +256,7 @@ signoff:
 	failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff || failed="$$failed signoff-run"; \
-	for target in model-test check-floorplan xcheck rules-report clock-report; do \
+	for target in model-test check-floorplan xcheck rules-report clock-report reset-spacing; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEWS_DIR)/$(TOP).v SCAN_STITCH_LOG=$(FLOW_BUILD)/place.log || failed="$$failed scan-sim"; \

@@ -122,10 +122,18 @@ The active settings return to their reset values only while both resets are
 asserted together. Assert both at power-up, overlapping for at least two
 ``hclk`` cycles, and release them in either order. The block ORs ``rst_n``
 with a flag that ``hresetn`` clears and the first ``hclk`` edge after its
-release sets, so keep a rising ``rst_n`` at least 2 ns from a falling
-``hresetn``, and a falling ``rst_n`` at least 2 ns from the first ``hclk``
-rising edge after a rising ``hresetn``. Software can program the block as soon
-as ``hresetn`` is released, before the sensor sends its first frame.
+release sets. Keep a rising ``rst_n`` at least 4 ns from a falling
+``hresetn``, and a falling ``rst_n`` at least 5 ns from the first ``hclk``
+rising edge after a rising ``hresetn``, in either order. Closer edges can
+reach the settings reset synchronizer in the other order, or as a pulse
+shorter than the minimum reset pulse of its flops, and the active settings can
+then be reset, wholly or in part, on what was meant as one reset alone. Each
+figure covers the largest difference in delay from the two pins to the
+synchronizer, the ``hclk`` tree and the flag's clock-to-output included, plus
+that pulse width, with 1.5 ns or more to spare at the slow corner of run 26,
+and ``make reset-spacing`` measures both on every layout at both corners and
+fails when a layout needs more. Software can program the block as soon as
+``hresetn`` is released, before the sensor sends its first frame.
 
 In test mode (``test_mode`` high) the reset synchronizers pass ``rst_n``
 straight through, so ``rst_n`` acts directly on every core flop and the

@@ -233,6 +233,15 @@ command = "make --no-print-directory clock-report CHECK_ON="
 says = "report_clock_tree: MISS insertion"
 needs = ["build/flow/eco_slow.spef", "build/flow/eco.odb", "build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"]
 
+[[fault]]
+name = "reset_path_slowed"
+build = "python3 tests/faults/reset_path_slowed.py"
+command = "make --no-print-directory reset-spacing CHECK_ON="
+says = "report_reset_spacing: MISS slow S1, rising rst_n against falling hresetn"
+needs = ["build/flow/eco.odb", "build/flow/eco_slow.spef", "build/flow/eco_fast.spef",
+         "build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib", "build/kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib",
+         "build/kit/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", "build/kit/setRC.tcl"]
+
 # The simulator's build of the hand-off netlist takes most of two minutes.
 [[fault]]
 name = "scan_enable_tied"
