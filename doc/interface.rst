@@ -338,8 +338,8 @@ register in the next transfer returns the new value.
      - 2
      - RO
      - 0
-     - FRAME_ACTIVE: a frame is in progress, from its start of frame until
-       its last output pixel (synchronized)
+     - FRAME_ACTIVE: a frame is in progress (synchronized). Its rise and
+       fall are given in "nr_demosaic specification", section Frame timing
    * -
      -
      - 3
@@ -427,6 +427,11 @@ All other offsets from 0x000 to 0xFFC are unmapped. The reset value of STATUS
 reads 0x00000002 during and just after a fabric reset, and CORE_RESET then
 follows the core.
 
+CORE_RESET and FRAME_ACTIVE reach STATUS at the second ``hclk`` edge after
+they change in the core, and an error sets its sticky bit at the fourth
+``hclk`` edge after ``clk`` edge k + 1, where k is the edge that takes its
+pixel into the input register.
+
 Settings update
 ~~~~~~~~~~~~~~~
 
@@ -438,9 +443,10 @@ is in the input register, so that frame and every later one use the new
 settings. While pending is 1, writes to CTRL, SIZE, UPDATE, NOISE and EXP get
 ERROR. Poll UPDATE or STATUS until pending reads 0 before the next change.
 
-The handshake needs two synchronizer delays in each direction, so pending
-reads 1 for a few cycles after the copy. If no start of frame arrives,
-pending stays 1 and the staging registers cannot be written.
+The handshake needs two synchronizer delays in each direction. Pending reads 0
+at most five ``hclk`` cycles plus three ``clk`` cycles (139 ns) after the
+copy. If no start of frame arrives, pending stays 1 and the staging registers
+cannot be written.
 
 STATUS and errors
 ~~~~~~~~~~~~~~~~~
@@ -463,7 +469,8 @@ which loses nothing because they set the same bit.
        with EOL is dropped for arriving inside H_MIN
    * - 9
      - LONG_LINE
-     - a pixel arrives after the line already has WIDTH pixels
+     - a pixel arrives after the line already has WIDTH pixels. It is raised
+       once per line, by its first extra pixel
    * - 10
      - SHORT_FRAME
      - a start of frame arrives while the frame is active and before its
@@ -471,7 +478,8 @@ which loses nothing because they set the same bit.
    * - 11
      - LONG_FRAME
      - a pixel arrives after HEIGHT lines and before the next start of
-       frame
+       frame. Extra pixels of the last line raise LONG_LINE only. A pixel
+       inside H_MIN after the last line raises LONG_FRAME only, even with EOL
    * - 12
      - SOF_FLUSH
      - a start of frame arrives after HEIGHT lines while the frame is still
@@ -517,7 +525,9 @@ Resets
      - ``rgb_out_valid``, ``rgb_out_sof`` and ``rgb_out_eol`` go low at
        once. Pixels are ignored. The AHB slave keeps working and STATUS shows
        CORE_RESET. The active settings, pending and the sticky bits do not
-       change, and staging writes and UPDATE are answered as usual.
+       change, and staging writes and UPDATE are answered as usual. An
+       error whose pixel is taken at the last ``clk`` edge before ``rst_n``
+       falls may go unrecorded, and every earlier one is kept.
    * - ``rst_n`` released
      - The synchronizer releases the core at the second ``clk`` edge after
        ``rst_n`` rises. A pixel on the port in the cycle after that edge is
@@ -539,8 +549,9 @@ Resets
        registers load theirs at the first ``hclk`` edge after the
        ``hresetn`` release. Both resets must overlap at power-up.
    * - ``test_mode`` high
-     - ``rst_n`` acts directly on every core flop, without synchronizer
-       delay, and ``hresetn`` reaches only the fabric side.
+     - ``rst_n`` acts directly on every core flop, the error toggles
+       included, without synchronizer delay, and ``hresetn`` reaches only
+       the fabric side.
 
 Requests that meet
 ------------------
@@ -611,15 +622,16 @@ fixed as follows.
        SOF_FLUSH if the frame was active).
    * - Pixel with both SOF and EOL
      - A frame starts with a line of one pixel, which sets SHORT_LINE.
-   * - Error event in the first cycles after a core reset ends
-     - Recorded. A core reset returns the error toggles to 0, and the fabric
-       side compares them with a reference that it holds at 0 while it sees
-       the core in reset. The reset itself therefore sets no sticky bit, and
-       an error raised as the reset ends is still seen.
-   * - Error event that reaches the fabric side in the first four ``hclk``
-       cycles after ``hresetn`` release
-     - Not recorded. During those cycles the reference follows the toggles,
-       so errors from before the fabric reset are not raised again.
+   * - Error event shortly before or after a core reset
+     - Recorded, except at the last ``clk`` edge before ``rst_n`` falls (see
+       `Resets`_). A core reset alone leaves the error toggles as they are,
+       so the reset itself sets no sticky bit.
+   * - Error event near a fabric reset
+     - Error events while ``hresetn`` is low are not recorded, those in the
+       first ``hclk`` cycle after its release may not be, and every later one
+       is, unless it comes within four ``clk`` cycles of an unrecorded event
+       of the same kind and is merged with it. Errors from before the reset
+       are not raised again.
    * - First transfer after ``hresetn`` release
      - Accepted normally (see `Resets`_). CORE_RESET reads 1 and
        FRAME_ACTIVE reads 0 for the first two ``hclk`` cycles, then both

@@ -94,15 +94,17 @@ the previous lines, the capture register takes it one cycle later, and the
 unpack register is loaded from it in the third cycle. The first pixel of the
 next line may then be in the input register in the fourth cycle after the
 last one. Between the EOL and the next line's first pixel the port must
-therefore be idle for at least H_MIN = 3 cycles.
+therefore be idle for at least H_MIN = 3 cycles. For a long line the H_MIN
+idle cycles count from its internal end, not from its dropped EOL.
 
 The demosaic side needs no more. Its window makes two flush shifts after the
 last denoised pixel of a line, and its line buffer follows the same
 three-cycle schedule, while the next line's first denoised pixel comes at
 least four cycles later.
 
-A pixel that arrives inside the three idle cycles is dropped. The line that
-follows is then short and sets SHORT_LINE.
+A pixel that arrives inside the three idle cycles is dropped. A dropped pixel
+ends no line, even with EOL. The line that follows is then short and sets
+SHORT_LINE.
 
 Frame timing
 ~~~~~~~~~~~~
@@ -118,7 +120,7 @@ port pixel in cycle
 
     p_e + 4 + (f - 1) * (WIDTH + 3) + k
 
-The frame stays active (STATUS frame active) from its start of frame until
+The frame stays active (STATUS FRAME_ACTIVE) from its start of frame until
 its last output pixel (row HEIGHT - 1, column WIDTH - 1) has been on
 ``rgb_out``. A start of frame that reaches the input register while the frame
 is still active, after all HEIGHT lines were received, is an error
@@ -138,8 +140,10 @@ last line's EOL and the next start of frame, is therefore
 
     V_MIN = 5 * (WIDTH + 4) + LAT - 1
 
-In simulation, frames sent back to back at exactly V_MIN raise no error, and
-a start of frame one cycle earlier sets SOF_FLUSH.
+FRAME_ACTIVE rises at the end of the cycle in which the start-of-frame pixel
+is in the input register, so between frames sent at exactly V_MIN it is low
+for one ``clk`` cycle. In simulation, frames sent back to back at exactly
+V_MIN raise no error, and a start of frame one cycle earlier sets SOF_FLUSH.
 
 Output timing
 ~~~~~~~~~~~~~
@@ -502,45 +506,38 @@ Errors and recovery
 -------------------
 
 The block recovers from a malformed stream in a defined way and records each
-kind of error in a sticky STATUS bit.
+kind of error in a sticky STATUS bit. The condition that raises each error is
+given in "nr_demosaic ports and registers", section STATUS and errors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 18 82
 
    * - Error
-     - Raised when
      - Recovery
    * - SHORT_LINE
-     - an EOL arrives with fewer than WIDTH pixels in the line, which
-       includes a line after a pixel dropped inside H_MIN
      - the line ends at the EOL and is processed with its actual length
    * - LONG_LINE
-     - a pixel arrives when the line already has WIDTH pixels
      - the line ends internally after pixel WIDTH - 1 and flushes as after
        an EOL, and every later pixel up to and including the EOL is dropped
    * - SHORT_FRAME
-     - a start of frame arrives before HEIGHT lines have ended
      - no flush, and the new frame starts at once
    * - LONG_FRAME
-     - a pixel arrives after HEIGHT lines and before the next start of
-       frame
      - the pixel is dropped and the flush goes on undisturbed
    * - SOF_FLUSH
-     - a start of frame arrives after HEIGHT lines while the frame is still
-       active
      - the rest of the flush is abandoned and the new frame starts at once
 
-Output pixels of an interrupted or damaged frame have unspecified values.
-Pixels already inside the pipeline still leave the block with their flags.
-The frame that begins with the next start of frame is fully correct.
+Output pixels of an interrupted or damaged frame have unspecified values. A
+frame is damaged when an error is raised between its start of frame and its
+last output pixel. Output pixel (r, c) of the interrupted frame leaves, with
+its flags, exactly when the port cycle of shift min(c + 5, L + 2) of its input
+line r + 5 (L the line's length) comes before the port cycle of the
+interrupting start of frame. No other output of that frame leaves. The frame
+that begins with the next start of frame is fully correct.
 
 A start of frame is taken even inside the H_MIN idle cycles after an EOL, and
-the flush of the previous line is then abandoned. The core toggles one
-``err_toggle`` bit per event and holds each new level for four ``clk`` cycles
-(51 ns), longer than two ``hclk`` periods, so the fabric side sees every
-change. Further events of the same kind inside those four cycles are merged,
-which loses nothing because they set the same sticky bit.
+the flush of the previous line is then abandoned. How the events reach the
+sticky bits is given in `Clock domains and crossings`_.
 
 Settings and update
 -------------------
@@ -606,13 +603,15 @@ loses settings that it has committed.
        while the synchronized reset is asserted. After release the core waits
        for a start of frame.
 
-       The active settings, the acknowledge and the request synchronizer are
-       not reset, and no update request is raised. The frame after the reset
-       therefore runs on the acknowledged settings, even when its start of
-       frame comes in the first cycle that the core accepts. An update that
-       was pending before or during the reset is taken at the first accepted
-       start of frame after release. Staging writes and UPDATE are answered
-       as usual throughout. The sticky errors are kept.
+       The active settings, the acknowledge, the request synchronizer and
+       the error toggles are not reset, and no update request is raised. The
+       frame after the reset therefore runs on the acknowledged settings,
+       even when its start of frame comes in the first cycle that the core
+       accepts. An update that was pending before or during the reset is
+       taken at the first accepted start of frame after release. Staging
+       writes and UPDATE are answered as usual throughout. The sticky errors
+       are kept, and errors raised before the reset are still recorded (see
+       "nr_demosaic ports and registers", section Resets).
 
        STATUS shows core in reset while the synchronized reset is asserted and
        for two more ``clk`` cycles, so even the shortest reset lasts longer
@@ -626,27 +625,31 @@ loses settings that it has committed.
        ``hclk`` cycles, so the staging registers never change while the core
        can still see the request. The core keeps running on its active
        settings, and the first transfer after release is accepted normally.
-       Error events while ``hresetn`` is asserted and in the first four
-       ``hclk`` cycles after release are not recorded.
+       Error events near the reset are recorded as given in "nr_demosaic
+       ports and registers", section Requests that meet.
    * - both
      - While both resets are asserted at the same time, the settings reset
        is asserted. It is the OR of ``rst_n`` and a fabric-reset flag, a
        register that ``hresetn`` clears at once and the first ``hclk`` edge
        after release sets again. It is released through its own two-stage
-       synchronizer on ``clk`` and returns the active settings and the
-       acknowledge to their reset values. With the staging registers loading
-       theirs at that same ``hclk`` edge, both copies then agree.
+       synchronizer on ``clk`` and returns the active settings, the
+       acknowledge and the error toggles to their reset values. With the
+       staging registers loading theirs at that same ``hclk`` edge, both
+       copies then agree.
 
 Both resets must be asserted together at power-up, overlapping for at least
 two ``hclk`` cycles, and released in either order. Because the settings reset
-is an OR, a rising ``rst_n`` must be kept at least 2 ns away from a falling
-``hresetn``, and a falling ``rst_n`` at least 2 ns away from the first
-``hclk`` rising edge after a rising ``hresetn``. Otherwise the OR could glitch
-low and reset the settings.
+is an OR, a rising ``rst_n`` must be kept apart from a falling ``hresetn``,
+and a falling ``rst_n`` from the first ``hclk`` rising edge after a rising
+``hresetn``, by the spacings given in "nr_demosaic integration notes",
+section Resets. Otherwise the OR could glitch low and reset the settings.
 
 With ``test_mode`` high, the core and settings reset synchronizers pass
 ``rst_n`` straight through, and ``hresetn`` is kept out of the settings reset,
 so the tester controls every reset in the ``clk`` domain with ``rst_n``.
+The error toggles then return to 0 with ``rst_n``, and the fabric side holds
+its error reference at 0 and ignores the toggles while STATUS shows the core
+in reset, so the reset sets no sticky bit.
 
 Clock domains and crossings
 ---------------------------
@@ -677,8 +680,8 @@ uses one of three schemes.
      - ``clk`` to ``hclk``
      - two-flop synchronizer per bit. The core toggles the bit on each
        event, and the fabric side sets the sticky bit when the synchronized
-       toggle differs from its reference. The reference is held at 0 while
-       the core is in reset, because the reset returns the toggles to 0
+       toggle differs from its reference. The toggles take the settings
+       reset and keep their value through a core reset alone
    * - staging registers
      - ``hclk`` to ``clk``
      - qualified data, read only under the synchronized request, when they
@@ -691,11 +694,13 @@ uses one of three schemes.
      - ``hclk`` to ``clk``
      - settings reset synchronizer on its OR with ``rst_n``
 
-The sticky error bits are held on ``hclk``. Because each toggle level lasts
-four ``clk`` cycles, longer than two ``hclk`` periods, no event is lost
-whatever the phase of the clocks. A write of one to a sticky bit clears it
-unless a new event of that kind is taken in the same ``hclk`` cycle, in which
-case the bit stays set.
+The sticky error bits are held on ``hclk``. The core holds each new toggle
+level for four ``clk`` cycles (51 ns), longer than two ``hclk`` periods, so
+away from a reset no event is lost whatever the phase of the clocks. Further
+events of the same kind inside those four cycles are merged, which loses
+nothing because they set the same sticky bit. A write of one to a sticky bit
+clears it unless a new event of that kind is taken in the same ``hclk`` cycle,
+in which case the bit stays set.
 
 The constraints bound every path between the two clocks to one core period
 (12.82 ns, clock latency ignored) and check no hold between them. A staging
