@@ -467,8 +467,10 @@ module nr_demosaic_tb;
   endtask
 
   // Stray pixels between frames, one per cycle from stray_cycle on
+  // With stray_line set, each is a line of one pixel that carries both SOF and EOL.
   longint stray_cycle = -1;
   int stray_pixels = 0;
+  bit stray_line = 1'b0;
 
   initial begin : pixel_driver
     forever begin
@@ -477,7 +479,7 @@ module nr_demosaic_tb;
         send_frame(frames_started);
       end else if (stray_pixels > 0 && cycle >= stray_cycle) begin
         if (cycle != stray_cycle) fail($sformatf("stray pixel due at cycle %0d is late", stray_cycle));
-        drive_pixel(1'b0, 1'b0, 10'(next_random()));
+        drive_pixel(stray_line, stray_line, 10'(next_random()));
         stray_cycle = cycle + 1;
         stray_pixels--;
       end else begin
@@ -1420,7 +1422,7 @@ module nr_demosaic_tb;
     check_sticky(5'b01000, "after a core reset alone");
     write_word(ADDR_STATUS, 32'h0000_1F00);
 
-    // One toggle since the last core reset, which the next one returns to 0
+    // One toggle set and cleared before a core reset, which sets nothing
     f = prepare_frame(0, 1'b1);
     submit_frame(f);
     wait_checked(f);
@@ -1431,7 +1433,7 @@ module nr_demosaic_tb;
     core_reset_end();
     wait_status(1, 1'b0, "core out of reset");
     repeat (10) @(posedge hclk);
-    check_sticky(5'b0, "after a core reset that returns a toggle to 0");
+    check_sticky(5'b0, "after a core reset with a toggle set");
 
     // Fabric reset clears the sticky bits
     damaged = prepare_frame(0, 1'b0);
@@ -1514,6 +1516,110 @@ module nr_demosaic_tb;
     submit_frame(f);
     wait_all_checked();
     check_sticky(5'b0, "after the updates");
+  endtask
+
+  // Send a line of one pixel and drop rst_n for twelve cycles from inside cycle k + delay, edge k taking the pixel
+  // STATUS is read about 14 fabric cycles after the release and again 40 cycles later.
+  task automatic line_before_reset(input int delay, input real target, input real fraction, input string what,
+                                   output real phase, output logic [31:0] soon, output logic [31:0] later);
+    longint pixel_cycle;
+    longint release_edge;
+    realtime fall_time;
+    real distance;
+    real best_distance;
+    int best;
+
+    // Pick the pixel cycle whose toggle edge k + 1 is nearest the target phase
+    @(negedge clk);
+    best = 4;
+    best_distance = HCLK_PERIOD;
+    for (int n = 4; n < 68; n++) begin
+      phase = fabric_phase($realtime + (n + 1.5) * period_ns);
+      distance = (phase > target) ? phase - target : target - phase;
+      if (distance > HCLK_PERIOD / 2.0) distance = HCLK_PERIOD - distance;
+      if (distance < best_distance) begin
+        best_distance = distance;
+        best = n;
+      end
+    end
+    phase = fabric_phase($realtime + (best + 1.5) * period_ns);
+    pixel_cycle = cycle + best;
+    stray_line = 1'b1;
+    stray_cycle = pixel_cycle;
+    stray_pixels = 1;
+
+    // Drop rst_n at the given fraction of cycle k + delay
+    while (cycle < pixel_cycle + delay) @(negedge clk);
+    #((0.5 + fraction) * period_ns);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    @(posedge clk);
+    core_quiet = 1'b1;
+    stray_line = 1'b0;
+
+    // Release twelve cycles after the fall
+    #(12.0 * period_ns - ($realtime - fall_time));
+    rst_n = 1'b1;
+    release_edge = hcycle;
+    repeat (3) @(negedge clk);
+    core_quiet = 1'b0;
+
+    // Read STATUS soon after the release and again later
+    while (hcycle < release_edge + 13) @(negedge hclk);
+    bus_run(OP_READ, ADDR_STATUS, SIZE_WORD, 32'd0, EXPECT_OKAY, 1'b0, 32'd0, 32'd0, {what, ", STATUS soon after the release"});
+    soon = bus_result;
+    repeat (40) @(posedge hclk);
+    bus_run(OP_READ, ADDR_STATUS, SIZE_WORD, 32'd0, EXPECT_OKAY, 1'b0, 32'd0, 32'd0, {what, ", STATUS later"});
+    later = bus_result;
+  endtask
+
+  // SHORT_LINE from a line of one pixel against a core reset 0 to 10 cycles behind it, at spread clock phases
+  task automatic line_reset_sweep();
+    localparam int DELAYS = 11;
+    localparam int PHASES = 6;
+    int kept [DELAYS];
+    int trial = 0;
+    real target;
+    real fraction;
+    real phase;
+    logic [31:0] soon;
+    logic [31:0] later;
+    logic [31:0] expected;
+
+    wait_status(2, 1'b0, "frame active before the reset sweep");
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending before the reset sweep");
+    write_word(ADDR_STATUS, 32'h0000_1F00);
+    expect_errors(5'b0, "sticky errors before the reset sweep");
+
+    for (int delay = 0; delay < DELAYS; delay++) begin
+      kept[delay] = 0;
+      for (int step = 0; step < PHASES; step++) begin
+        // Spread the toggle edges over the fabric period and move the fall within its cycle
+        target = HCLK_PERIOD * (real'(step) + 0.5) / real'(PHASES);
+        fraction = 0.35 + 0.1 * real'(trial % 4);
+        line_before_reset(delay, target, fraction, $sformatf("reset sweep %0d", trial), phase, soon, later);
+        $display("reset sweep %0d: fall %0d cycles after the pixel, %0.2f into its cycle, toggle edge %0.2f ns before a fabric edge, STATUS %h then %h",
+                 trial, delay, fraction, phase, soon, later);
+        if (soon[ERR_SHORT_LINE] === 1'b1) kept[delay]++;
+
+        // Expect the line's error alone
+        // A pixel that the reset cuts off in the cycle that holds it may lose its error.
+        expected = status_expected(3'b000, 5'b00001);
+        if (delay == 0 && soon[ERR_SHORT_LINE] !== 1'b1) expected = status_expected(3'b000, 5'b0);
+        if (soon !== expected || later !== expected) begin
+          fail($sformatf("reset sweep %0d: rst_n fell %0d cycles after a line of one pixel, toggle edge %0.2f ns before a fabric edge, STATUS reads %h then %h, expected %h",
+                         trial, delay, phase, soon, later, expected));
+        end
+
+        // Clear the errors for the next trial
+        write_word(ADDR_STATUS, 32'h0000_1F00);
+        expect_errors(5'b0, $sformatf("reset sweep %0d, cleared", trial));
+        trial++;
+      end
+    end
+    for (int delay = 0; delay < DELAYS; delay++) begin
+      $display("reset sweep: fall %0d cycles after the pixel, SHORT_LINE kept in %0d of %0d trials", delay, kept[delay], PHASES);
+    end
   endtask
 
   task automatic test_core_reset();
@@ -1666,6 +1772,9 @@ module nr_demosaic_tb;
     wait_checked(f);
     expect_read(ADDR_UPDATE, 32'h0, '1, "pending after a core reset with default staging");
     check_defaults("staging after a core reset");
+
+    // Errors just before a core reset are kept
+    line_reset_sweep();
 
     // Errors in the first cycles after a core reset are recorded
     core_reset_hold(10);
@@ -2287,7 +2396,7 @@ module nr_demosaic_tb;
     expect_errors(5'b01000, "ERROR after a core reset");
     write_then_read_status(32'h0000_0800, 5'b0, "LONG_FRAME cleared after a core reset");
 
-    // A core reset that returns a toggle to 0 sets nothing
+    // A core reset with a toggle set sets nothing
     // Stray pixels count only once a frame has started after the reset.
     f = prepare_frame(0, 1'b1);
     submit_frame(f);
@@ -2297,11 +2406,11 @@ module nr_demosaic_tb;
     core_reset_hold(10);
     $display("core reset with a toggle set at cycle %0d", cycle);
     wait_status(1, 1'b1, "core in reset");
-    expect_errors(5'b0, "ERROR during a core reset that returns a toggle to 0");
-    core_release_read(5'b0, "ERROR in the first cycle after a core reset that returns a toggle to 0");
+    expect_errors(5'b0, "ERROR during a core reset with a toggle set");
+    core_release_read(5'b0, "ERROR in the first cycle after a core reset with a toggle set");
     wait_status(1, 1'b0, "core out of reset");
     repeat (10) @(posedge hclk);
-    expect_errors(5'b0, "ERROR after a core reset that returns a toggle to 0");
+    expect_errors(5'b0, "ERROR after a core reset with a toggle set");
 
     // A fabric reset clears the errors
     f = prepare_frame(0, 1'b1);
