@@ -227,6 +227,9 @@ written, its plan was reviewed against the requirements and the
 specification alone. The review checked the mapped logic in all 128 input
 cases of its six cells and found no wrong cone. It found the eight cases
 below. The last column names the run, check or record that covers each fix.
+The targets and files that it names are those of version 1.3 (commit
+4ec2aa6). From version 1.4 on, STATUS bit 3 is part of the RTL and the
+testbench, and the change's own targets are gone.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +318,107 @@ below. The last column names the run, check or record that covers each fix.
        and the four-state reset simulation on the change.
      - Sign-off ``goals``; ``make check-status-error``,
        ``status-error-xcheck`` and the scan shift on the change's netlist
+
+Review of the error toggles and the reset spacing
+-------------------------------------------------
+
+Version 1.4 keeps the error toggles through a core reset alone and measures
+the spacing of the two resets on the layout. The changed plan was reviewed
+against the requirements, the specification, the interface and the
+integration notes' Resets section alone, with the cases worked cycle by
+cycle at the rated clocks. The hold of four ``clk`` cycles against two
+``hclk`` periods, the 139 ns bound on pending, a core reset alone, a fabric
+reset alone with an update in flight, both resets in either order,
+power-up and scan shift were worked without a fault. The review found the
+nine cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - In test mode a fabric reset alone sets CORE_RESET's synchronizer to
+       1, so the reference is held at 0 while a toggle holds 1, and a
+       sticky bit rises once CORE_RESET falls.
+     - high
+     - No change to the design: in the four ``hclk`` cycles after
+       ``hresetn`` release the reference follows the toggles ahead of the
+       test-mode hold, and CORE_RESET falls within two of them. The
+       specification now states the fill in the crossings table and in the
+       test-mode paragraph.
+     - RTL reading only; no run drives a fabric reset in test mode
+       (listed in the README)
+   * - 26
+     - ``rst_n`` asserted a little before a ``clk`` edge at which a copy of
+       the settings is due reaches some of the copy's clock gates and not
+       others, and the active settings come out mixed.
+     - high
+     - None in this version. The copy, the acknowledge and now the error
+       toggles lie outside the core reset, and its asynchronous assertion
+       can race with their enables. For a toggle the result stays within
+       "may go unrecorded". The hazard predates this change.
+     - Not covered: no timing simulation of the reset's assertion (listed
+       in the README)
+   * - 27
+     - The reference rule after a fabric reset is given only for test mode,
+       and the settings reset can clear a toggle near the first ``hclk``
+       edge after release, which a one-stage fill would read as an event.
+     - medium
+     - The crossings table gives the four-cycle fill. With a falling
+       ``rst_n`` at least 5 ns ahead of that edge, the toggles clear some
+       3.5 ns before the synchronizer samples at the slow corner, by
+       estimate from run 26's delays.
+     - ``fabric_reset`` and ``power_up``; the clear's arrival is not
+       measured by ``make reset-spacing`` (listed in the README)
+   * - 28
+     - ``rst_n`` falling after ``hresetn`` rises but before the flag rises
+       resets the settings, though at the pins only ``rst_n`` is low.
+     - medium
+     - The interface's Resets table counts ``hresetn`` as low until the
+       first ``hclk`` edge after its release and refers to the integration
+       notes' spacings.
+     - ``make reset-spacing``; ``power_up`` releases the resets in either
+       order
+   * - 29
+     - A second event merged into the first one's hold loses to a clear
+       that comes after the first event has set the bit.
+     - medium
+     - The interface states that a merged event sets nothing of its own
+       and that such a clear also clears it. The behaviour is unchanged.
+     - Documents only
+   * - 30
+     - The clock reaches the toggles up to 3.5 ns after the pin, and the
+       core reset can reach the input register sooner, so an error taken
+       at the edge before the last one can be lost when ``rst_n`` falls
+       just after the last edge.
+     - medium
+     - The interface's Resets table names that edge and bounds the window
+       by the 3.5 ns insertion limit.
+     - ``core_reset`` sweeps the fall of ``rst_n`` in RTL simulation, which
+       has no clock insertion; the race itself is not simulated
+   * - 31
+     - The port's 10-cycle minimum for ``rst_n`` disagrees with the
+       testbench's one-cycle resets.
+     - medium
+     - No change to the rule, which the integrator keeps. The testbench
+       shows that shorter resets work as well, and the run table now says
+       that its one-cycle resets are shorter than the port's minimum.
+     - ``core_reset``
+   * - 32
+     - The integration notes' reset spacing names the ``hclk`` tree for
+       both spacings and gives only the slow corner.
+     - low
+     - A table gives each spacing with its two paths and the need at both
+       corners.
+     - ``make reset-spacing``
+   * - 33
+     - "At the fourth ``hclk`` edge" holds only when no synchronizer
+       resolves late.
+     - low
+     - The interface adds one edge for a late-resolving synchronizer.
+     - Documents only

@@ -127,12 +127,33 @@ release sets. Keep a rising ``rst_n`` at least 4 ns from a falling
 rising edge after a rising ``hresetn``, in either order. Closer edges can
 reach the settings reset synchronizer in the other order, or as a pulse
 shorter than the minimum reset pulse of its flops, and the active settings can
-then be reset, wholly or in part, on what was meant as one reset alone. Each
-figure covers the largest difference in delay from the two pins to the
-synchronizer, the ``hclk`` tree and the flag's clock-to-output included, plus
-that pulse width, with 1.5 ns or more to spare at the slow corner of run 26,
-and ``make reset-spacing`` measures both on every layout at both corners and
-fails when a layout needs more. Software can program the block as soon as
+then be reset, wholly or in part, on what was meant as one reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - Spacing
+     - Paths compared at the synchronizer
+     - Needed, slow corner (run 26)
+     - Needed, fast corner (run 26)
+   * - rising ``rst_n`` against falling ``hresetn``, 4 ns
+     - ``rst_n`` pin, against the ``hresetn`` pin through the flag's clear
+     - 2.471 ns
+     - 0.861 ns
+   * - falling ``rst_n`` against the first ``hclk`` edge after ``hresetn``
+       rises, 5 ns
+     - ``rst_n`` pin, against the ``hclk`` pin through its tree and the
+       flag's clock-to-output
+     - 3.178 ns
+     - 1.136 ns
+
+Each figure is the largest difference between the two paths plus the minimum
+reset pulse width of the synchronizer flops. ``make reset-spacing`` measures
+both on every layout at both corners and fails when a layout needs more than
+4 and 5 ns. The figures count from the pins, with the drivers that the port
+budgets assume, so skew in the chip's own reset and clock wiring up to the
+pins comes on top. Software can program the block as soon as
 ``hresetn`` is released, before the sensor sends its first frame.
 
 In test mode (``test_mode`` high) the reset synchronizers pass ``rst_n``

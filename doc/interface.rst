@@ -430,7 +430,8 @@ follows the core.
 CORE_RESET and FRAME_ACTIVE reach STATUS at the second ``hclk`` edge after
 they change in the core, and an error sets its sticky bit at the fourth
 ``hclk`` edge after ``clk`` edge k + 1, where k is the edge that takes its
-pixel into the input register.
+pixel into the input register. A synchronizer that resolves late adds one
+``hclk`` edge to either figure.
 
 Settings update
 ~~~~~~~~~~~~~~~
@@ -453,8 +454,9 @@ STATUS and errors
 
 A sticky error bit is set when the core reports the event and stays set until
 you write 1 to it. The core holds each event's toggle for four ``clk`` cycles,
-and further events of the same kind inside that time are merged into it,
-which loses nothing because they set the same bit.
+and further events of the same kind inside that time are merged into it. A
+merged event sets nothing of its own, so a clear that comes after the first
+event has set the bit also clears the merged ones.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +529,9 @@ Resets
        CORE_RESET. The active settings, pending and the sticky bits do not
        change, and staging writes and UPDATE are answered as usual. An
        error whose pixel is taken at the last ``clk`` edge before ``rst_n``
-       falls may go unrecorded, and every earlier one is kept.
+       falls may go unrecorded, and so may one taken at the edge before it
+       when ``rst_n`` falls less than 3.5 ns (the clock insertion limit)
+       after the last edge. Every earlier one is kept.
    * - ``rst_n`` released
      - The synchronizer releases the core at the second ``clk`` edge after
        ``rst_n`` rises. A pixel on the port in the cycle after that edge is
@@ -545,9 +549,13 @@ Resets
        edge. A transfer whose address phase is at that edge is taken
        normally. A read returns the reset value, and a write lands.
    * - Both resets low at the same time
-     - The active settings return to their reset values, and the staging
-       registers load theirs at the first ``hclk`` edge after the
-       ``hresetn`` release. Both resets must overlap at power-up.
+     - The active settings, the acknowledge and the error toggles return to
+       their reset values, and the staging registers load theirs at the
+       first ``hclk`` edge after the ``hresetn`` release. Both resets must
+       overlap at power-up. For this purpose ``hresetn`` counts as low until
+       the first ``hclk`` edge after its release, and "nr_demosaic
+       integration notes", section Resets, gives the spacing that keeps
+       edges of the two resets apart.
    * - ``test_mode`` high
      - ``rst_n`` acts directly on every core flop, the error toggles
        included, without synchronizer delay, and ``hresetn`` reaches only
@@ -623,9 +631,9 @@ fixed as follows.
    * - Pixel with both SOF and EOL
      - A frame starts with a line of one pixel, which sets SHORT_LINE.
    * - Error event shortly before or after a core reset
-     - Recorded, except at the last ``clk`` edge before ``rst_n`` falls (see
-       `Resets`_). A core reset alone leaves the error toggles as they are,
-       so the reset itself sets no sticky bit.
+     - Recorded, except close to the fall of ``rst_n`` (see `Resets`_). A
+       core reset alone leaves the error toggles as they are, so the reset
+       itself sets no sticky bit.
    * - Error event near a fabric reset
      - Error events while ``hresetn`` is low are not recorded, those in the
        first ``hclk`` cycle after its release may not be, and every later one

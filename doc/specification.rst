@@ -649,7 +649,8 @@ With ``test_mode`` high, the core and settings reset synchronizers pass
 so the tester controls every reset in the ``clk`` domain with ``rst_n``.
 The error toggles then return to 0 with ``rst_n``, and the fabric side holds
 its error reference at 0 and ignores the toggles while STATUS shows the core
-in reset, so the reset sets no sticky bit.
+in reset, except in the four ``hclk`` cycles after a fabric reset, when the
+reference follows them. Neither reset then sets a sticky bit.
 
 Clock domains and crossings
 ---------------------------
@@ -681,7 +682,9 @@ uses one of three schemes.
      - two-flop synchronizer per bit. The core toggles the bit on each
        event, and the fabric side sets the sticky bit when the synchronized
        toggle differs from its reference. The toggles take the settings
-       reset and keep their value through a core reset alone
+       reset and keep their value through a core reset alone. For four
+       ``hclk`` cycles after ``hresetn`` is released the reference follows
+       the synchronized toggles and no bit is set
    * - staging registers
      - ``hclk`` to ``clk``
      - qualified data, read only under the synchronized request, when they
@@ -697,8 +700,9 @@ uses one of three schemes.
 The sticky error bits are held on ``hclk``. The core holds each new toggle
 level for four ``clk`` cycles (51 ns), longer than two ``hclk`` periods, so
 away from a reset no event is lost whatever the phase of the clocks. Further
-events of the same kind inside those four cycles are merged, which loses
-nothing because they set the same sticky bit. A write of one to a sticky bit
+events of the same kind inside those four cycles are merged and set nothing
+of their own (see "nr_demosaic ports and registers", section STATUS and
+errors). A write of one to a sticky bit
 clears it unless a new event of that kind is taken in the same ``hclk`` cycle,
 in which case the bit stays set.
 
@@ -1423,7 +1427,8 @@ timing against the input's plus LAT. You select a run with ``+test=NAME``.
        not a multiple of three, a flat and an extreme image, and the
        zero-weight path
    * - gaps
-     - random gaps inside lines, with the output gaps following the input's
+     - random gaps inside lines, with the output gaps following the input's,
+       on two seeds in one run (``+seed=1 +reseed=7``)
    * - errors
      - each error in turn (including a pixel inside H_MIN and a start of
        frame one cycle before V_MIN), its sticky bit, W1C clearing and a
@@ -1435,9 +1440,11 @@ timing against the input's plus LAT. You select a run with ``+test=NAME``.
        an update meeting a start of frame, and ERROR on writes while pending
    * - core_reset
      - ``rst_n`` alone in mid-frame, in mid-handshake and with settings half
-       staged, one-cycle resets with a start of frame in the first accepted
-       cycle, and every following frame checked against the committed
-       settings
+       staged, one-cycle resets (shorter than the port's minimum) with a
+       start of frame in the first accepted cycle, every following frame
+       checked against the committed settings, and ``rst_n`` falling 0 to 10
+       ``clk`` cycles after a one-pixel line at six ``hclk`` phases, with
+       SHORT_LINE and ERROR recorded from one cycle on
    * - power_up
      - both resets released in either order, software programming the block
        before the first frame, staging writes during a core reset, and the
@@ -1449,26 +1456,15 @@ timing against the input's plus LAT. You select a run with ``+test=NAME``.
    * - ahb
      - every register, reset values, sizes, misaligned and unmapped
        addresses, the two-cycle ERROR and back-to-back transfers
-
-Version 1.3 adds STATUS bit 3 (ERROR) as a patch of the RTL and of this
-testbench, kept apart from version 1.2's files and applied to a copy in the
-build folder. Its testbench adds the run below, and every STATUS read of
-every run checks that bit 3 equals the OR of bits 12:8. The sign-off takes at
-most twelve runs, so the patched list runs the two ``gaps`` seeds in one run
-(``+seed=1 +reseed=7``), which plays the five frames again on the second seed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Run
-     - What it checks
    * - status_error
      - ERROR at reset and after each error alone, one of two errors cleared,
        the last cleared with a read in the next transfer, writes to bit 3
        alone and with other bits, reads in the first transfer after a core
        and a fabric reset, and five clears timed against an error event from
        one ``hclk`` edge before to one after
+
+Every STATUS read of every run checks that bit 3 (ERROR) equals the OR of
+bits 12:8.
 
 Figures
 ~~~~~~~
