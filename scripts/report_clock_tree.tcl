@@ -120,6 +120,25 @@ foreach {name value limit} [list insertion $latest $insertion_limit skew $skew $
     }
     puts [format "report_clock_tree: %s %s %.3f ns (limit %.1f ns)" $verdict $name $value $limit]
 }
+# Report the hclk sinks
+# The specification sets no limit on hclk, so its figures are printed for the integration notes alone.
+set hclk_latest -1e9
+set hclk_earliest 1e9
+set hclk_pins [all_registers -clock [get_clocks hclk] -clock_pins]
+if {[llength $hclk_pins] == 0} {
+    cannot_run "hclk reaches no register"
+}
+foreach pin $hclk_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} {
+        cannot_run "no clock arrival at [get_full_name $pin]"
+    }
+    set hclk_latest [expr {max($hclk_latest, $arrival)}]
+    set hclk_earliest [expr {min($hclk_earliest, $arrival)}]
+}
+puts [format "report_clock_tree: hclk, %d sinks, latest %.3f ns, earliest %.3f ns, spread %.3f ns (no limit)" \
+    [llength $hclk_pins] $hclk_latest $hclk_earliest [expr {$hclk_latest - $hclk_earliest}]]
+
 if {$failures} {
     puts "report_clock_tree: FAIL"
     exit 1
