@@ -23,12 +23,12 @@ edge of its own, and every pin sits on the block's boundary.
    * - Edge
      - Pins
      - Layer
-     - Position in run 12 (um)
+     - Position in run 26 (um)
      - Neighbour
    * - West
      - ``pix_in_*`` (13)
      - met3
-     - y 797.15 to 813.77
+     - y 926.35 to 942.97
      - defect-correction block, adjacent
    * - East
      - ``rgb_out_*`` (33)
@@ -53,7 +53,7 @@ edge of its own, and every pin sits on the block's boundary.
 
 The pixel and RGB pins lie within the height of the band, so the two pixel
 interfaces face each other across the block. The positions are those of the
-abstract built in run 12, and ``views/nr_demosaic.lef`` always holds the
+abstract built in run 26, and ``views/nr_demosaic.lef`` always holds the
 current ones.
 
 Clocks
@@ -69,12 +69,10 @@ crossing path to one core period and check no hold between the clocks, so the
 chip needs no timing relation between them.
 
 The specification limits ``clk`` insertion delay to 3.5 ns and skew to 0.6 ns
-at the slow corner, macro clock pins included. The figures below are those of
-run 12, the release layout, on its extracted parasitics with the 5% late
-derate. The ``clk`` skew misses its limit by 0.021 ns, and the ``hclk``
-registers spread over 2.6 ns because the tree builder does not balance the
-gated ``hclk`` branches against the ungated registers. Both are open items of
-the release.
+at the slow corner, macro clock pins included, and sets no limit on ``hclk``.
+The figures below are those of the released layout, version 1.4 (run 26, and
+run 27 on the same layout), from ``make clock-report`` on its extracted
+parasitics with the 5% late derate. Both ``clk`` figures meet their limits.
 
 .. list-table::
    :header-rows: 1
@@ -86,16 +84,16 @@ the release.
      - ``hclk``
    * - Insertion delay, latest sink
      - 3.5 ns (``clk``)
-     - 3.473 ns
-     - 3.991 ns
+     - 3.143 ns
+     - 4.095 ns
    * - Earliest sink
      - -
-     - 2.852 ns
-     - 1.362 ns
+     - 2.613 ns
+     - 3.769 ns
    * - Skew, macros included
      - 0.6 ns (``clk``)
-     - 0.621 ns
-     - 2.629 ns
+     - 0.530 ns
+     - 0.327 ns
 
 The port budgets are given from the mean clock arrival at the port registers.
 The timing models carry the insertion delay of both clocks
@@ -216,22 +214,24 @@ corner with a zero minimum input delay.
 
 The timing models give each port's own capacitance, which counts the wire
 from the pin to its boundary buffer, and its slew limit, derived from the
-block's 0.75 ns limit at that buffer. On the trial layout of run 15's record the capacitance reached 86 fF
-and the limit fell to 0.69 ns, both on the AHB address and write data inputs.
+block's 0.75 ns limit at that buffer. In run 26 the capacitance reached 120 fF
+(``test_mode``) and the limit fell to 0.70 ns (``hwdata[14]``).
 
 Power
 -----
 
 The supply pins ``vccd1`` and ``vssd1`` are met5 straps that run across the
 whole block from the west edge to the east edge. The abstract gives each strap
-in full as a pin shape, so you can connect at either end. Connect both ends,
-because the IR analysis feeds the grid at the west and east pins.
+in full as a pin shape, but met5 is the top layer, so the chip reaches a strap
+only at its end squares on the west and east edges (x 0 to 1.6 um and
+2,505.86 to 2,507.46 um). Connect both ends of every strap, because the IR
+analysis feeds each rail at those 18 end squares and nowhere else.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Straps (y in um, run 12)
+   * - Straps (y in um, run 26)
      - ``vccd1``
      - ``vssd1``
    * - South macro row rings, 1.6 um
@@ -252,9 +252,11 @@ The block holds its static IR drop within 3% of the supply on each rail,
 54 mV at 1.80 V, measured from its own pins with 3 mW in each macro. This is
 the block's share of the chip's budget. The drops of the levels add, so the
 chip grid up to the block's pins must stay within the chip's total limit less
-the block's 3%. Run 10 measured 0.050% at 97.5 mW on the workload activity,
-30 mW of which is the assumed macro power. Both figures are estimates, because
-the SRAM's power is assumed and not taken from a model.
+the block's 3%. Run 26 measured 1.03% (18.5 mV) at 94.3 mW on the workload
+activity, 30 mW of which is the assumed macro power, with each rail fed only
+at its strap ends. The drop is largest in the middle of the band, far from
+both edges. Both figures are estimates, because the SRAM's power is assumed
+and not taken from a model.
 
 Reserved met4 tracks
 --------------------
@@ -276,7 +278,7 @@ met4, so the abstract closes it there.
    :header-rows: 1
    :widths: 60 40
 
-   * - Reserved tracks in the abstract of run 12
+   * - Reserved tracks in the abstract of run 26
      - Length
    * - Open, outside the macros
      - 286.509 mm, all of the length outside the macros
@@ -303,7 +305,7 @@ views give each chain with its clock, length and flops in shift order
 
    * - Chains
      - Clock
-     - Flops each (run 12)
+     - Flops each (run 26)
      - Notes
    * - 0 to 6
      - ``clk``
@@ -391,27 +393,19 @@ input tied, unless you give it the fix's table (``--used``). It then marks
 each used spare with its new nets, accepts exactly those connections, and
 still holds every unused spare tied and open.
 
-Version 1.3 and STATUS.ERROR
-----------------------------
+Version 1.4
+-----------
 
-Version 1.3 differs from version 1.2 only in STATUS bit 3 (ERROR), built in
-metal on eleven spares of groups g05, g14, g30, g31 and g32. The cells,
-their places, the pins, the outline, the clock tree and every shape on via3,
-met4, via4 and met5 are those of version 1.2, and only the mcon to via2
-masks change. The table ``eco/status_error/spare_map.csv`` lists the spares
-used and their nets, and ``views/status_error/`` holds the abstract and the
-timing models of version 1.3. The abstract is the same as version 1.2's
-but for its title line. In the timing models the clock-to-output arcs of
-``hrdata[3]`` change with the new logic, and those of ``hrdata[9]``,
-``hrdata[8]`` and ``hrdata[12]`` grow by up to 0.58, 0.18 and 0.17 ns at
-the slow corner, because the sticky nets that feed them were routed again
-to reach the spares. Every other figure moves by 0.04 ns or less.
-
-No register holds a version number. Software can tell the two versions
-apart only while a sticky error bit is set: STATUS bit 3 then reads 1 on
-version 1.3 and 0 on version 1.2. While no sticky bit is set, both versions
-return the same word ("nr_demosaic ports and registers", section STATUS and
-errors).
+Version 1.4 is a new layout: its cells, their places and the wiring all differ
+from version 1.3. STATUS bit 3 (ERROR), which version 1.3 added on spare
+cells, is now part of the RTL, and every spare is unused again. The error toggles keep their value
+through a core reset alone, so an error that comes just before ``rst_n``
+falls is recorded ("nr_demosaic ports and registers", section Resets). The
+outline, the supply straps, the reserved tracks and the scan chains' lengths
+are those of version 1.3. The ``pix_in_*`` pins moved north by 129.2 um (see
+`Outline and pins`_), the order of the AHB pins within their group changed,
+and the timing models and the reset spacing are new. Rebuild the chip's
+routing to the abstract and time it with the new models.
 
 Hand-off views
 --------------
@@ -610,17 +604,16 @@ skips a stage whose inputs have not changed. The build output goes to
      - the floorplan and scan targets on the placed design
    * - ``make xcheck``
      - the four-state simulation after reset
-   * - ``make status-error``
-     - version 1.3: the STATUS.ERROR change on version 1.2's routed
-       database, in ``build/eco/status_error/``
-   * - ``make status-error-views``
-     - the hand-off views of version 1.3, with their checks
    * - ``make ci``
      - the continuous-integration sequence, through placement
    * - ``make rules-report``
      - the three manufacturability rules on the last routed DEF
    * - ``make clock-report``
-     - insertion delay and skew of ``clk`` at the slow corner
+     - insertion delay and skew of ``clk`` at the slow corner, and the
+       spread of the ``hclk`` sinks
+   * - ``make reset-spacing``
+     - the spacing that the two resets need where they meet, at both
+       corners, against the spacings under `Resets`_
    * - ``make scan-sim``
      - a shift through every scan chain of the stitched netlist
        (``SCAN_NETLIST`` names another netlist)
