@@ -763,6 +763,27 @@ without taps and fill.
      - 411,685 (sign-off cell area, both)
      - 023_status_error.rst
 
+   * - 26 version 1.4, new layout: make eco from an empty build folder, then signoff run --record on a clean clone with that build
+     - 40bd8f6 (layout inputs of d0f69ea)
+     - whole flow and sign-off: SIGNOFF PASS, 31 passed (faults 9 of 9); rule 1 with 538 trunk nets, IR drop 1.03% fed at the strap ends, reset spacing 2.471 and 3.178 ns needed
+     - +0.430 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 413,879 (sign-off cell area)
+     - 024_version_1_4.rst
+   * - 27 release of version 1.4: make signoff SIGNOFF_ARGS=--release, lock beside the clone, from an empty build folder
+     - 720f8b3
+     - whole flow and release sign-off: SIGNOFF PASS, 32 passed (lock, rebuilt, faults 11 of 11, record 18 of 18); every own check passed; the same eco.def as run 26
+     - +0.430 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 413,879 (sign-off cell area)
+     - 024_version_1_4.rst
+
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
 by ``make signoff``; run 9 rebuilt from run 8's power grid with the flow of its
@@ -796,8 +817,10 @@ commit 0766a40 (version 1.2), all drawn the same way.
 drawn the same way; at its 800 pixels it is identical to run 20's, since
 the change moves only small met1 to met3 shapes.
 ``status_error_nets_run23.png`` and ``status_error_nets_run24.png`` draw
-the new nets of runs 23 and 24 over the die, by ``scripts/eco_picture.py``;
-tries 23a to 23g and 24a to 24d are described in the record of those runs.
+the new nets of runs 23 and 24 over the die, by ``scripts/eco_picture.py``
+of commit 4ec2aa6; tries 23a to 23g and 24a to 24d are described in the
+record of those runs. ``layout_run26.png`` is version 1.4's GDS from run 26,
+drawn by ``flow/layout_picture.py``.
 ``spares_run20.png`` (the spare groups with their 150 um reach),
 ``placement.png`` (placement by unit) and ``clock_tree.png`` (the clk tree
 as built, from the ECO stage) come from run 20, drawn by
