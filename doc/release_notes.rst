@@ -1,8 +1,181 @@
 nr_demosaic release notes
 =========================
 
+Version 1.4
+-----------
+
+Version 1.4 is commit 720f8b3. It is a new layout, built from the RTL, that
+mends four faults of version 1.3 and keeps its function, STATUS bit 3
+(ERROR) included, which is now part of the RTL. Run 27 ran ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of that commit, with the locked
+limits beside it, an empty build folder and an empty HOME:
+
+- ``SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels``
+- ``make signoff: every check passed``
+
+The lock, rebuilt, faults (11 of 11) and record (18 of 18) checks judged.
+The run took 25 minutes and rebuilt run 26's layout to the same bytes
+(eco.def SHA-256
+``dfe04b45e0afd8414a574ff70e41cf2e8a640064a76709e5a649b50a83894246``). Its
+record is ``runs/024_version_1_4.rst``.
+
+What changes for software and integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An error whose pixel enters the input register one or more ``clk``
+  cycles before ``rst_n`` falls is now recorded. On version 1.3 an error one
+  to three cycles before the fall was lost. The limit is stated in
+  "nr_demosaic ports and registers", section Resets.
+- STATUS bit 3 and every other register bit behave as on version 1.3.
+- Keep a rising ``rst_n`` at least 4 ns from a falling ``hresetn``, and a
+  falling ``rst_n`` at least 5 ns from the first ``hclk`` rising edge after
+  a rising ``hresetn`` ("nr_demosaic integration notes", section Resets).
+  Version 1.3's documents gave 2 ns for both, which its own ``hclk`` tree
+  exceeded.
+- Every mask changes. The ``pix_in_*`` pins moved 129.2 um north (y 926.35
+  to 942.97 um), and the AHB pins changed order within their group. The
+  outline, the supply straps and the reserved met4 tracks are those of
+  version 1.3.
+- The static IR drop is now given with each rail fed only at the end squares
+  of its met5 straps, where the chip can reach them: 1.03%, against 0.029%
+  reported for version 1.3 with every strap fed along its whole length.
+- Rule 1 now covers the clock tap nets into the clock gates (538 trunk
+  nets, none off met3 and met4). On version 1.3 those nets were neither
+  held nor checked.
+- All 44 spare groups are unused.
+
+What you get
+~~~~~~~~~~~~
+
+``make views`` writes every view from the ECO stage's database; the
+checksums are those of run 26, which run 27 rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - View
+     - Where
+     - Check
+     - SHA-256 (run 26)
+   * - Abstract LEF
+     - ``views/nr_demosaic.lef`` (committed, equal to the built one)
+     - ``scripts/check_views.py``, ``scripts/check_reserved_tracks.py`` and ``rebuilt``
+     - ``a1f9376d068a25fc514486f811f70e5b8f53047e8ea7eb8479282f7468a4a560``
+   * - Timing model at ss_100C_1v60
+     - ``views/nr_demosaic_ss_100C_1v60.lib`` (committed)
+     - ``scripts/check_views.py`` and ``rebuilt``
+     - ``2c711182bb937afab0eb38d9f3f66682308805f02d49938f9e9ac94bf3e02c4d``
+   * - Timing model at ff_n40C_1v95
+     - ``views/nr_demosaic_ff_n40C_1v95.lib`` (committed)
+     - as above, written in a session of its own
+     - ``7590cb37414254e6e8f66f607229849ef9bf19028b8d5b04a5a6ec96abc4694d``
+   * - GDS, top cell ``nr_demosaic``, SRAM layout merged
+     - ``build/views/nr_demosaic.gds``
+     - ``scripts/check_views.py``; the sign-off's DRC and LVS ran on the stage's GDS of the same database
+     - ``ab0177601f34976f6a3c7cd94db07fae63c0292b3f8d9e154f2bd7377c109891``
+   * - Stage GDS that the sign-off read
+     - ``build/flow/nr_demosaic_eco.gds``
+     - sign-off drc and lvs
+     - ``5b42ae30cbd19b8ee1192f8a4cec3ec9be5392cc7eef72026e8d88d60886f0f2``
+   * - Scan-inserted netlist
+     - ``build/views/nr_demosaic.v``
+     - ``scripts/check_views.py``, ``make scan-sim``, sign-off equiv and rtl (on the same database)
+     - ``7ad6207315c7757ce22935609f4d4410f82be20ca1d9b163d6460916a70dae9c``
+   * - Scan chain listing
+     - ``build/views/nr_demosaic_scan_chains.json``
+     - ``scripts/check_views.py``
+     - ``9398ace0e445217e4dc55ccb9b500409fc9e25670f3ae38d60a4d01a62d05388``
+   * - Spare listing
+     - ``build/views/nr_demosaic_spares.csv``
+     - ``scripts/spare_listing.py check``
+     - ``eac03abf7c843d3013a24aed85fa38f4db23b46fbe2fe13cbaefa7b6a76697b6``
+   * - SPEF at the maximum RC corner
+     - ``build/views/nr_demosaic_rcmax.spef``
+     - ``scripts/check_views.py``
+     - ``45dbabbb309362e40613d9dd01910264f7522a288b779cf50c46d2bb17d1d7f5``
+   * - SPEF at the minimum RC corner
+     - ``build/views/nr_demosaic_rcmin.spef``
+     - ``scripts/check_views.py``
+     - ``3d33adc40148a1209d37ad350714e2c1d7bf86bcc479a0289b6dea8a475c7da3``
+   * - Constraints of the functional mode
+     - ``build/views/nr_demosaic_func.sdc``
+     - ``scripts/check_views.py``
+     - ``27431e7eb298f7fb84599d5040a57bdfe9c2af17d0641125c84695102d1d19b4``
+   * - Constraints of the shift mode
+     - ``build/views/nr_demosaic_shift.sdc``
+     - ``scripts/check_views.py``
+     - ``b836c412aa184f6e09813406aebbf7f6372781748359c4f93f02f5758490e16e``
+   * - Constraints of the timing models
+     - ``build/views/nr_demosaic_model.sdc``
+     - ``scripts/check_views.py``
+     - ``e293819fd448ec9c7389a5620cf6c3a7c3f66a0ecc4fe22606f7f6d2a1e43a15``
+
+Figures against version 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (run 25)
+     - 1.4 (run 26, rebuilt by run 27)
+   * - setup slack at ss_100C_1v60
+     - +0.484 ns
+     - +0.430 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.078 ns
+     - +0.055 ns
+   * - ``clk`` insertion and skew (``make clock-report``)
+     - 3.122 and 0.455 ns
+     - 3.143 and 0.530 ns
+   * - clock latency and port-register skew (sign-off)
+     - 3.395 and 0.252 ns
+     - 3.834 and 0.216 ns
+   * - slew, capacitance and fanout (sign-off)
+     - 0 pins over; worst 0.604 ns at an SRAM address pin
+     - 0 pins over; worst 0.614 ns at an SRAM address pin
+   * - power and static IR drop (3 mW per SRAM)
+     - 93.7 mW, 0.029% fed over the whole straps
+     - 94.3 mW, 1.03% fed at the strap ends
+   * - rules 1 to 3, DRC, LVS, antenna
+     - 0 (459 trunk nets, tap nets left out), 0, 0; 0 markers; clean; clean
+     - 0 (538 trunk nets), 0, 0; 0 markers; clean; clean
+   * - reset spacing needed at the slow corner (``make reset-spacing``)
+     - not measured
+     - 2.471 and 3.178 ns, within 4 and 5 ns
+   * - cells, cell area, utilization
+     - 35,244 placed, 411,685 um2, 46.1% with the spares
+     - 35,541 placed, 413,879 um2, 46.0% with the spares
+   * - wire length and vias
+     - 2,364,955 um, 354,876 vias
+     - 2,408,941 um, 360,887 vias
+   * - spares
+     - 11 used in 5 groups
+     - all unused; every logic cell within 135.7 um of a spare
+   * - sustained rate, latency
+     - 78.003 Mpix/s, 25 cycles
+     - the same
+
+Weaknesses
+~~~~~~~~~~
+
+The README lists every open weakness. New with this version are the race
+between the core reset's assertion and the settings copy, which now also
+concerns the error toggles (review case 26), a fabric reset in test mode
+that no run drives (case 25), a hand mutant of the fabric side's test-mode
+mask that the bench cannot kill, and the settings reset's clear of the
+toggles, which ``make reset-spacing`` does not time (case 27). Version 1.3's
+weaknesses that came from building in metal on version 1.2 are gone with
+the new layout.
+
+
 Version 1.3
 -----------
+
+The files and make targets named in this section are those of commit
+4ec2aa6; from version 1.4 on, STATUS bit 3 is part of the RTL and the
+change's own flow is gone.
 
 Version 1.3 is commit 4ec2aa6. It adds STATUS bit 3 (ERROR) to version 1.2
 as a change in metal alone: the RTL change is a patch applied to a copy, and
