@@ -346,13 +346,17 @@ nine cases below.
        1, so the reference is held at 0 while a toggle holds 1, and a
        sticky bit rises once CORE_RESET falls.
      - high
-     - No change to the design: in the four ``hclk`` cycles after
-       ``hresetn`` release the reference follows the toggles ahead of the
-       test-mode hold, and CORE_RESET falls within two of them. The
-       specification now states the fill in the crossings table and in the
-       test-mode paragraph.
-     - RTL reading only; no run drives a fabric reset in test mode
-       (listed in the README)
+     - No change to the design: CORE_RESET falls at the second ``hclk``
+       edge after the release, and a held toggle reaches the comparison
+       only at the third, inside the four-cycle fill, which loads it as the
+       reference. The specification now states the fill in the crossings
+       table and in the test-mode paragraph.
+     - ``power_up`` leaves two toggles at 1 in test mode, pulses
+       ``hresetn`` alone, reads CORE_RESET at 1 in the first transfer only
+       and no sticky bit or ERROR then and 20 cycles later, and records a
+       new error. The check fails with a three-cycle fill, with CORE_RESET's
+       synchronizer reset to 0, or with the test-mode hold two cycles longer
+       and given priority over the fill.
    * - 26
      - ``rst_n`` asserted a little before a ``clk`` edge at which a copy of
        the settings is due reaches some of the copy's clock gates and not

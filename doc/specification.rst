@@ -1447,8 +1447,9 @@ timing against the input's plus LAT. You select a run with ``+test=NAME``.
        SHORT_LINE and ERROR recorded from one cycle on
    * - power_up
      - both resets released in either order, software programming the block
-       before the first frame, staging writes during a core reset, and the
-       reset values after both resets
+       before the first frame, staging writes during a core reset, the
+       reset values after both resets, and a fabric reset alone in test
+       mode with two error toggles at 1, which sets no sticky bit
    * - fabric_reset
      - ``hresetn`` alone while pending, a start of frame within two core
        cycles of it, unchanged active settings, and a write and a read in the

@@ -2077,6 +2077,40 @@ module nr_demosaic_tb;
     wait_checked(f);
     check_sticky(5'b00100, "SOF before the 960 lines of the reset HEIGHT after test mode");
     write_word(ADDR_STATUS, 32'h0000_1F00);
+
+    // Leave the LONG_FRAME toggle at 1 in test mode
+    // The test-mode core reset above returned the toggles to 0. SHORT_FRAME
+    // has toggled once since and no stray pixel has come, so one stray pixel
+    // leaves both toggles at 1.
+    test_mode = 1'b1;
+    stray_event("LONG_FRAME before a fabric reset in test mode");
+    write_then_read_status(32'h0000_0800, 5'b0, "LONG_FRAME cleared before a fabric reset in test mode");
+
+    // Fabric reset alone in test mode
+    @(negedge hclk);
+    hresetn = 1'b0;
+    $display("fabric reset alone in test mode at cycle %0d, SHORT_FRAME and LONG_FRAME toggles at 1", cycle);
+    fabric_reset_hold();
+    @(negedge hclk);
+    hresetn = 1'b1;
+
+    // Expect CORE_RESET for the first two cycles and no error raised again
+    // CORE_RESET's synchronizer restarts at 1 inside the fill, while the held toggles cross.
+    bus_run(OP_READ_NOW, ADDR_STATUS, SIZE_WORD, 32'd0, EXPECT_OKAY, 1'b1, status_expected(3'b010, 5'b0), '1,
+            "STATUS in the first cycle after a fabric reset in test mode");
+    for (int k = 0; k < 5; k++) begin
+      expect_read(ADDR_STATUS, status_expected(3'b000, 5'b0), '1, "STATUS soon after a fabric reset in test mode");
+    end
+    repeat (20) @(posedge hclk);
+    expect_read(ADDR_STATUS, status_expected(3'b000, 5'b0), '1, "STATUS 20 cycles after a fabric reset in test mode");
+    $display("no sticky bit after the fabric reset in test mode at cycle %0d", cycle);
+
+    // Record a new LONG_FRAME after the fill
+    // Its event returns the toggle to 0, so it is seen only if the reference took the 1.
+    stray_event("LONG_FRAME after a fabric reset in test mode");
+    expect_errors(5'b01000, "LONG_FRAME after a fabric reset in test mode");
+    write_then_read_status(32'h0000_0800, 5'b0, "LONG_FRAME cleared after a fabric reset in test mode");
+    test_mode = 1'b0;
   endtask
 
   task automatic test_ahb();
