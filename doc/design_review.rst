@@ -373,12 +373,12 @@ nine cases below.
        and the settings reset can clear a toggle near the first ``hclk``
        edge after release, which a one-stage fill would read as an event.
      - medium
-     - The crossings table gives the four-cycle fill. With a falling
-       ``rst_n`` at least 5 ns ahead of that edge, the toggles clear some
-       3.5 ns before the synchronizer samples at the slow corner, by
-       estimate from run 26's delays.
-     - ``fabric_reset`` and ``power_up``; the clear's arrival is not
-       measured by ``make reset-spacing`` (listed in the README)
+     - The crossings table gives the four-cycle fill.
+       ``make reset-spacing`` times the clear against the first
+       synchronizer stage at both corners, and on run 26's layout a
+       falling ``rst_n`` needs 3.658 ns ahead of that edge, within the
+       integration notes' 5 ns.
+     - ``fabric_reset``, ``power_up`` and ``make reset-spacing``
    * - 28
      - ``rst_n`` falling after ``hresetn`` rises but before the flag rises
        resets the settings, though at the pins only ``rst_n`` is low.

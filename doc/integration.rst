@@ -132,7 +132,7 @@ then be reset, wholly or in part, on what was meant as one reset alone.
    :widths: 34 34 16 16
 
    * - Spacing
-     - Paths compared at the synchronizer
+     - Paths compared at the synchronizers
      - Needed, slow corner (run 26)
      - Needed, fast corner (run 26)
    * - rising ``rst_n`` against falling ``hresetn``, 4 ns
@@ -145,11 +145,18 @@ then be reset, wholly or in part, on what was meant as one reset alone.
        flag's clock-to-output
      - 3.178 ns
      - 1.136 ns
+   * - the same spacing, where ``rst_n`` falls first and clears the error
+       toggles
+     - ``rst_n`` pin through the toggles' clear, against the ``hclk`` pin
+       through its tree to the first stage of their synchronizers
+     - 3.658 ns
+     - 1.117 ns
 
 Each figure is the largest difference between the two paths plus the minimum
-reset pulse width of the synchronizer flops. ``make reset-spacing`` measures
-both on every layout at both corners and fails when a layout needs more than
-4 and 5 ns. The figures count from the pins, with the drivers that the port
+reset pulse width of the synchronizer flops, or for the toggles' clear plus
+the setup time of the first stage. ``make reset-spacing`` measures all three
+on every layout at both corners and fails when a layout needs more than 4 and
+5 ns. The figures count from the pins, with the drivers that the port
 budgets assume, so skew in the chip's own reset and clock wiring up to the
 pins comes on top. Software can program the block as soon as
 ``hresetn`` is released, before the sensor sends its first frame.
@@ -612,8 +619,9 @@ skips a stage whose inputs have not changed. The build output goes to
      - insertion delay and skew of ``clk`` at the slow corner, and the
        spread of the ``hclk`` sinks
    * - ``make reset-spacing``
-     - the spacing that the two resets need where they meet, at both
-       corners, against the spacings under `Resets`_
+     - the spacing that the two resets need where they meet, and where the
+       settings reset clears the error toggles, at both corners, against
+       the spacings under `Resets`_
    * - ``make scan-sim``
      - a shift through every scan chain of the stitched netlist
        (``SCAN_NETLIST`` names another netlist)

@@ -143,7 +143,7 @@ Figures against version 1.3
      - 0 (538 trunk nets), 0, 0; 0 markers; clean; clean
    * - reset spacing needed at the slow corner (``make reset-spacing``)
      - not measured
-     - 2.471 and 3.178 ns, within 4 and 5 ns
+     - 2.471, 3.178 and 3.658 ns (toggles' clear), within 4 and 5 ns
    * - cells, cell area, utilization
      - 35,244 placed, 411,685 um2, 46.1% with the spares
      - 35,541 placed, 413,879 um2, 46.0% with the spares
@@ -162,10 +162,10 @@ Weaknesses
 
 The README lists every open weakness. New with this version are the race
 between the core reset's assertion and the settings copy, which now also
-concerns the error toggles (review case 26), a fabric reset in test mode
-that no run drives (case 25), a hand mutant of the fabric side's test-mode
-mask that the bench cannot kill, and the settings reset's clear of the
-toggles, which ``make reset-spacing`` does not time (case 27). Version 1.3's
+concerns the error toggles (review case 26), a hand mutant of the fabric
+side's test-mode mask that the bench cannot kill, and a test-mode ``rst_n``
+pulse far below the port's minimum, just after an ``hresetn`` release, that
+set two sticky bits in a scratch simulation. Version 1.3's
 weaknesses that came from building in metal on version 1.2 are gone with
 the new layout.
 

@@ -3,9 +3,11 @@
 # Spacing of rst_n and the fabric flag at one corner
 # The two meet at the reset pins of the settings reset synchronizer, where
 # two opposite edges in either order must stay apart by the pins' minimum
-# pulse width. The spacing that the layout needs at the ports is compared
-# with the integration notes' figures. Exit 0 when both are met, 1 when one
-# misses, 2 when the check cannot run.
+# pulse width. The error toggles take the same reset, and their clear must
+# reach the fabric side's synchronizers before it samples. The spacing that
+# the layout needs at the ports is compared with the integration notes'
+# figures. Exit 0 when all are met, 1 when one misses, 2 when the check
+# cannot run.
 proc cannot_run {message} {
     puts "report_reset_spacing: FAIL: cannot check: $message"
     exit 2
@@ -16,6 +18,21 @@ proc flow_env {name default} {
         return $::env($name)
     }
     return $default
+}
+
+# Earliest and latest arrival at a pin of one edge launched by one clock
+proc arrival_range {pin clock edge} {
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> launch \
+                rise_min rise_max fall_min fall_max] && $launch eq $clock} {
+            set range [list [set ${edge}_min] [set ${edge}_max]]
+            if {[string is double -strict [lindex $range 0]] && [string is double -strict [lindex $range 1]]} {
+                return $range
+            }
+        }
+    }
+    cannot_run "no $clock $edge arrival at [get_full_name $pin]"
 }
 
 set flow_build [flow_env FLOW_BUILD build/flow]
@@ -180,30 +197,90 @@ if {$margin <= 0} {
 }
 puts [format "report_reset_spacing: M (minimum reset pulse width) %.3f ns" $margin]
 
+# Find the error toggles and their first synchronizer stages
+# The toggles take the settings reset. When rst_n falls while the flag is
+# still low, a toggle at 1 must be cleared before the first stage samples at
+# the first hclk edge after hresetn rises, or the fabric side sees it fall
+# after its fill and raises a false error. The hold counts take the same
+# clear but never leave the clk domain, so only the toggles are timed.
+set toggles [get_pins -quiet {u_stream.err_toggle*/Q}]
+if {[llength $toggles] != 5} {
+    cannot_run "[llength $toggles] error toggle flops found, 5 expected"
+}
+foreach pin [get_pins -quiet {u_ahb.error_sync*.u_sync.stage1*/D}] {
+    if {[regexp {error_sync\[(\d+)\]} [get_full_name $pin] -> bit]} {
+        lappend first_stage($bit) $pin
+    }
+}
+
+# Time each toggle's clear against its first stage
+# d: a falling rst_n through the toggle's clear to the stage's D, l: a rising
+# hclk through the tree to the stage's clock pin. The setup is the stage's own
+# arc for a falling D at this corner and at the pins' slews.
+set needed(S3) 0
+foreach toggle $toggles {
+    if {![regexp {err_toggle\[(\d+)\]} [get_full_name $toggle] -> bit]} {
+        cannot_run "no bit index in [get_full_name $toggle]"
+    }
+    if {![info exists first_stage($bit)] || [llength $first_stage($bit)] != 1} {
+        cannot_run "no single first synchronizer stage for error toggle $bit"
+    }
+    set data $first_stage($bit)
+    if {[lsearch -exact [get_pins -of_objects [get_nets -of_objects $toggle]] $data] < 0} {
+        cannot_run "[get_full_name $data] is not on the net of [get_full_name $toggle]"
+    }
+    set clock [get_pins -quiet -of_objects [get_cells -of_objects $data] -filter "name == CLK"]
+    if {[llength $clock] != 1} {
+        cannot_run "no clock pin on the first synchronizer stage of error toggle $bit"
+    }
+    puts "report_reset_spacing: error toggle [get_full_name $toggle] into [get_full_name $data]"
+
+    set clear [arrival_range $data rst_n_event fall]
+    set latency [arrival_range $clock hclk rise]
+    set setups {}
+    foreach edge [get_timing_edges -from $clock -to $data] {
+        if {[string match {* setup} [get_property $edge full_name]]} {
+            lappend setups [get_property $edge delay_max_fall]
+        }
+    }
+    if {[llength $setups] == 0} {
+        cannot_run "no setup arc from [get_full_name $clock] to [get_full_name $data]"
+    }
+    set setup [tcl::mathfunc::max {*}$setups]
+
+    set spacing [expr {[lindex $clear 1] + $setup - [lindex $latency 0]}]
+    puts [format "report_reset_spacing: d%s %.3f to %.3f ns, l%s %.3f to %.3f ns, setup %.3f ns, needs %.3f ns" \
+        $bit {*}$clear $bit {*}$latency $setup $spacing]
+    set needed(S3) [expr {max($needed(S3), $spacing)}]
+}
+
 # Derive the spacings
 # Whichever edge comes first at the ports must still come first at the
 # meeting point, by the margin. For a rising rst_n that is b_max - a_rise_min
 # when hresetn falls first and a_rise_max - b_min when rst_n rises first.
-set needed(RST_N_RISE_SPACING_NS) [expr {$margin + max($delay(b,max) - $delay(a_rise,min), \
+# For the toggles a falling rst_n must come first, so S3 is the latest clear
+# plus the setup less the earliest clock, d_max + setup - l_min.
+set needed(S1) [expr {$margin + max($delay(b,max) - $delay(a_rise,min), \
     $delay(a_rise,max) - $delay(b,min))}]
-set needed(RST_N_FALL_SPACING_NS) [expr {$margin + max($delay(c,max) - $delay(a_fall,min), \
+set needed(S2) [expr {$margin + max($delay(c,max) - $delay(a_fall,min), \
     $delay(a_fall,max) - $delay(c,min))}]
 
 # Judge
 set labels {
-    RST_N_RISE_SPACING_NS {S1, rising rst_n against falling hresetn}
-    RST_N_FALL_SPACING_NS {S2, falling rst_n against the first hclk edge after hresetn rises}
+    S1 RST_N_RISE_SPACING_NS {S1, rising rst_n against falling hresetn}
+    S2 RST_N_FALL_SPACING_NS {S2, falling rst_n against the first hclk edge after hresetn rises}
+    S3 RST_N_FALL_SPACING_NS {S3, falling rst_n through the error toggles' clear against the first hclk edge after hresetn rises}
 }
 set failures 0
-foreach {name text} $labels {
-    if {$needed($name) <= $documented($name)} {
+foreach {key name text} $labels {
+    if {$needed($key) <= $documented($name)} {
         set verdict "ok  "
     } else {
         set verdict MISS
         incr failures
     }
     puts [format "report_reset_spacing: %s %s %s needs %.3f ns (documented %.1f ns)" \
-        $verdict $corner $text $needed($name) $documented($name)]
+        $verdict $corner $text $needed($key) $documented($name)]
 }
 if {$failures} {
     puts "report_reset_spacing: FAIL"

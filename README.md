@@ -44,7 +44,7 @@ and signed it off. Records of every run are in [runs/](runs/README.rst).
 | Slew, capacitance, fanout (sign-off) | Liberty and SDC | 0 pins over; worst slew 0.614 ns at an SRAM address pin | sign-off electrical | met |
 | Antenna (sign-off) | clean | clean | sign-off antenna | met |
 | Static IR drop, 3 mW per SRAM, fed at the 18 strap ends of each rail | <= 3% | 1.03% (18.5 mV) on vccd1, 1.00% on vssd1; power 94.3 mW | sign-off ir, power | met |
-| Reset spacing where rst_n and the fabric-reset flag meet | within the integration notes' 4 ns and 5 ns | 2.471 and 3.178 ns needed at ss_100C_1v60, 0.861 and 1.136 ns at ff_n40C_1v95 | `make reset-spacing` | met |
+| Reset spacing where rst_n meets the fabric-reset flag, and where it clears the error toggles ahead of their synchronizers | within the integration notes' 4 ns and 5 ns | 2.471, 3.178 and 3.658 ns needed at ss_100C_1v60, 0.861, 1.136 and 1.117 ns at ff_n40C_1v95 | `make reset-spacing` | met |
 | Rule 1, clock trunks on met3 and met4 | 0 | 0 (538 trunk nets, the tap nets into the clock gates included) | `make rules-report` | met |
 | Rule 2, pin-dense cells padded | 0 | 0 (13,031 padded cells) | `make rules-report` | met |
 | Rule 3, every fifth met4 track free | 0 | 0 | `make rules-report` | met |
@@ -105,17 +105,15 @@ them a failing check:
   1.4 and is not simulated. The error toggles now lie outside the core
   reset as well, and for them the race can only lose an error close to the
   fall of `rst_n`, as the interface states.
-- No testbench run drives a fabric reset in test mode (review case 25). The
-  RTL lets the four-cycle fill after `hresetn` take precedence over the
-  test-mode hold, so no sticky bit rises, but this was read, not simulated.
+- In test mode, an `rst_n` pulse much shorter than the port's 10-cycle
+  minimum that the fabric side sees at one `hclk` edge only, some 12 to
+  21 ns after an `hresetn` release, set SHORT_FRAME and LONG_FRAME in a
+  scratch simulation. No rule of the interface allows that pulse, and
+  pulses of 20 ns and more raised nothing.
 - A hand mutant that drops the fabric side's test-mode mask, keeping its
   reference held at 0, survives the bench. The mask matters only when the
   toggle's and CORE_RESET's synchronizers resolve one `hclk` edge apart,
   which RTL simulation does not produce.
-- `make reset-spacing` times the two resets up to the settings reset
-  synchronizer. It does not time that reset's clear of the error toggles
-  against the first `hclk` edge after `hresetn` rises (review case 27),
-  which by estimate from run 26's delays comes some 3.5 ns ahead of it.
 - The flow's antenna check is the router's, and it credits a diode that
   the sign-off's check does not credit: a diode that reaches a met4 leg
   only through another met4 leg. The layer range on the SRAM tie nets
@@ -202,7 +200,7 @@ repository root, and `build/` holds all results.
 | `make views` | GDS, abstract LEF, Liberty at both corners, scan-inserted netlist with its chain listing, spare listing, SPEF and SDC of each mode under `build/views/`, each checked |
 | `make update-views` | copies the abstract and both timing models into `views/` for a commit; the sign-off holds them equal to those `make views` builds |
 | `make clock-report`, `make rules-report` | clock insertion and skew (and the spread of the hclk sinks), and the three manufacturability rules, on the last routed database |
-| `make reset-spacing` | the spacing that rst_n needs from hresetn and hclk where the two resets meet, at both corners, against the integration notes' 4 and 5 ns |
+| `make reset-spacing` | the spacing that rst_n needs from hresetn and hclk where the two resets meet, and where the settings reset clears the error toggles ahead of their synchronizers, at both corners, against the integration notes' 4 and 5 ns |
 | `make band-routing` | the global router's use of met2, met3 and met4 in the band centre, per gcell edge, on the last routed database |
 | `make prerequisites` | checks that every prerequisite above is on the machine |
 | `make pictures` | placement by unit, the clock tree as built and the spare groups, under `build/pictures/` |
