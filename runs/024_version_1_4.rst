@@ -1,5 +1,5 @@
-Runs 26 and 27: version 1.4, a new layout
-=========================================
+Runs 26 to 28: version 1.4, a new layout
+========================================
 
 Four faults of version 1.3 each changed the RTL, the flow, the constraints or
 the sign-off configuration, so they were laid out together once:
@@ -139,12 +139,40 @@ are in ``runs/signoff.csv``.
      - 0.861
      - 1.136
 
+A falling ``rst_n`` that meets a low flag also clears the error toggles
+through the settings reset, and the clear must reach each toggle's first
+synchronizer stage before the first ``hclk`` edge after ``hresetn`` rises.
+The report times that too (7a17977), against the ``hclk`` tree to that stage
+and the stage's setup time, and judges it against the same 5 ns. Run 26's
+layout needs 3.658 ns at the slow corner (clear 5.795 to 6.433 ns, clock
+3.475 to 3.841 ns, setup 0.694 to 0.700 ns) and 1.117 ns at the fast one.
+With the documented figure lowered to 3.5 ns for one run by hand, it
+printed ``report_reset_spacing: MISS slow S3, falling rst_n through the
+error toggles' clear against the first hclk edge after hresetn rises needs
+3.658 ns (documented 3.5 ns)``.
+
 The planted fault adds 34.8 kOhm to the flag's clear net in a copy of the
 slow SPEF and the report prints ``report_reset_spacing: MISS slow S1, rising
 rst_n against falling hresetn needs 5.466 ns (documented 4.0 ns)``.
 
-Run 27: the release
--------------------
+Runs 27 and 28: the release
+---------------------------
+
+Run 27 was the first release run, on commit 720f8b3. After it, the
+``power_up`` run gained the test-mode fabric reset (review case 25) and the
+reset spacing report the toggles' clear (case 27), so run 28 repeated the
+release on commit 7a17977, which is version 1.4. Both rebuilt the same
+eco.def and ended alike. Run 28 took 23 minutes, and its own checks added
+the third spacing figure at both corners:
+
+::
+
+   SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels
+   report_reset_spacing: ok   slow S3, falling rst_n through the error toggles' clear against the first hclk edge after hresetn rises needs 3.658 ns (documented 5.0 ns)
+   report_reset_spacing: ok   fast S3, falling rst_n through the error toggles' clear against the first hclk edge after hresetn rises needs 1.117 ns (documented 5.0 ns)
+   make signoff: every check passed
+
+Run 27's log:
 
 ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 720f8b3,
 with the locked limits beside it, an empty build folder and an empty HOME.
@@ -225,17 +253,17 @@ What was not run or stays open
   settings copy (review case 26) predates this version and is not
   simulated. The toggles now sit outside the core reset too; for them the
   race can only lose an error close to the fall of ``rst_n``.
-- No run drives a fabric reset in test mode (review case 25). The RTL gives
-  the four-cycle fill priority over the test-mode hold, which is the reason
-  no sticky bit rises.
+- A fabric reset alone in test mode is now driven by ``power_up``
+  (1dbc76b, review case 25). In a scratch simulation, a test-mode ``rst_n``
+  pulse of 2 to 10 ns that the fabric side saw at one ``hclk`` edge only,
+  12 to 21 ns after an ``hresetn`` release, set SHORT_FRAME and LONG_FRAME.
+  The port's 10-cycle minimum forbids such a pulse, and pulses of 20 ns and
+  more raised nothing.
 - A hand mutant that drops the test-mode mask on the fabric side (keeping
   the reference held at 0) survives the bench. The mask matters only when
   the toggle's and CORE_RESET's synchronizers resolve one ``hclk`` edge
   apart, which RTL simulation does not produce. A hand mutant that drops
   the test-mode hold as well is caught by ``power_up``.
-- ``make reset-spacing`` does not time the settings reset's clear of the
-  toggles against the first ``hclk`` edge after release (review case 27);
-  by estimate from run 26's delays it lands some 3.5 ns ahead of it.
 - The ``pix_in_*`` pins moved 129.2 um north and the AHB pins' order
   changed, because the pin placer orders each group by the new netlist
   within its fixed region.
