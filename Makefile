@@ -70,7 +70,7 @@ define pnr_stage
 endef
 
 .PHONY: prerequisites tool-commands check-views band-routing kit synth floorplan pdn place cts route finish eco views update-views bench mutants early equiv \
-        check-floorplan xcheck scan-sim rules-report clock-report reset-spacing model-test ci signoff clean versions
+        check-floorplan xcheck crossing-bench scan-sim rules-report clock-report reset-spacing model-test ci signoff clean versions
 
 # Every prerequisite of the targets below, checked without installing anything
 prerequisites:
@@ -183,6 +183,12 @@ xcheck:
 	@test -f tb/reset_xcheck.sh || { echo "make: tb/reset_xcheck.sh does not exist yet" >&2; exit 1; }
 	SIM4="$(SIM4)" bash tb/reset_xcheck.sh
 
+# Error toggles against a core reset on the fabric side alone
+crossing-bench:
+	$(call need_command,$(SIM4))
+	@test -f tb/ahb_slave_crossing.sh || { echo "make: tb/ahb_slave_crossing.sh does not exist yet" >&2; exit 1; }
+	SIM4="$(SIM4)" bash tb/ahb_slave_crossing.sh
+
 # Shift a pattern through every scan chain of the stitched netlist
 SCAN_NETLIST ?= $(FLOW_BUILD)/place.v
 scan-sim: $(PLACE_ON)
@@ -234,6 +240,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) bench
 	$(MAKE) xcheck
+	$(MAKE) crossing-bench
 	$(MAKE) mutants
 	$(MAKE) synth
 	$(MAKE) place
@@ -256,7 +263,7 @@ signoff:
 	failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff || failed="$$failed signoff-run"; \
-	for target in model-test check-floorplan xcheck rules-report clock-report reset-spacing; do \
+	for target in model-test check-floorplan xcheck crossing-bench rules-report clock-report reset-spacing; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEWS_DIR)/$(TOP).v SCAN_STITCH_LOG=$(FLOW_BUILD)/place.log || failed="$$failed scan-sim"; \

@@ -163,7 +163,7 @@ Weaknesses
 The README lists every open weakness. New with this version are the race
 between the core reset's assertion and the settings copy, which now also
 concerns the error toggles (review case 26), a hand mutant of the fabric
-side's test-mode mask that the bench cannot kill, and a test-mode ``rst_n``
+side's test-mode hold that no bench can tell apart at the ports, and a test-mode ``rst_n``
 pulse far below the port's minimum, just after an ``hresetn`` release, that
 set two sticky bits in a scratch simulation. Version 1.3's
 weaknesses that came from building in metal on version 1.2 are gone with

@@ -1467,6 +1467,16 @@ timing against the input's plus LAT. You select a run with ``+test=NAME``.
 Every STATUS read of every run checks that bit 3 (ERROR) equals the OR of
 bits 12:8.
 
+A unit testbench of the AHB slave alone, ``tb/ahb_slave_crossing_tb.sv``,
+changes ``err_toggle`` and core in reset one ``hclk`` period apart, an order
+that the whole block never produces in RTL simulation. In test mode the
+toggles fall one period before core in reset rises, with it and one period
+after it, and no sticky bit or ERROR may be set during or after the core
+reset, while a later event is still recorded. In functional mode a toggle
+change during or just before a core reset must be recorded, and in either
+mode a fabric reset with toggles at 1 must set nothing.
+``make crossing-bench`` runs it in CI and in ``make signoff``.
+
 Figures
 ~~~~~~~
 
@@ -1481,9 +1491,10 @@ Beyond the testbench, the sign-off checks the RTL and netlists, equivalence,
 the clock-domain crossings, timing in both modes at the slow and fast corners,
 the layout, the power grid, IR drop, DRC and LVS. The project's own scripts
 add a scan shift simulation through every chain, a four-state simulation that
-shows no control output unknown after reset, the floorplan and scan targets
-on the placed design, the report of the three manufacturability rules, and
-the check of the spare cells on the routed layout.
+shows no control output unknown after reset, the unit testbench of the AHB
+slave, the floorplan and scan targets on the placed design, the report of the
+three manufacturability rules, the reset spacing at both corners, and the
+check of the spare cells on the routed layout.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -1508,11 +1519,13 @@ always runs every check.
    * - Fault
      - Check
      - What it proves
-   * - A met3 segment over 3 um of the first clock trunk by name is moved to
-       met2 in the routed DEF
+   * - A met3 segment over 3 um of the first clock trunk by name between
+       buffers, and one of the first tap net into a clock gate, are moved
+       to met2 in the routed DEF
      - Rule 1 of the rules report
      - The trunk trace passes through the clock gates, and a segment below
-       met3 longer than a pin landing is counted
+       met3 longer than a pin landing is counted on either kind of net
+       (two violations, where a trace that stops at the gates finds one)
    * - The nearest logic cell west of the first padded cell by name slides
        into its padding
      - Rule 2 of the rules report
@@ -1544,6 +1557,11 @@ always runs every check.
      - Clock report
      - The report reads the extracted parasitics and judges every sink of
        ``clk`` against the insertion and skew limits
+   * - A resistor on the net from ``hresetn`` to the fabric-reset flag's
+       clear delays it by about 3 ns in the slow-corner SPEF
+     - Reset spacing report
+     - The report reads the extracted parasitics, and a layout that needs
+       more than the integration notes' spacing fails
    * - The scan enable of the first scan flop of the hand-off netlist is
        moved to a tie-low net
      - Scan shift simulation

@@ -260,10 +260,18 @@ What was not run or stays open
   The port's 10-cycle minimum forbids such a pulse, and pulses of 20 ns and
   more raised nothing.
 - A hand mutant that drops the test-mode mask on the fabric side (keeping
-  the reference held at 0) survives the bench. The mask matters only when
-  the toggle's and CORE_RESET's synchronizers resolve one ``hclk`` edge
-  apart, which RTL simulation does not produce. A hand mutant that drops
-  the test-mode hold as well is caught by ``power_up``.
+  the reference held at 0) survived the system testbench, because the mask
+  matters only when the toggle and CORE_RESET cross one ``hclk`` edge
+  apart, which the whole block never produces in RTL simulation. The unit
+  testbench of the AHB slave (``make crossing-bench``, after run 28) drives
+  that order and fails the mutant with 26 failed checks, for example
+  ``CROSSING mismatch at 900.0 ns (case 1, bit 0, at 3.0 ns, core in
+  reset): STATUS 0000010a, sticky 00001 ERROR 1 CORE_RESET 1, expected
+  sticky 00000 CORE_RESET 1``. It also fails without the test-mode hold and
+  mask (30), with the toggles taken one stage early (22), with the mask in
+  functional mode too (16) and with a three-cycle fill (2). A mutant that
+  drops only the hold, keeping the mask, passes: in test mode the toggles
+  are 0 while the mask is up, so the two cannot be told apart at the ports.
 - The ``pix_in_*`` pins moved 129.2 um north and the AHB pins' order
   changed, because the pin placer orders each group by the new netlist
   within its fixed region.

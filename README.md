@@ -110,10 +110,12 @@ them a failing check:
   21 ns after an `hresetn` release, set SHORT_FRAME and LONG_FRAME in a
   scratch simulation. No rule of the interface allows that pulse, and
   pulses of 20 ns and more raised nothing.
-- A hand mutant that drops the fabric side's test-mode mask, keeping its
-  reference held at 0, survives the bench. The mask matters only when the
-  toggle's and CORE_RESET's synchronizers resolve one `hclk` edge apart,
-  which RTL simulation does not produce.
+- A hand mutant that drops the fabric side's test-mode hold of its
+  reference, keeping the mask, passes every bench. While the mask is up the
+  toggles are 0 in test mode, so the hold cannot be told apart at the
+  ports. The mask itself survived the system testbench and is now checked
+  by `make crossing-bench`, which crosses the toggles one `hclk` edge apart
+  from core in reset.
 - The flow's antenna check is the router's, and it credits a diode that
   the sign-off's check does not credit: a diode that reaches a met4 leg
   only through another met4 leg. The layer range on the SRAM tie nets
@@ -195,12 +197,13 @@ repository root, and `build/` holds all results.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | model self-tests, the testbench with coverage and mutants, synthesis, floorplan to placement, the early sign-off on the placed design, equivalence of the placed netlist with the RTL, the floorplan check and the scan shift simulation |
+| `make ci` | model self-tests, the testbench with coverage and mutants, the fabric-side crossing bench, synthesis, floorplan to placement, the early sign-off on the placed design, equivalence of the placed netlist with the RTL, the floorplan check and the scan shift simulation |
 | `make signoff` | the whole flow from a clean checkout to GDS and the hand-off views, the whole `signoff run`, and every check of the project's own; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | GDS, abstract LEF, Liberty at both corners, scan-inserted netlist with its chain listing, spare listing, SPEF and SDC of each mode under `build/views/`, each checked |
 | `make update-views` | copies the abstract and both timing models into `views/` for a commit; the sign-off holds them equal to those `make views` builds |
 | `make clock-report`, `make rules-report` | clock insertion and skew (and the spread of the hclk sinks), and the three manufacturability rules, on the last routed database |
 | `make reset-spacing` | the spacing that rst_n needs from hresetn and hclk where the two resets meet, and where the settings reset clears the error toggles ahead of their synchronizers, at both corners, against the integration notes' 4 and 5 ns |
+| `make crossing-bench` | the AHB slave alone in the simulator, with error toggles that cross one `hclk` edge ahead of or behind core in reset in both modes, and a fabric reset with toggles at 1 (log in `build/crossing/`) |
 | `make band-routing` | the global router's use of met2, met3 and met4 in the band centre, per gcell edge, on the last routed database |
 | `make prerequisites` | checks that every prerequisite above is on the machine |
 | `make pictures` | placement by unit, the clock tree as built and the spare groups, under `build/pictures/` |
