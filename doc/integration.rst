@@ -71,7 +71,7 @@ chip needs no timing relation between them.
 The specification limits ``clk`` insertion delay to 3.5 ns and skew to 0.6 ns
 at the slow corner, macro clock pins included, and sets no limit on ``hclk``.
 The figures below are those of the released layout, version 1.4 (run 26, and
-runs 27 and 28 on the same layout), from ``make clock-report`` on its extracted
+runs 27 to 29 on the same layout), from ``make clock-report`` on its extracted
 parasitics with the 5% late derate. Both ``clk`` figures meet their limits.
 
 .. list-table::

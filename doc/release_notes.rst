@@ -4,9 +4,9 @@ nr_demosaic release notes
 Version 1.4
 -----------
 
-Version 1.4 is commit 7a17977. It is a new layout, built from the RTL, that
+Version 1.4 is commit 5e4d0db. It is a new layout, built from the RTL, that
 mends four faults of version 1.3 and keeps its function, STATUS bit 3
-(ERROR) included, which is now part of the RTL. Run 28 ran ``make signoff
+(ERROR) included, which is now part of the RTL. Run 29 ran ``make signoff
 SIGNOFF_ARGS=--release`` in a clean clone of that commit, with the locked
 limits beside it, an empty build folder and an empty HOME:
 
@@ -14,7 +14,7 @@ limits beside it, an empty build folder and an empty HOME:
 - ``make signoff: every check passed``
 
 The lock, rebuilt, faults (11 of 11) and record (18 of 18) checks judged.
-The run took 23 minutes and rebuilt run 26's layout to the same bytes
+The run took 27 minutes and rebuilt run 26's layout to the same bytes
 (eco.def SHA-256
 ``dfe04b45e0afd8414a574ff70e41cf2e8a640064a76709e5a649b50a83894246``). Its
 record is ``runs/024_version_1_4.rst``.
@@ -48,7 +48,7 @@ What you get
 ~~~~~~~~~~~~
 
 ``make views`` writes every view from the ECO stage's database; the
-checksums are those of run 26, which runs 27 and 28 rebuilt.
+checksums are those of run 26, which runs 27 to 29 rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ Figures against version 1.3
 
    * - Figure
      - 1.3 (run 25)
-     - 1.4 (run 26, rebuilt by run 28)
+     - 1.4 (run 26, rebuilt by run 29)
    * - setup slack at ss_100C_1v60
      - +0.484 ns
      - +0.430 ns

@@ -1,4 +1,4 @@
-Runs 26 to 28: version 1.4, a new layout
+Runs 26 to 29: version 1.4, a new layout
 ========================================
 
 Four faults of version 1.3 each changed the RTL, the flow, the constraints or
@@ -155,15 +155,19 @@ The planted fault adds 34.8 kOhm to the flag's clear net in a copy of the
 slow SPEF and the report prints ``report_reset_spacing: MISS slow S1, rising
 rst_n against falling hresetn needs 5.466 ns (documented 4.0 ns)``.
 
-Runs 27 and 28: the release
----------------------------
+Runs 27 to 29: the release
+--------------------------
 
 Run 27 was the first release run, on commit 720f8b3. After it, the
 ``power_up`` run gained the test-mode fabric reset (review case 25) and the
-reset spacing report the toggles' clear (case 27), so run 28 repeated the
-release on commit 7a17977, which is version 1.4. Both rebuilt the same
-eco.def and ended alike. Run 28 took 23 minutes, and its own checks added
-the third spacing figure at both corners:
+reset spacing report the toggles' clear (case 27), and run 28 repeated the
+release on commit 7a17977. The AHB slave's crossing bench then joined the
+own checks of ``make signoff``, and run 29 repeated the release on commit
+5e4d0db, which is version 1.4. All three rebuilt the same eco.def and ended
+in ``SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels``
+and ``make signoff: every check passed``. Run 29 took 27 minutes and printed
+``CROSSING PASS: 186 STATUS reads checked`` among its own checks. Run 28's
+own checks added the third spacing figure at both corners:
 
 ::
 
@@ -263,7 +267,7 @@ What was not run or stays open
   the reference held at 0) survived the system testbench, because the mask
   matters only when the toggle and CORE_RESET cross one ``hclk`` edge
   apart, which the whole block never produces in RTL simulation. The unit
-  testbench of the AHB slave (``make crossing-bench``, after run 28) drives
+  testbench of the AHB slave (``make crossing-bench``, from run 29 on) drives
   that order and fails the mutant with 26 failed checks, for example
   ``CROSSING mismatch at 900.0 ns (case 1, bit 0, at 3.0 ns, core in
   reset): STATUS 0000010a, sticky 00001 ERROR 1 CORE_RESET 1, expected

@@ -783,9 +783,19 @@ without taps and fill.
      - 0 (router, sign-off DRC)
      - 413,879 (sign-off cell area)
      - 024_version_1_4.rst
-   * - 28 release of version 1.4, with the test-mode fabric reset check and the toggles' clear timed: make signoff SIGNOFF_ARGS=--release, lock beside the clone, from an empty build folder
+   * - 28 second release run of version 1.4, with the test-mode fabric reset check and the toggles' clear timed: make signoff SIGNOFF_ARGS=--release, lock beside the clone, from an empty build folder
      - 7a17977
-     - whole flow and release sign-off: SIGNOFF PASS, 32 passed (lock, rebuilt, faults 11 of 11, record 18 of 18); every own check passed, reset spacing 3.658 ns needed for the toggles' clear; the same eco.def as run 26
+     - whole flow and release sign-off: SIGNOFF PASS, 32 passed (lock, rebuilt, faults 11 of 11, record 18 of 18); every own check passed, reset spacing 3.658 ns needed for the toggles' clear; the same eco.def as run 26; superseded by run 29
+     - +0.430 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 413,879 (sign-off cell area)
+     - 024_version_1_4.rst
+   * - 29 release of version 1.4, with the AHB slave's crossing bench among the own checks: make signoff SIGNOFF_ARGS=--release, lock beside the clone, from an empty build folder
+     - 5e4d0db
+     - whole flow and release sign-off: SIGNOFF PASS, 32 passed (lock, rebuilt, faults 11 of 11, record 18 of 18); every own check passed, the crossing bench with 186 STATUS reads; the same eco.def as run 26
      - +0.430 (sign-off)
      - 0
      - +0.055 (sign-off)

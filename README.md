@@ -9,14 +9,14 @@ differences, and sends 30-bit RGB at the same rate. Software sets it up over a
 32-bit AHB-Lite slave on its own clock. It is one flat sky130_fd_sc_hd block at
 78 MHz with ten 512x32 SRAM macros as line buffers.
 
-![Routed layout of version 1.4, run 26 (runs 27 and 28 rebuilt the same layout)](runs/layout_run26.png)
+![Routed layout of version 1.4, run 26 (runs 27 to 29 rebuilt the same layout)](runs/layout_run26.png)
 
-**Status: version 1.4, commit 7a17977, signed off by run 28.** Version 1.4
+**Status: version 1.4, commit 5e4d0db, signed off by run 29.** Version 1.4
 is a new layout. It carries STATUS bit 3 (ERROR) in the RTL, keeps an error
 that comes just before a core reset, holds the clock tap nets into the clock
 gates to met3 and met4 as rule 1 asks, feeds the IR analysis only at the
 strap ends, and measures the spacing of the two resets on the layout. `make
-signoff SIGNOFF_ARGS=--release` ran in a clean clone of 7a17977, with the
+signoff SIGNOFF_ARGS=--release` ran in a clean clone of 5e4d0db, with the
 locked limits beside it, an empty build folder and an empty HOME, and ended
 in **SIGNOFF PASS**, with every check of the project's own passing (`make
 signoff: every check passed`). The record is
@@ -29,7 +29,7 @@ and 1.2 (commit 0766a40, run 20) build from their own commits.
 
 The figures come from run 26 on the layout of commit c4bddbe's RTL with the
 flow of d0f69ea (`signoff run --record` and the project's own checks on the
-same build), and run 28 rebuilt the same layout from an empty build folder
+same build), and run 29 rebuilt the same layout from an empty build folder
 (the same eco.def, SHA-256 dfe04b45...) and signed it off. Records of every run are in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Source | Status |
@@ -60,23 +60,24 @@ same build), and run 28 rebuilt the same layout from an empty build folder
 | Equivalence | proved | sign-off equiv and rtl pass on the routed netlist, spares included; own job proves the placed netlist in CI | sign-off, `make equiv` | met |
 | Hand-off views | built and checked | LEF, Liberty at two corners, GDS, scan netlist and chains, spare listing, SPEF, SDC; `rebuilt` 3 of 3 | `make views`, sign-off rebuilt | met |
 
-Sign-off report lines of run 28 (excerpt of its log):
+Sign-off report lines of run 29 (excerpt of its log):
 
 ```
 PASS  lock         2 of 2 items passed, 0 s
 PASS  rebuilt      3 of 3 items passed, 0 s
-PASS  bench        16 of 16 items passed, 24 s
-PASS  slack        48 of 48 items passed, 69 s
-PASS  clocks       16 of 16 items passed, 113 s
-PASS  ir           2 of 2 items passed, 248 s
-PASS  lvs          10 of 10 items passed, 391 s
-PASS  drc          3 of 3 items passed, 654 s
+PASS  bench        16 of 16 items passed, 26 s
+PASS  slack        48 of 48 items passed, 95 s
+PASS  clocks       16 of 16 items passed, 162 s
+PASS  ir           2 of 2 items passed, 300 s
+PASS  lvs          10 of 10 items passed, 516 s
+PASS  drc          3 of 3 items passed, 815 s
 N/A   levels       no macro is a hardened block with a gds and no netlist
-PASS  faults       11 of 11 items passed, 127 s
+PASS  faults       11 of 11 items passed, 152 s
 PASS  record       18 of 18 items passed, 0 s
 SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels
 RULE 1 clock trunks on met3 and met4: 0 violations
 report_reset_spacing: ok   slow S3, falling rst_n through the error toggles' clear against the first hclk edge after hresetn rises needs 3.658 ns (documented 5.0 ns)
+CROSSING PASS: 186 STATUS reads checked
 make signoff: every check passed
 ```
 
@@ -92,7 +93,7 @@ checked; the three manufacturability rules, with rule 1 traced through the
 clock gates; the fixed outline and the scan balance; spare cells for
 metal-only fixes with their listing and its check; the reset spacing
 measured on every layout; a planted fault for each check of the project's
-own; and the whole sign-off with its release bars (run 28). How the layout
+own; and the whole sign-off with its release bars (run 29). How the layout
 got there is told in the [run records](runs/README.rst).
 
 Open: nothing fails. `signoff/pending` is empty and no check of the
