@@ -121,15 +121,15 @@ module ahb_slave_crossing_tb;
   endtask
 
   // Core reset with the toggles moved to toggle_value
-  // A positive lead moves the toggles one hclk period ahead of core_in_reset, a negative one behind it.
-  task automatic core_reset_meets_toggles(input string what, input logic [4:0] toggle_value, input int lead,
+  // A positive advance moves the toggles one hclk period ahead of core_in_reset, a negative one behind it.
+  task automatic core_reset_meets_toggles(input string what, input logic [4:0] toggle_value, input int advance,
                                           input realtime offset, input logic [4:0] sticky);
     inside_cycle(offset);
-    if (lead > 0) begin
+    if (advance > 0) begin
       err_toggle = toggle_value;
       #(PERIOD);
       core_in_reset = 1'b1;
-    end else if (lead < 0) begin
+    end else if (advance < 0) begin
       core_in_reset = 1'b1;
       #(PERIOD);
       err_toggle = toggle_value;
@@ -198,11 +198,11 @@ module ahb_slave_crossing_tb;
     // Case 2: toggles with core_in_reset, and behind it, test mode
     $display("ahb_slave_crossing: case 2, test mode, toggles fall with core_in_reset and one hclk period after it");
     foreach (offsets[index]) begin
-      for (int lead = 0; lead >= -1; lead--) begin
-        what = $sformatf("case 2, toggle lead %0d, at %0.1f ns", lead, offsets[index]);
+      for (int advance = 0; advance >= -1; advance--) begin
+        what = $sformatf("case 2, toggle advance %0d, at %0.1f ns", advance, offsets[index]);
         $display("ahb_slave_crossing: %s", what);
         event_recorded({what, ", earlier event"}, 5'b11111, offsets[index]);
-        core_reset_meets_toggles(what, 5'd0, lead, offsets[index], 5'd0);
+        core_reset_meets_toggles(what, 5'd0, advance, offsets[index], 5'd0);
         event_recorded({what, ", later event"}, 5'b11111, offsets[index]);
         event_recorded({what, ", event back to 0"}, 5'b11111, offsets[index]);
       end
@@ -225,11 +225,11 @@ module ahb_slave_crossing_tb;
       repeat (6) @(posedge hclk);
       expect_status({what, ", core released"}, 5'd0, 0);
     end
-    for (int lead = 1; lead >= -1; lead--) begin
-      what = $sformatf("case 3, toggle lead %0d", lead);
+    for (int advance = 1; advance >= -1; advance--) begin
+      what = $sformatf("case 3, toggle advance %0d", advance);
       $display("ahb_slave_crossing: %s", what);
       event_recorded({what, ", earlier event"}, 5'b11111, LATE);
-      core_reset_meets_toggles(what, 5'd0, lead, LATE, 5'b11111);
+      core_reset_meets_toggles(what, 5'd0, advance, LATE, 5'b11111);
       clear_sticky(5'b11111);
       expect_status({what, ", cleared"}, 5'd0, 0);
     end

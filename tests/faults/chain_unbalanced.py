@@ -16,7 +16,7 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 def refuse_shared_build(path):
-    # Refuse a file reached through a link, since that is the shared build and not a copy
+    # Refuse a file reached through a link, since that is the build itself and not a copy
     if os.path.realpath(path) != os.path.abspath(path):
         sys.exit(f"chain_unbalanced: {path} is reached through a link, so it is not damaged")
 

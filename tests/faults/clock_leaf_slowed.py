@@ -17,7 +17,7 @@ FLOP = re.compile(r"^sky130_fd_sc_hd__s?df\w*_\d+$")
 
 
 def refuse_shared_build(path):
-    # Refuse a file reached through a link, since that is the shared build and not a copy
+    # Refuse a file reached through a link, since that is the build itself and not a copy
     if os.path.realpath(path) != os.path.abspath(path):
         sys.exit(f"clock_leaf_slowed: {path} is reached through a link, so it is not damaged")
 

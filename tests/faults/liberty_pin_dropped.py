@@ -9,7 +9,7 @@ import sys
 
 
 def refuse_shared_build(path):
-    # Refuse a file reached through a link, since that is the shared build and not a copy
+    # Refuse a file reached through a link, since that is the build itself and not a copy
     if os.path.realpath(path) != os.path.abspath(path):
         sys.exit(f"liberty_pin_dropped: {path} is reached through a link, so it is not damaged")
 

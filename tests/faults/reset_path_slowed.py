@@ -17,7 +17,7 @@ FLAG = re.compile(r"^u_ahb\.fabric_ready\$")
 
 
 def refuse_shared_build(path):
-    # Refuse a file reached through a link, since that is the shared build and not a copy
+    # Refuse a file reached through a link, since that is the build itself and not a copy
     if os.path.realpath(path) != os.path.abspath(path):
         sys.exit(f"reset_path_slowed: {path} is reached through a link, so it is not damaged")
 

@@ -13,7 +13,7 @@ INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", 
 
 
 def refuse_shared_build(path):
-    # Refuse a file reached through a link, since that is the shared build and not a copy
+    # Refuse a file reached through a link, since that is the build itself and not a copy
     if os.path.realpath(path) != os.path.abspath(path):
         sys.exit(f"scan_enable_tied: {path} is reached through a link, so it is not damaged")
 
