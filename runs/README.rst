@@ -840,7 +840,10 @@ the change moves only small met1 to met3 shapes.
 the new nets of runs 23 and 24 over the die, by ``scripts/eco_picture.py``
 of commit 4ec2aa6; tries 23a to 23g and 24a to 24d are described in the
 record of those runs. ``layout_run26.png`` is version 1.4's GDS from run 26,
-drawn by ``flow/layout_picture.py``.
+drawn by ``flow/layout_picture.py``, and ``spares_run26.png``,
+``placement_run26.png`` and ``clock_tree_run26.png`` are the same three
+pictures of run 26's layout, which runs 27 to 29 rebuilt, by ``make
+pictures``.
 ``spares_run20.png`` (the spare groups with their 150 um reach),
 ``placement.png`` (placement by unit) and ``clock_tree.png`` (the clk tree
 as built, from the ECO stage) come from run 20, drawn by

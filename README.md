@@ -155,11 +155,11 @@ at `CANDIDATES = 8` (the first estimate was 38,000; nothing was padded or cut).
 The outline is fixed at its frozen figures, die 2,507.46 x 1,653.76 um, which
 at the floorplan's margins is a core of 2,498.26 x 1,642.88 um.
 
-![Spare cell groups with their 150 um reach](runs/spares_run20.png)
+![Spare cell groups with their 150 um reach, run 26](runs/spares_run26.png)
 
-![Placement by unit](runs/placement.png)
+![Placement by unit, run 26](runs/placement_run26.png)
 
-![Clock tree as built](runs/clock_tree.png)
+![Clock tree as built, run 26](runs/clock_tree_run26.png)
 
 ## Documents
 
