@@ -22,7 +22,9 @@ in **SIGNOFF PASS**, with every check of the project's own passing (`make
 signoff: every check passed`). The record is
 [runs/024_version_1_4.rst](runs/024_version_1_4.rst), and the
 [release notes](doc/release_notes.rst) list the views with their checks and
-checksums. `signoff/pending` is empty. Versions 1.3 (commit 4ec2aa6, run 25)
+checksums. The commits after 5e4d0db change documents, pictures, comments
+and the name of one argument of the crossing bench, which passes unchanged.
+`signoff/pending` is empty. Versions 1.3 (commit 4ec2aa6, run 25)
 and 1.2 (commit 0766a40, run 20) build from their own commits.
 
 ## Targets and measured results
