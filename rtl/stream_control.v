@@ -74,6 +74,15 @@ module stream_control (
     end
   end
 
+  // Take the start of frame for the settings copy
+  // The copy's clock gates and its acknowledge lie outside the core reset, so the flop that they read clears at a
+  // clk edge. An asynchronous clear would reach each of them at its own instant and could leave the copy partial.
+  reg copy_sof;
+
+  always @(posedge clk) begin
+    copy_sof <= pix_in_valid & pix_in_sof & core_rst_n;
+  end
+
   wire input_clk;
 
   clock_gate u_input_gate (
@@ -116,8 +125,6 @@ module stream_control (
   wire plain           = in_valid & ~in_sof;
   wire column_flush_on = (column_flush != 2'd0);
   wire drop_overrun    = plain & dropping;
-  wire drop_frame      = plain & ~dropping & all_lines;
-  wire drop_early      = plain & ~dropping & ~all_lines & seen_sof & column_flush_on;
   wire take_pixel      = plain & ~dropping & ~all_lines & seen_sof & ~column_flush_on;
   wire accept          = sof_take | take_pixel;
 
@@ -134,17 +141,63 @@ module stream_control (
   wire slot_shift    = accept | slot_flush;
   wire real_last     = last_real & ~sof_take;
 
-  // Detect the five errors
-  wire [4:0] err_event;
+  // Next state of the registers that the error rules read
+  wire       drop_stop            = sof_take | (drop_overrun & in_eol);
+  wire       frame_done           = frame_end_done & (frame_end_gen == raw_gen) & ~sof_pending;
+  wire       seen_sof_next        = seen_sof | sof_take;
+  wire       all_lines_next       = ~sof_take & (all_lines | (end_pixel & real_last));
+  wire       dropping_next        = ~drop_stop & (dropping | end_internal);
+  wire       overrun_flagged_next = drop_stop ? overrun_flagged : ~end_internal & (overrun_flagged | drop_overrun);
+  wire [1:0] column_flush_next    = line_end ? 2'd1 : sof_take ? 2'd0 : column_flush + {1'b0, column_flush_on};
+  wire       col_is_last_next     = line_end ? 1'b0 : slot_shift ? ~sof_take & (col == width_less2) : col_is_last;
+  wire       frame_active_next    = sof_take | (frame_active & ~frame_done);
 
-  assign err_event[0] = (end_by_eol & ~at_last_col) | (drop_early & in_eol);
-  assign err_event[1] = drop_overrun & ~overrun_flagged;
-  assign err_event[2] = sof_take & frame_active & ~all_lines;
-  assign err_event[3] = drop_frame;
-  assign err_event[4] = sof_take & frame_active & all_lines;
+  // Classify the errors of a pixel
+  function [4:0] errors_of(
+    input       valid,
+    input       sof,
+    input       eol,
+    input       dropping_now,
+    input       all_lines_now,
+    input       seen_sof_now,
+    input       flushing,
+    input       last_col,
+    input       flagged,
+    input       active
+  );
+    reg plain_pixel;
+    reg taken;
+    reg early;
+    begin
+      plain_pixel  = valid & ~sof;
+      taken        = sof | (plain_pixel & ~dropping_now & ~all_lines_now & seen_sof_now & ~flushing);
+      early        = plain_pixel & ~dropping_now & ~all_lines_now & seen_sof_now & flushing;
+      errors_of[0] = (taken & eol & ~(last_col & ~sof)) | (early & eol);
+      errors_of[1] = plain_pixel & dropping_now & ~flagged;
+      errors_of[2] = sof & active & ~all_lines_now;
+      errors_of[3] = plain_pixel & ~dropping_now & all_lines_now;
+      errors_of[4] = sof & active & all_lines_now;
+    end
+  endfunction
+
+  // Register the errors of the incoming pixel
+  // They are formed from the port and the next state, so they are taken at the same edge as the pixel itself.
+  // The toggles outside the core reset then read one flop per error, and its asynchronous clear can only withdraw
+  // an event, never make one from the other registers clearing in turn.
+  wire [4:0] err_next = errors_of(pix_in_valid, pix_in_valid & pix_in_sof, pix_in_valid & pix_in_eol,
+                                  dropping_next, all_lines_next, seen_sof_next, column_flush_next != 2'd0,
+                                  col_is_last_next, overrun_flagged_next, frame_active_next);
+  reg  [4:0] err_stage;
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      err_stage <= 5'd0;
+    else
+      err_stage <= err_next;
+  end
 
   // Drive the raw line buffer
-  assign sof_accept   = sof_take;
+  assign sof_accept   = copy_sof;
   assign raw_lb_shift = slot_shift;
   assign raw_lb_pix   = slot_flush ? 10'd0 : in_data;
   assign raw_lb_slot  = sof_take ? 2'd0 : slot;
@@ -176,14 +229,14 @@ module stream_control (
     end else begin
       width_less2 <= width - 11'd2;
 
+      col_is_last <= col_is_last_next;
+
       if (line_end) begin
         col         <= 11'd0;
-        col_is_last <= 1'b0;
         slot        <= 2'd0;
         group       <= 9'd0;
       end else if (slot_shift) begin
         col         <= (sof_take ? 11'd0 : col) + 11'd1;
-        col_is_last <= ~sof_take & (col == width_less2);
         if (sof_take) begin
           slot  <= 2'd1;
           group <= 9'd0;
@@ -217,34 +270,16 @@ module stream_control (
       column_flush    <= 2'd0;
       y_in            <= 12'd0;
     end else begin
-      if (sof_take)
-        seen_sof <= 1'b1;
-
-      if (sof_take)
-        all_lines <= 1'b0;
-      else if (end_pixel & real_last)
-        all_lines <= 1'b1;
-
-      if (sof_take | (drop_overrun & in_eol)) begin
-        dropping <= 1'b0;
-      end else if (end_internal) begin
-        dropping        <= 1'b1;
-        overrun_flagged <= 1'b0;
-      end else if (drop_overrun) begin
-        overrun_flagged <= 1'b1;
-      end
+      seen_sof        <= seen_sof_next;
+      all_lines       <= all_lines_next;
+      dropping        <= dropping_next;
+      overrun_flagged <= overrun_flagged_next;
+      column_flush    <= column_flush_next;
 
       if (sof_take)
         y_in <= line_end ? 12'd1 : 12'd0;
       else if (line_end)
         y_in <= y_in + 12'd1;
-
-      if (line_end)
-        column_flush <= 2'd1;
-      else if (sof_take)
-        column_flush <= 2'd0;
-      else if (column_flush_on)
-        column_flush <= column_flush + 2'd1;
 
       if (sof_take | end_flush)
         flush_slot <= 1'b0;
@@ -333,10 +368,8 @@ module stream_control (
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
       frame_active <= 1'b0;
-    else if (sof_take)
-      frame_active <= 1'b1;
-    else if (frame_end_done & (frame_end_gen == raw_gen) & ~sof_pending)
-      frame_active <= 1'b0;
+    else
+      frame_active <= frame_active_next;
   end
 
   // Toggle error flags
@@ -354,7 +387,7 @@ module stream_control (
       err_hold   <= 10'd0;
     end else begin
       for (k = 0; k < 5; k = k + 1) begin
-        if (err_event[k] & (err_hold[2*k +: 2] == 2'd0)) begin
+        if (err_stage[k] & (err_hold[2*k +: 2] == 2'd0)) begin
           err_toggle[k]      <= ~err_toggle[k];
           err_hold[2*k +: 2] <= 2'd3;
         end else if (err_hold[2*k +: 2] != 2'd0) begin
