@@ -69,7 +69,7 @@ define pnr_stage
 	$(call hashed,$(FLOW_BUILD)/$(1).sha,flow/$(1).tcl $(SETUP) $(SDC_FILES) $(KIT_STAMP) $(2) $(3),$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/$(1).log,$(FLOW_BUILD)/$(1).odb)
 endef
 
-.PHONY: prerequisites tool-commands check-views band-routing kit synth floorplan pdn place cts route finish eco views update-views bench mutants early equiv \
+.PHONY: prerequisites tool-commands check-views band-routing reset-reach kit synth floorplan pdn place cts route finish eco views update-views bench mutants early equiv \
         check-floorplan xcheck crossing-bench scan-sim rules-report clock-report reset-spacing model-test ci signoff clean versions
 
 # Every prerequisite of the targets below, checked without installing anything
@@ -196,6 +196,16 @@ scan-sim: $(PLACE_ON)
 	$(call need_kit)
 	bash scripts/scan_shift_sim.sh $(SCAN_NETLIST)
 
+# Captures outside the core reset that its asynchronous assertion reaches, on the placed netlist (CI) or the
+# hand-off netlist (make signoff)
+RESET_REACH_NETLIST ?= $(FLOW_BUILD)/place.v
+reset-reach: $(PLACE_ON)
+	$(call need_kit)
+	python3 scripts/check_reset_reach.py --netlist $(RESET_REACH_NETLIST) \
+	  --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --liberty $(KIT_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	  --listing scripts/reset_reach.toml
+
 # Manufacturability rules and clock tree on the last routed database
 rules-report: $(CHECK_ON)
 	python3 flow/rules/report_rules.py $(FLOW_BUILD)/$(FINAL_STAGE).def 2>&1 | tee $(FLOW_BUILD)/rules_report.log
@@ -247,6 +257,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
+	$(MAKE) reset-reach
 	$(MAKE) scan-sim
 
 # Whole flow and sign-off
@@ -266,6 +277,7 @@ signoff:
 	for target in model-test check-floorplan xcheck crossing-bench rules-report clock-report reset-spacing; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
+	$(MAKE) reset-reach RESET_REACH_NETLIST=$(VIEWS_DIR)/$(TOP).v || failed="$$failed reset-reach"; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(VIEWS_DIR)/$(TOP).v SCAN_STITCH_LOG=$(FLOW_BUILD)/place.log || failed="$$failed scan-sim"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: every check passed"

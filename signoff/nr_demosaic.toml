@@ -242,6 +242,14 @@ needs = ["build/flow/eco.odb", "build/flow/eco_slow.spef", "build/flow/eco_fast.
          "build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib", "build/kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib",
          "build/kit/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", "build/kit/setRC.tcl"]
 
+[[fault]]
+name = "copy_sof_cleared_at_once"
+build = "python3 tests/faults/copy_sof_cleared_at_once.py"
+command = "make --no-print-directory reset-reach PLACE_ON= RESET_REACH_NETLIST=build/views/nr_demosaic.v"
+says = "check_reset_reach: unlisted capture u_settings.ack"
+needs = ["build/views/nr_demosaic.v", "build/kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib",
+         "build/kit/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"]
+
 # The simulator's build of the hand-off netlist takes most of two minutes.
 [[fault]]
 name = "scan_enable_tied"
