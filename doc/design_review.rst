@@ -362,12 +362,18 @@ nine cases below.
        the settings is due reaches some of the copy's clock gates and not
        others, and the active settings come out mixed.
      - high
-     - None in this version. The copy, the acknowledge and now the error
-       toggles lie outside the core reset, and its asynchronous assertion
-       can race with their enables. For a toggle the result stays within
-       "may go unrecorded". The hazard predates this change.
-     - Not covered: no timing simulation of the reset's assertion (listed
-       in the README)
+     - The copy's clock gates and the acknowledge read a start-of-frame
+       flop of their own that has no clear and takes the reset at a ``clk``
+       edge, so they all see one value. The errors of each pixel are
+       registered in the core reset at the edge that takes the pixel, so
+       each error toggle and hold count reads one flop, whose clear can only
+       withdraw an event.
+     - ``make reset-reach`` on the placed and the hand-off netlist. On
+       version 1.4's hand-off netlist it fails on the acknowledge, the 42
+       copies of the copy's clock gate and the toggles and hold counts,
+       which change with 3 to 9 sources each. ``core_reset`` run: ``rst_n``
+       falling just after and just before the edge that takes a start of
+       frame with an update pending
    * - 27
      - The reference rule after a fabric reset is given only for test mode,
        and the settings reset can clear a toggle near the first ``hclk``
@@ -425,4 +431,80 @@ nine cases below.
        resolves late.
      - low
      - The interface adds one edge for a late-resolving synchronizer.
+     - Documents only
+
+Review of the core reset against the copy and the toggles
+---------------------------------------------------------
+
+Version 1.5 gives the settings copy a start-of-frame flop of its own and
+registers the errors of each pixel at the edge that takes it, so that the
+asynchronous assertion of ``rst_n`` reaches no capture outside the core
+reset through logic that combines several of its registers. The changed plan
+was reviewed against the requirements, the specification, the interface and
+the integration notes alone, with the cases worked at the rated clocks and
+with clock insertion up to 3.5 ns. ``rst_n`` falling before, at and after the
+edge that takes a start of frame with an update pending, with up to 0.6 ns of
+skew between the copies of the copy's gate, a reset while the acknowledge is
+high or the request is crossing, a start of frame in the first accepted cycle
+after the release, a made-up error from registers clearing one after another,
+and a toggle and its hold count split by the clear were worked without a
+fault. The review found the six cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - The interface said that the active settings, pending and the sticky
+       bits do not change during a core reset, but a copy at the reset's
+       edge, an UPDATE write during the reset and an error taken just
+       before it all change them.
+     - medium
+     - The Resets table now says that the reset itself changes none of
+       them, and names what still can.
+     - Documents only
+   * - 35
+     - The ``core_reset`` run was described as recording an error "from one
+       cycle on", which does not say where in the cycle ``rst_n`` falls,
+       while the interface lets an error go unrecorded when the fall comes
+       less than 3.5 ns after the edge.
+     - medium
+     - The run table gives the fall as 0.35 to 0.65 of a period after an
+       edge, outside that window.
+     - ``core_reset``
+   * - 36
+     - In test mode the toggles and core in reset cross on separate
+       synchronizers and can arrive one ``hclk`` edge apart, which the
+       specification's rule did not allow for.
+     - medium
+     - The RTL already compares the toggles one stage later than it takes
+       core in reset, and the specification now says so.
+     - ``make crossing-bench`` (toggles one ``hclk`` period ahead of core in
+       reset, test mode)
+   * - 37
+     - "No register outside the core reset samples logic that the reset is
+       clearing" is contradicted by the start-of-frame flop, the toggles
+       and the ``hclk`` synchronizers, which each sample one such signal.
+     - low
+     - The specification states the rule that the check holds: at most one
+       signal that the reset changes, never logic that combines several.
+     - ``make reset-reach``
+   * - 38
+     - "A start of frame taken at the last edge before ``rst_n`` falls" is
+       not defined once the clock insertion delay is counted.
+     - low
+     - The documents give the same 3.5 ns window as for an error.
+     - ``core_reset`` (fall 0.4 of a period after the edge),
+       ``make reset-reach``
+   * - 39
+     - After ``hresetn`` falls, a request whose first synchronizer stage
+       resolves late is still seen at the third ``clk`` edge.
+     - low
+     - The interface adds one edge for a late-resolving synchronizer. The
+       copy is whole either way, since the staging registers hold.
      - Documents only

@@ -111,7 +111,8 @@ Each clock domain has its own reset, and either may be asserted alone:
   synchronized inside the block, so you can release it at any time. Hold it
   low for at least 10 ``clk`` cycles while ``hclk`` runs. The active settings
   survive it, so the first frame after it runs on the settings that software
-  last committed.
+  last committed. A pending update is taken whole or not at all, and a start
+  of frame taken more than 3.5 ns before ``rst_n`` falls still takes it.
 - ``hresetn`` resets the AHB slave and the staging registers directly. Its
   release must be synchronous to ``hclk``, as the AMBA convention requires,
   and it must be held low for at least two ``hclk`` cycles.
@@ -549,8 +550,8 @@ they hold for views rebuilt from that layout.
      - setup and hold met at both corners within those budgets
    * - both resets asserted together at power-up, with the spacing given
        under Resets, and ``hresetn`` released on an ``hclk`` edge
-     - settings kept through a core reset alone, and no unknown control
-       output after reset
+     - settings kept through a core reset alone, a pending update taken
+       whole or not at all, and no unknown control output after reset
    * - both ends of every met5 strap connected, within the chip's drop limit
        less 3%
      - at most 3% static drop inside the block with 3 mW per macro

@@ -526,12 +526,19 @@ Resets
    * - ``rst_n`` asserted
      - ``rgb_out_valid``, ``rgb_out_sof`` and ``rgb_out_eol`` go low at
        once. Pixels are ignored. The AHB slave keeps working and STATUS shows
-       CORE_RESET. The active settings, pending and the sticky bits do not
-       change, and staging writes and UPDATE are answered as usual. An
+       CORE_RESET. The reset itself changes none of the active settings,
+       pending and the sticky bits. Staging writes and UPDATE are answered
+       as usual, pending follows the handshake, and an error taken before
+       the fall can still set its sticky bit and ERROR during the reset. An
        error whose pixel is taken at the last ``clk`` edge before ``rst_n``
        falls may go unrecorded, and so may one taken at the edge before it
        when ``rst_n`` falls less than 3.5 ns (the clock insertion limit)
-       after the last edge. Every earlier one is kept.
+       after the last edge. Every earlier one is kept. A pending update is
+       taken whole or not at all. A start of frame taken at a ``clk`` edge
+       more than 3.5 ns before ``rst_n`` falls still takes it, and the copy
+       is then whole, with its acknowledge. One taken later, or on the port
+       as ``rst_n`` falls, may take it in the same way, and one during the
+       reset takes nothing.
    * - ``rst_n`` released
      - The synchronizer releases the core at the second ``clk`` edge after
        ``rst_n`` rises. A pixel on the port in the cycle after that edge is
@@ -609,7 +616,9 @@ fixed as follows.
        ``clk`` edges. A start of frame in that time copies the complete
        staged values, because the staging registers hold until the first
        ``hclk`` edge after release. A start of frame from the third ``clk``
-       edge after ``hresetn`` falls leaves the active settings unchanged.
+       edge after ``hresetn`` falls (the fourth, if the request's first
+       synchronizer stage resolves late) leaves the active settings
+       unchanged.
        The active settings never take reset values or a mix.
    * - ``hresetn`` released while the core still holds its acknowledge
      - Pending can read 1 for a few cycles until the core sees the request

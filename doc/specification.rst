@@ -613,6 +613,23 @@ loses settings that it has committed.
        are kept, and errors raised before the reset are still recorded (see
        "nr_demosaic ports and registers", section Resets).
 
+       Because the assertion is asynchronous, a register or clock gate
+       outside the core reset samples at most one signal that the reset
+       changes, never logic that combines several. The settings copy (its
+       clock gate, which the clock tree copies into every leaf cluster, and
+       the acknowledge) reads a start-of-frame flop of its own that has no
+       clear and takes the reset at a ``clk`` edge, so every copy of the
+       gate sees the same value and the copy is whole or absent. A start of
+       frame taken more than 3.5 ns before ``rst_n`` falls therefore still
+       takes a pending update. The errors of each pixel are registered in
+       the core reset at the edge that takes the pixel, from the port and
+       the next state of the input sequencing, and each toggle and its hold
+       count read that one flop. Its clear can withdraw an event, which then
+       goes unrecorded, but cannot make one out of other registers clearing
+       one after another. The netlist check ``make reset-reach`` fails on
+       any other register, clock gate or macro outside the core reset that
+       the assertion reaches.
+
        STATUS shows core in reset while the synchronized reset is asserted and
        for two more ``clk`` cycles, so even the shortest reset lasts longer
        than one ``hclk`` period and can be seen.
@@ -650,7 +667,10 @@ so the tester controls every reset in the ``clk`` domain with ``rst_n``.
 The error toggles then return to 0 with ``rst_n``, and the fabric side holds
 its error reference at 0 and ignores the toggles while STATUS shows the core
 in reset, except in the four ``hclk`` cycles after a fabric reset, when the
-reference follows them. Neither reset then sets a sticky bit.
+reference follows them. The toggles and core in reset cross on separate
+synchronizers and can arrive one ``hclk`` edge apart, so the fabric side
+compares the toggles one stage later than it takes core in reset. Neither
+reset then sets a sticky bit.
 
 Clock domains and crossings
 ---------------------------
@@ -1442,9 +1462,12 @@ timing against the input's plus LAT. You select a run with ``+test=NAME``.
      - ``rst_n`` alone in mid-frame, in mid-handshake and with settings half
        staged, one-cycle resets (shorter than the port's minimum) with a
        start of frame in the first accepted cycle, every following frame
-       checked against the committed settings, and ``rst_n`` falling 0 to 10
-       ``clk`` cycles after a one-pixel line at six ``hclk`` phases, with
-       SHORT_LINE and ERROR recorded from one cycle on
+       checked against the committed settings, ``rst_n`` falling 0 to 10
+       ``clk`` cycles after the edge that takes a one-pixel line, each time
+       0.35 to 0.65 of a period after an edge, at six ``hclk`` phases, with
+       SHORT_LINE and ERROR recorded from one cycle on, and ``rst_n`` falling
+       0.4 of a period after and 0.3 before the edge that takes a start of
+       frame with an update pending
    * - power_up
      - both resets released in either order, software programming the block
        before the first frame, staging writes during a core reset, the
@@ -1493,14 +1516,56 @@ the layout, the power grid, IR drop, DRC and LVS. The project's own scripts
 add a scan shift simulation through every chain, a four-state simulation that
 shows no control output unknown after reset, the unit testbench of the AHB
 slave, the floorplan and scan targets on the placed design, the report of the
-three manufacturability rules, the reset spacing at both corners, and the
-check of the spare cells on the routed layout.
+three manufacturability rules, the reset spacing at both corners, the check
+of the spare cells on the routed layout, and the reset reach check below.
+
+Reset reach check
+~~~~~~~~~~~~~~~~~
+
+RTL simulation has no tree delays, so it cannot show what the asynchronous
+assertion of ``rst_n`` does to registers outside the core reset. ``make
+reset-reach`` reads a gate-level netlist with the cell functions of the
+Liberty and traces the fall of ``rst_n`` in functional mode (``test_mode``
+and ``scan_en`` low, ``hresetn`` high and the fabric-reset flag set). It
+follows the fall through logic that the case leaves open and through the
+clear and set pins of the registers that it clears, and it records every
+data, enable and clock pin it reaches on a register, clock gate or macro
+outside the core reset. A clock gate counts as outside when any register
+behind it is. Each such pin must match an entry of
+``scripts/reset_reach.toml``, which gives its outcome, and an entry that
+matches nothing fails. An entry marked ``single_source`` also requires each
+of its pins to change with one source only (the reset itself or one cleared
+register), so that the pin sees at most one edge while the reset asserts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Entry
+     - Outcome
+   * - start-of-frame flop of the settings copy
+     - takes the reset at a ``clk`` edge, so every copy of the copy's clock
+       gate and the acknowledge read one value (single source)
+   * - error toggles and hold counts
+     - each reads its pixel's registered error, whose clear can only
+       withdraw the event (single source)
+   * - first stages of the ``hclk`` synchronizers of core in reset and
+       frame active
+     - sample one core register each (single source)
+   * - line buffers, window registers and pipeline data
+     - hold nothing that a core reset keeps, and the first frame after the
+       release reads none of it before writing it
+
+The check runs in CI on the placed netlist and in ``make signoff`` on the
+hand-off netlist, whose clock tree holds the copies of the clock gates. It
+covers the assertion only. The release is synchronous and is timed by the
+recovery and removal checks.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each of the project's own layout, scan and spare checks has a fault that is planted
-in a copy of the built files, listed as a ``[[fault]]`` of
+Each of the project's own layout, netlist, scan and spare checks has a fault
+that is planted in a copy of the built files, listed as a ``[[fault]]`` of
 ``signoff/nr_demosaic.toml``. The sign-off copies the project with its build,
 runs the fault's script from ``tests/faults/`` on the copy and then the same
 make target that ``make signoff`` runs, with ``CHECK_ON=`` or ``PLACE_ON=`` so
@@ -1562,6 +1627,12 @@ always runs every check.
      - Reset spacing report
      - The report reads the extracted parasitics, and a layout that needs
        more than the integration notes' spacing fails
+   * - The start-of-frame flop of the settings copy becomes a flop with its
+       clear on the core reset net, in a copy of the hand-off netlist
+     - Reset reach check
+     - A capture outside the core reset that the assertion reaches through
+       logic (here the acknowledge and every copy of the copy's clock gate)
+       and that the check's list does not hold is caught
    * - The scan enable of the first scan flop of the hand-off netlist is
        moved to a tie-low net
      - Scan shift simulation

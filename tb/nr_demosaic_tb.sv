@@ -1622,6 +1622,26 @@ module nr_demosaic_tb;
     end
   endtask
 
+  // Start an unchecked frame and drop rst_n the given fraction of a cycle from edge k, which samples its SOF
+  // A negative offset drops rst_n while the SOF is on the port, so the reset is already low at edge k.
+  task automatic sof_at_reset(input int slot, input longint ready, input real offset, output int junk);
+    longint sof_cycle;
+
+    @(negedge clk);
+    sof_cycle = (cycle + 4 > ready) ? cycle + 4 : ready;
+    junk = prepare_frame(slot, 1'b0);
+    frame_start_at[junk] = sof_cycle;
+    submit_frame(junk);
+
+    // Time the fall from the negedge that drives the SOF
+    while (cycle < sof_cycle) @(negedge clk);
+    #((0.5 + offset) * period_ns);
+    rst_n = 1'b0;
+    @(posedge clk);
+    core_quiet = 1'b1;
+    if (frame_sof_cycle[junk] != sof_cycle) fail($sformatf("SOF of frame %0d at cycle %0d, expected at %0d", junk, frame_sof_cycle[junk], sof_cycle));
+  endtask
+
   task automatic test_core_reset();
     longint ready;
     logic [31:0] value;
@@ -1792,6 +1812,37 @@ module nr_demosaic_tb;
     expect_read(ADDR_UPDATE, 32'h0, '1, "pending after the core resets");
     wait_status(2, 1'b0, "frame active after the frames");
     check_sticky(5'b0, "after the core resets");
+
+    // Copy at the edge of a core reset
+    // The fall comes 0.4 cycle after edge k, so the SOF sampled there must still copy the settings whole.
+    write_settings(2);
+    request_update(ready);
+    sof_at_reset(2, ready, 0.4, junk);
+    $display("core reset falls 0.4 cycle after edge %0d, which takes the SOF of frame %0d, %s pending", frame_sof_cycle[junk] + 1, junk, slot_name[2]);
+    wait_status(1, 1'b1, "core in reset after a SOF at its last edge");
+    expect_taken(8, "update at a SOF on the last edge before a core reset");
+    expect_read(ADDR_STATUS, 32'h2, 32'h3, "STATUS in a core reset after the copy");
+    f = prepare_frame(2, 1'b1);
+    core_reset_release(f, 2);
+    expect_read(ADDR_UPDATE, 32'h0, '1, "pending right after a core reset that took the update");
+    wait_checked(f);
+
+    // Fall 0.3 cycle before edge k, the SOF on the port
+    wait_all_checked();
+    write_settings(1);
+    request_update(ready);
+    sof_at_reset(1, ready, -0.3, junk);
+    $display("core reset falls 0.3 cycle before edge %0d, with the SOF of frame %0d on the port, %s pending", frame_sof_cycle[junk] + 1, junk, slot_name[1]);
+    wait_status(1, 1'b1, "core in reset with a SOF on the port");
+    expect_read(ADDR_UPDATE, 32'h1, '1, "pending in a core reset that met a SOF");
+    repeat (16) @(posedge hclk);
+    expect_read(ADDR_STATUS, 32'h3, 32'h3, "STATUS late in a core reset that met a SOF");
+    f = prepare_frame(1, 1'b1);
+    core_reset_release(f, 2);
+    wait_started(f);
+    expect_taken(40, "update pending across a core reset that met a SOF");
+    wait_all_checked();
+    check_sticky(5'b0, "after the copies at the edge of a core reset");
   endtask
 
   task automatic fabric_reset_hold();
