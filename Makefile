@@ -116,7 +116,7 @@ finish: route
 	$(call pnr_stage,finish,$(FLOW_BUILD)/route.odb,$(STAGE_SETTINGS) $(STREAM_SCRIPTS))
 
 eco: finish
-	$(call pnr_stage,eco,$(FLOW_BUILD)/finish.odb,$(STAGE_SETTINGS) $(ROUTE_HOOK) $(ECO_REPAIR_HOOK) $(STREAM_SCRIPTS) flow/useful_skew.tcl flow/find_holes.py)
+	$(call pnr_stage,eco,$(FLOW_BUILD)/finish.odb,$(STAGE_SETTINGS) $(ROUTE_HOOK) $(ECO_REPAIR_HOOK) $(STREAM_SCRIPTS) flow/useful_skew.tcl flow/find_holes.py flow/extract_slow.tcl)
 
 # Hand-off views of the last routed database
 # Each corner's timing model and each mode's constraints are written in a session of their own.

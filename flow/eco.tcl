@@ -730,6 +730,7 @@ proc revert_far_moves {changed before places} {
             lappend kept $inst
             continue
         }
+        dict set ::grown_masters $name [[$inst getMaster] getName]
         set master [dict get $before $name]
         replace_cell $name [get_lib_cells */$master]
         $inst setOrient $orient
@@ -746,12 +747,31 @@ proc revert_far_moves {changed before places} {
 }
 
 # Buffer a data net whose driver found no room to grow
-# A buf_4 beside the driver takes over all the loads, so the small driver
+# A buffer beside the driver takes over all the loads, so the small driver
 # sees a short wire. Three nets were left so in trial 14n: an
 # o22ai_1 on 191 um (1.40 ns), an inv_2 on 789 um to three loads (1.14 ns)
 # and a nor4bb_1 (0.85 ns), whose larger sizes found room only 21 to
 # 210 um away. The buffer, a third of a larger o22ai's width, takes the
-# nearest free sites.
+# nearest free sites. It has at least the drive of the size that did not
+# fit, and never less than a buf_4: in trial 30a a buf_4 beside a
+# buf_4 on a net of 1,134 um left its load at 0.755 ns, where 0.75 ns is
+# allowed.
+set grown_masters [dict create]
+
+proc stand_in_buffer {inst} {
+    set drive 4
+    set name [$inst getName]
+    if {[dict exists $::grown_masters $name]} {
+        regexp {_([0-9]+)$} [dict get $::grown_masters $name] -> drive
+    }
+    foreach size {4 6 8 12} {
+        if {$size >= $drive} {
+            return sky130_fd_sc_hd__buf_$size
+        }
+    }
+    return sky130_fd_sc_hd__buf_12
+}
+
 proc buffer_at_drivers {insts} {
     set dbu [$::block getDbUnitsPerMicron]
     foreach inst $insts {
@@ -777,11 +797,12 @@ proc buffer_at_drivers {insts} {
         lassign [$inst getLocation] x y
         set held [$net isDoNotTouch]
         $net setDoNotTouch 0
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
+        set buffer [stand_in_buffer $inst]
+        insert_buffer -buffer_cell $buffer -load_pins $loads \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name slew_buffer -net_name slew_buffer_net
         $net setDoNotTouch $held
-        puts "eco: [$net getName] buffered beside its driver [$inst getName]"
+        puts "eco: [$net getName] buffered beside its driver [$inst getName] with a [regsub {^sky130_fd_sc_hd__} $buffer {}]"
     }
 }
 
@@ -1034,6 +1055,47 @@ if {$left > 0} {
     }
 }
 
+# Size the data nets that OpenROAD's extraction puts over their bounds
+# The router's extraction read less slew than OpenROAD's, which the sign-off
+# uses, on the longest data nets: on run 30's layout 0.664 and 0.675 ns at
+# the inputs of load_slew13101 and load_slew13103, where OpenROAD read
+# 0.750 and 0.751 ns (0.75 ns allowed), 11 to 13% more, and 2 to 9% more on
+# the other pins over 0.5 ns. Each of those two nets runs 710 um or more
+# from one buffer to the next. The routed layout is therefore extracted once
+# more in OpenROAD at the slow corner, and the data nets that this puts over
+# their bounds get larger drivers as in the data round. A larger driver
+# took both pins to 0.62 and 0.58 ns on that extraction.
+proc read_openroad_slow {stem} {
+    set def $::flow_build/$stem.def
+    set spef $::flow_build/${stem}_slow.spef
+    file delete -force $spef
+    write_def $def
+    set command [flow_env RC_CHECK_TOOL openroad]
+    if {[catch {exec env KIT_DIR=$::kit_dir EXTRACT_DEF=$def EXTRACT_SPEF=$spef $command -exit flow/extract_slow.tcl 2>@1} output]
+        || ![file exists $spef]} {
+        puts $output
+        error "eco: the OpenROAD extraction of $def wrote no SPEF"
+    }
+    read_spef -corner slow $spef
+    puts "eco: slow corner timed on OpenROAD's extraction ($spef)"
+}
+
+read_openroad_slow eco_openroad
+unset_case_analysis [get_ports $case_ports]
+set left [llength [slew_violating_nets SIGNAL]]
+set_case_analysis 0 [get_ports $case_ports]
+puts "eco: $left data nets over their bounds on OpenROAD's extraction"
+if {$left > 0} {
+    if {[catch {sizing_round openroad SIGNAL} changed]} {
+        puts $::errorInfo
+        error "eco: OpenROAD round stopped: $changed"
+    }
+}
+extract_corners eco_openroad_sized
+if {$left > 0 && [reroute_first] > 0} {
+    extract_corners eco_openroad_rerouted
+}
+
 # Clean up after the repair
 # Rerouted nets can break an antenna ratio again, a trunk can be left with
 # wire on met1 or met2, and a detailed route can stop with violations left.
@@ -1202,17 +1264,24 @@ extract_corners eco
 report_corners eco $flow_build/eco_report.txt
 
 # Fail on what is left
+# Slew is counted once more on OpenROAD's extraction of the slow corner,
+# against the constraints' and the Liberty's limits.
 set misses [count_misses]
 dict set misses holes [llength $holes]
+read_openroad_slow eco_final_openroad
+unset_case_analysis [get_ports $case_ports]
+dict set misses openroad_slew [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports $case_ports]
+read_spef -corner slow $flow_build/eco_slow.spef
 foreach miss [trunk_layer_misses] {
     lassign $miss name layer length
     puts [format "eco: clock trunk %s keeps %.2f um of %s" $name $length $layer]
 }
 puts "eco: left after the last check, [miss_text $misses]"
-set left [miss_total $misses {slew capacitance antenna trunk route and2_0 holes}]
+set left [miss_total $misses {slew capacitance antenna trunk route and2_0 holes openroad_slew}]
 if {$left > 0} {
     unset_case_analysis [get_ports $case_ports]
     report_check_types -max_slew -max_capacitance -violators > $flow_build/eco_limits.rpt
     set_case_analysis 0 [get_ports $case_ports]
-    error "eco: $left slew, load, antenna, clock layer, routing, and2_0 or metal hole misses left (eco_limits.rpt, eco_antenna.rpt, eco_drc.rpt, eco_holes.txt)"
+    error "eco: $left slew, load, antenna, clock layer, routing, and2_0, metal hole or OpenROAD slew misses left (eco_limits.rpt, eco_antenna.rpt, eco_drc.rpt, eco_holes.txt)"
 }
