@@ -23,17 +23,17 @@ edge of its own, and every pin sits on the block's boundary.
    * - Edge
      - Pins
      - Layer
-     - Position in run 26 (um)
+     - Position in run 31 (um)
      - Neighbour
    * - West
      - ``pix_in_*`` (13)
      - met3
-     - y 926.35 to 942.97
+     - y 851.55 to 868.17
      - defect-correction block, adjacent
    * - East
      - ``rgb_out_*`` (33)
      - met3
-     - y 833.87 to 877.69
+     - y 842.03 to 885.85
      - colour correction, across a channel
    * - South
      - AHB-Lite with ``hclk`` and ``hresetn`` (88)
@@ -53,7 +53,7 @@ edge of its own, and every pin sits on the block's boundary.
 
 The pixel and RGB pins lie within the height of the band, so the two pixel
 interfaces face each other across the block. The positions are those of the
-abstract built in run 26, and ``views/nr_demosaic.lef`` always holds the
+abstract built in run 31, and ``views/nr_demosaic.lef`` always holds the
 current ones.
 
 Clocks
@@ -70,8 +70,8 @@ chip needs no timing relation between them.
 
 The specification limits ``clk`` insertion delay to 3.5 ns and skew to 0.6 ns
 at the slow corner, macro clock pins included, and sets no limit on ``hclk``.
-The figures below are those of the released layout, version 1.4 (run 26, and
-runs 27 to 29 on the same layout), from ``make clock-report`` on its extracted
+The figures below are those of the released layout, version 1.5 (run 31),
+from ``make clock-report`` on its extracted
 parasitics with the 5% late derate. Both ``clk`` figures meet their limits.
 
 .. list-table::
@@ -84,16 +84,16 @@ parasitics with the 5% late derate. Both ``clk`` figures meet their limits.
      - ``hclk``
    * - Insertion delay, latest sink
      - 3.5 ns (``clk``)
-     - 3.143 ns
-     - 4.095 ns
+     - 3.123 ns
+     - 3.710 ns
    * - Earliest sink
      - -
-     - 2.613 ns
-     - 3.769 ns
+     - 2.671 ns
+     - 3.451 ns
    * - Skew, macros included
      - 0.6 ns (``clk``)
-     - 0.530 ns
-     - 0.327 ns
+     - 0.452 ns
+     - 0.259 ns
 
 The port budgets are given from the mean clock arrival at the port registers.
 The timing models carry the insertion delay of both clocks
@@ -134,24 +134,24 @@ then be reset, wholly or in part, on what was meant as one reset alone.
 
    * - Spacing
      - Paths compared at the synchronizers
-     - Needed, slow corner (run 26)
-     - Needed, fast corner (run 26)
+     - Needed, slow corner (run 31)
+     - Needed, fast corner (run 31)
    * - rising ``rst_n`` against falling ``hresetn``, 4 ns
      - ``rst_n`` pin, against the ``hresetn`` pin through the flag's clear
-     - 2.471 ns
-     - 0.861 ns
+     - 1.859 ns
+     - 0.677 ns
    * - falling ``rst_n`` against the first ``hclk`` edge after ``hresetn``
        rises, 5 ns
      - ``rst_n`` pin, against the ``hclk`` pin through its tree and the
        flag's clock-to-output
-     - 3.178 ns
-     - 1.136 ns
+     - 3.126 ns
+     - 1.103 ns
    * - the same spacing, where ``rst_n`` falls first and clears the error
        toggles
      - ``rst_n`` pin through the toggles' clear, against the ``hclk`` pin
        through its tree to the first stage of their synchronizers
-     - 3.658 ns
-     - 1.117 ns
+     - 3.500 ns
+     - 1.025 ns
 
 Each figure is the largest difference between the two paths plus the minimum
 reset pulse width of the synchronizer flops, or for the toggles' clear plus
@@ -222,8 +222,8 @@ corner with a zero minimum input delay.
 
 The timing models give each port's own capacitance, which counts the wire
 from the pin to its boundary buffer, and its slew limit, derived from the
-block's 0.75 ns limit at that buffer. In run 26 the capacitance reached 120 fF
-(``test_mode``) and the limit fell to 0.70 ns (``hwdata[14]``).
+block's 0.75 ns limit at that buffer. In run 31 the capacitance reached 108 fF
+(``scan_en``) and the limit fell to 0.70 ns (``hwdata[13]``).
 
 Power
 -----
@@ -239,7 +239,7 @@ analysis feeds each rail at those 18 end squares and nowhere else.
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Straps (y in um, run 26)
+   * - Straps (y in um, runs 26 and 31)
      - ``vccd1``
      - ``vssd1``
    * - South macro row rings, 1.6 um
@@ -286,7 +286,7 @@ met4, so the abstract closes it there.
    :header-rows: 1
    :widths: 60 40
 
-   * - Reserved tracks in the abstract of run 26
+   * - Reserved tracks in the abstract of runs 26 and 31
      - Length
    * - Open, outside the macros
      - 286.509 mm, all of the length outside the macros
@@ -313,11 +313,11 @@ views give each chain with its clock, length and flops in shift order
 
    * - Chains
      - Clock
-     - Flops each (run 26)
+     - Flops each (run 31)
      - Notes
    * - 0 to 6
      - ``clk``
-     - 803
+     - 803 (chain 0) and 804
      - none inverting
    * - 7
      - ``hclk``
@@ -329,7 +329,7 @@ To shift, drive ``scan_en`` and ``test_mode`` high and run both clocks at
 shift clock edge, which is the window the shift-mode constraints time. For capture, drop ``scan_en`` and keep ``test_mode`` high, so that the
 reset pins still act directly. Every clock gate is transparent while
 ``scan_en`` is high. No chain ends on the first stage of a synchronizer. The
-longest chain (803 flops) is 1.4% above the mean of 791.9, within the
+longest chain (804 flops) is 1.4% above the mean of 792.6, within the
 specification's 10%, and the ``hclk`` chain is the shortest (714).
 
 Spare cells
@@ -400,6 +400,20 @@ Note that the listing check holds every group to its full mix with every
 input tied, unless you give it the fix's table (``--used``). It then marks
 each used spare with its new nets, accepts exactly those connections, and
 still holds every unused spare tied and open.
+
+Version 1.5
+-----------
+
+Version 1.5 is a new layout: its cells, their places and the wiring all
+differ from version 1.4. A core reset that falls as a settings copy is due
+no longer leaves the active settings mixed, and a pending update is taken
+whole or not at all ("nr_demosaic ports and registers", section Resets).
+The outline, the supply straps and the reserved tracks are those of version
+1.4. The ``pix_in_*`` pins moved south by 74.8 um and the ``rgb_out_*`` pins
+north by 8.2 um (see `Outline and pins`_), the order of the AHB, scan and
+test pins within their groups changed, and the timing models and the reset
+spacing figures are new. Rebuild the chip's routing to the abstract and
+time it with the new models.
 
 Version 1.4
 -----------

@@ -1,6 +1,168 @@
 nr_demosaic release notes
 =========================
 
+Version 1.5
+-----------
+
+Version 1.5 is a new layout, built from the RTL, that mends the race
+between the assertion of the core reset and the settings copy, and keeps
+every function of version 1.4. Run 31 ran ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit 4cab182, with the locked
+limits beside it, the layout's build copied in and an empty HOME:
+
+- ``SIGNOFF PASS nr_demosaic: 31 passed; not applicable: frozen, levels, record``
+- ``make signoff: every check passed``
+
+The faults check (11 of 11) judged the new planted fault of the reset reach
+check as well. The release run, run 32, is given in the README with its
+commit. Run 31's record is ``runs/025_version_1_5.rst``.
+
+What changes for software and integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A pending update is taken whole or not at all when ``rst_n`` falls. A
+  start of frame taken more than 3.5 ns before the fall takes it, with its
+  acknowledge, so pending falls. One during the reset takes nothing, and the
+  first start of frame accepted after the release takes the update. On
+  version 1.4 a fall just before the copy's edge could leave the active
+  settings mixed, or pending at 0 with the old settings active ("nr_demosaic
+  ports and registers", section Resets).
+- An error close to the fall of ``rst_n`` may still go unrecorded, within
+  the same window as on version 1.4, but the reset can no longer make one
+  up. Errors reach STATUS at the same ``clk`` edge as before.
+- Every mask changes. The ``pix_in_*`` pins moved 74.8 um south (y 851.55 to
+  868.17 um) and the ``rgb_out_*`` pins 8.2 um north (y 842.03 to 885.85
+  um), and the AHB, scan and test pins changed order within their groups.
+  The outline, the supply straps and the reserved met4 tracks are those of
+  version 1.4.
+- The reset spacings of the integration notes (4 and 5 ns) stand; run 31's
+  layout needs at most 3.500 ns.
+- All 44 spare groups are unused.
+
+What you get
+~~~~~~~~~~~~
+
+``make views`` writes every view from the ECO stage's database; the
+checksums are those of run 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - View
+     - Where
+     - Check
+     - SHA-256 (run 31)
+   * - Abstract LEF
+     - ``views/nr_demosaic.lef`` (committed, equal to the built one)
+     - ``scripts/check_views.py``, ``scripts/check_reserved_tracks.py`` and ``rebuilt``
+     - ``71edbb4d3ac7991d6bd276846a944ad5c64b006054b1784194f2a966175246b2``
+   * - Timing model at ss_100C_1v60
+     - ``views/nr_demosaic_ss_100C_1v60.lib`` (committed)
+     - ``scripts/check_views.py`` and ``rebuilt``
+     - ``25599fbe57f81ed5e2b432e18e015a9145883bdd0626c1a31ce94322584fa43d``
+   * - Timing model at ff_n40C_1v95
+     - ``views/nr_demosaic_ff_n40C_1v95.lib`` (committed)
+     - as above, written in a session of its own
+     - ``855e602050c04676b539ef8c74d418aa62158d5826bc63800fce79862d7919dd``
+   * - GDS, top cell ``nr_demosaic``, SRAM layout merged
+     - ``build/views/nr_demosaic.gds``
+     - ``scripts/check_views.py``; the sign-off's DRC and LVS ran on the stage's GDS of the same database
+     - ``31f81c637aef72e802b67faec1213d148aaeb3e63349c694c54c69e89109e764``
+   * - Stage GDS that the sign-off read
+     - ``build/flow/nr_demosaic_eco.gds``
+     - sign-off drc and lvs
+     - ``4d0ed88f9286bea6880164335e308cbfb60d205c1050bfbaf04a514604e14185``
+   * - Scan-inserted netlist
+     - ``build/views/nr_demosaic.v``
+     - ``scripts/check_views.py``, ``make scan-sim``, ``make reset-reach``, sign-off equiv and rtl (on the same database)
+     - ``0b940a576da6853d5470684ae09c735b4501ec096d775fd5835bc64c0d310608``
+   * - Scan chain listing
+     - ``build/views/nr_demosaic_scan_chains.json``
+     - ``scripts/check_views.py``
+     - ``5d3f01839779a1fc5c75aa351944bcb37fec44511e4285ae2fb4d2969669fdf7``
+   * - Spare listing
+     - ``build/views/nr_demosaic_spares.csv``
+     - ``scripts/spare_listing.py check``
+     - ``5a15ffc5cc0944546e3420f13de8f38fd94b3b51f6dcf7137766e234761cd751``
+   * - SPEF at the maximum RC corner
+     - ``build/views/nr_demosaic_rcmax.spef``
+     - ``scripts/check_views.py``
+     - ``2f3ad520c7e5c5752442ce89d489ddea2d491eb21bd57a080c3b47a9cd531ab7``
+   * - SPEF at the minimum RC corner
+     - ``build/views/nr_demosaic_rcmin.spef``
+     - ``scripts/check_views.py``
+     - ``9baac78c19272858aea979c9e5b77f67b6142c174e8be2c1633881782cb71b77``
+   * - Constraints of the functional mode
+     - ``build/views/nr_demosaic_func.sdc``
+     - ``scripts/check_views.py``
+     - ``58c8fa4c9886b56b7e09bb3ea0a71061d9682f842bd14adbf735a2ad9b0e6c57``
+   * - Constraints of the shift mode
+     - ``build/views/nr_demosaic_shift.sdc``
+     - ``scripts/check_views.py``
+     - ``d25416183f7f12cde7514470030b6587f467d6e41a07fa677e837e03503aac16``
+   * - Constraints of the timing models
+     - ``build/views/nr_demosaic_model.sdc``
+     - ``scripts/check_views.py``
+     - ``96c4b69dba7fa47de98216fcd6c8ca27a35c5dd1a3d566cfbccd39d02649e98a``
+
+Figures against version 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (run 26, rebuilt by run 29)
+     - 1.5 (run 31)
+   * - setup slack at ss_100C_1v60
+     - +0.430 ns
+     - +0.291 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.055 ns
+     - +0.075 ns
+   * - ``clk`` insertion and skew (``make clock-report``)
+     - 3.143 and 0.530 ns
+     - 3.123 and 0.452 ns
+   * - clock latency and port-register skew (sign-off)
+     - 3.834 and 0.216 ns
+     - 3.512 and 0.187 ns
+   * - slew, capacitance and fanout (sign-off)
+     - 0 pins over; worst 0.614 ns at an SRAM address pin
+     - 0 pins over; worst 0.640 ns at an SRAM address pin
+   * - power and static IR drop (3 mW per SRAM)
+     - 94.3 mW, 1.03% fed at the strap ends
+     - 95.0 mW, 1.04% fed at the strap ends
+   * - rules 1 to 3, DRC, LVS, antenna
+     - 0 (538 trunk nets), 0, 0; 0 markers; clean; clean
+     - 0 (491 trunk nets), 0, 0; 0 markers; clean; clean
+   * - captures outside the core reset reached by its assertion, unlisted (``make reset-reach``)
+     - 43 (the acknowledge and the copy's 42 clock gates), not checked then
+     - 0 of 1,006
+   * - reset spacing needed at the slow corner (``make reset-spacing``)
+     - 2.471, 3.178 and 3.658 ns
+     - 1.859, 3.126 and 3.500 ns, within 4 and 5 ns
+   * - cells, cell area, utilization
+     - 35,541 placed, 413,879 um2, 46.0% with the spares
+     - 36,330 placed, 417,477 um2, 46.4% with the spares
+   * - wire length and vias
+     - 2,408,941 um, 360,887 vias
+     - 2,524,012 um, 411,633 vias
+   * - sustained rate, latency
+     - 78.003 Mpix/s, 25 cycles
+     - the same
+
+Weaknesses
+~~~~~~~~~~
+
+The README lists every open weakness. The race of review case 26 is closed.
+New with this version: the reset reach check is structural and covers the
+functional mode only, its entries for the data registers and line buffers
+rest on the design, a toggle and its hold count can split at the reset's
+edge without effect, only the ECO stage judges slew on OpenROAD's
+extraction, and the band centre is fuller (met3 at 93.6% with 313 gcell
+edges over, against 90.5% and 103).
+
 Version 1.4
 -----------
 

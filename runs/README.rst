@@ -803,6 +803,36 @@ without taps and fill.
      - 0 (router, sign-off DRC)
      - 413,879 (sign-off cell area)
      - 024_version_1_4.rst
+   * - 30 version 1.5, new layout from the repaired RTL: make views from an empty build folder, then the quick sign-off
+     - c13caeb
+     - whole flow; the reset reach check passed on the hand-off netlist (1,006 listed pins); sign-off electrical failed 2 pins (0.7507 and 0.7501 ns against 0.75 ns) that the ECO stage's own extraction read at 0.675 and 0.664 ns
+     - +0.291 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0 (router)
+     - -
+     - 025_version_1_5.rst
+   * - 30a trial: the ECO stage with a sizing round and last check on OpenROAD's extraction, stand-in buffer always buf_4
+     - working tree on 0e3e0f3
+     - ECO stage and quick sign-off: load_slew13101/A still 0.7553 ns (its driver found no room for a buf_6 and got a buf_4 beside it); electrical failed 1 pin
+     - +0.291 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0 (router)
+     - -
+     - 025_version_1_5.rst
+   * - 31 version 1.5 layout and record: the ECO stage of 204ac9f from run 30's finishing stage, then make signoff SIGNOFF_ARGS=--record on a clean clone of 4cab182 with that build
+     - 4cab182 (layout inputs of 204ac9f)
+     - whole flow and sign-off: SIGNOFF PASS, 31 passed (faults 11 of 11); every own check passed; the two pins at 0.601 and 0.620 ns on OpenROAD's extraction; band centre met3 93.6% (313 edges over), met4 74.5% (230)
+     - +0.291 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 417,477 (sign-off cell area)
+     - 025_version_1_5.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout
@@ -844,6 +874,10 @@ drawn by ``flow/layout_picture.py``, and ``spares_run26.png``,
 ``placement_run26.png`` and ``clock_tree_run26.png`` are the same three
 pictures of run 26's layout, which runs 27 to 29 rebuilt, by ``make
 pictures``.
+``layout_run31.png`` is version 1.5's GDS from run 31, drawn by
+``flow/layout_picture.py``, and ``spares_run31.png``, ``placement_run31.png``
+and ``clock_tree_run31.png`` are the same three pictures of run 31's
+layout, by ``make pictures``.
 ``spares_run20.png`` (the spare groups with their 150 um reach),
 ``placement.png`` (placement by unit) and ``clock_tree.png`` (the clk tree
 as built, from the ECO stage) come from run 20, drawn by
