@@ -637,6 +637,10 @@ skips a stage whose inputs have not changed. The build output goes to
      - the spacing that the two resets need where they meet, and where the
        settings reset clears the error toggles, at both corners, against
        the spacings under `Resets`_
+   * - ``make reset-reach``
+     - the registers, clock gates and macros outside the core reset that a
+       falling ``rst_n`` reaches through logic, on the placed or the hand-off
+       netlist, against the check's list
    * - ``make scan-sim``
      - a shift through every scan chain of the stitched netlist
        (``SCAN_NETLIST`` names another netlist)

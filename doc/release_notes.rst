@@ -4,18 +4,22 @@ nr_demosaic release notes
 Version 1.5
 -----------
 
-Version 1.5 is a new layout, built from the RTL, that mends the race
-between the assertion of the core reset and the settings copy, and keeps
-every function of version 1.4. Run 31 ran ``make signoff
-SIGNOFF_ARGS=--record`` in a clean clone of commit 4cab182, with the locked
-limits beside it, the layout's build copied in and an empty HOME:
+Version 1.5 is commit d18fb37. It is a new layout, built from the RTL,
+that mends the race between the assertion of the core reset and the
+settings copy, and keeps every function of version 1.4. Run 32 ran ``make
+signoff SIGNOFF_ARGS=--release`` in a clean clone of that commit, with the
+locked limits beside it, an empty build folder and an empty HOME:
 
-- ``SIGNOFF PASS nr_demosaic: 31 passed; not applicable: frozen, levels, record``
+- ``SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels``
 - ``make signoff: every check passed``
 
-The faults check (11 of 11) judged the new planted fault of the reset reach
-check as well. The release run, run 32, is given in the README with its
-commit. Run 31's record is ``runs/025_version_1_5.rst``.
+The lock, rebuilt, faults (12 of 12, the reset reach check's fault
+included) and record (18 of 18) checks judged. The run took 28 minutes and
+rebuilt run 31's layout to the same bytes (eco.def SHA-256
+``999dc0b4178df33134aa9c1bab18b99df6dc0069dbd748c6be57f9b97238a0a2``). Run
+31, the record run, had ended in the same verdict on a clean clone of
+4cab182 with the build copied in. The record is
+``runs/025_version_1_5.rst``.
 
 What changes for software and integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -43,7 +47,7 @@ What you get
 ~~~~~~~~~~~~
 
 ``make views`` writes every view from the ECO stage's database; the
-checksums are those of run 31.
+checksums are those of run 31, which run 32 rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +118,7 @@ Figures against version 1.4
 
    * - Figure
      - 1.4 (run 26, rebuilt by run 29)
-     - 1.5 (run 31)
+     - 1.5 (run 31, rebuilt by run 32)
    * - setup slack at ss_100C_1v60
      - +0.430 ns
      - +0.291 ns

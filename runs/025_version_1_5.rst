@@ -198,9 +198,23 @@ Against version 1.4
 Run 32: the release
 -------------------
 
-Run 32 ran ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of the
-release commit, with the locked limits beside it, an empty build folder and
-an empty HOME; the README and the release notes give its verdict.
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit d18fb37,
+with the locked limits beside it, an empty build folder and an empty HOME
+(an empty environment but for the paths of the kit, the platform and the
+tools). It built the flow from synthesis to the same eco.def as run 31
+(SHA-256 999dc0b4...), wrote and checked the views, ran the whole sign-off
+and then every check of the project's own, in 28 minutes:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 165 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels
+   check_reset_reach: PASS, every capture outside the core reset that its assertion reaches is listed (1006 pins)
+   scan_shift_sim: 8 passed, 0 failed
+   make signoff: every check passed
 
 What was not run or stays open
 ------------------------------

@@ -833,6 +833,16 @@ without taps and fill.
      - 0 (router, sign-off DRC)
      - 417,477 (sign-off cell area)
      - 025_version_1_5.rst
+   * - 32 release of version 1.5: make signoff SIGNOFF_ARGS=--release, lock beside the clone, from an empty build folder
+     - d18fb37
+     - whole flow and release sign-off: SIGNOFF PASS, 32 passed (lock, rebuilt, faults 12 of 12, record 18 of 18); every own check passed, the reset reach check on the hand-off netlist among them; the same eco.def as run 31
+     - +0.291 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 417,477 (sign-off cell area)
+     - 025_version_1_5.rst
 
 Trials 3b to 5b ran the flow scripts of the named commit while they were being
 written, in folders of their own. Run 8 is the first build of a clean checkout

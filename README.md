@@ -11,8 +11,8 @@ differences, and sends 30-bit RGB at the same rate. Software sets it up over a
 
 ![Routed layout of version 1.5, run 31](runs/layout_run31.png)
 
-**Status: version 1.5, signed off by the record run 31; the release run is
-run 32.** Version 1.5 is a new layout. A core reset that falls as a
+**Status: version 1.5, commit d18fb37, signed off by run 32.** Version 1.5
+is a new layout. A core reset that falls as a
 settings copy is due can no longer leave the active settings mixed: the
 copy's clock gates and its acknowledge read a start-of-frame flop of their
 own that takes the reset at a `clk` edge, and each error toggle reads one
@@ -23,9 +23,12 @@ logic and that its list does not hold. It fails on version 1.4's netlist
 (the acknowledge, the copy's 42 clock gates, and the toggles with up to
 nine sources each) and passes on this one. The ECO stage now also judges
 slew on OpenROAD's extraction, which the sign-off reads. `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of 4cab182, with the locked limits
-beside it and an empty HOME, ended in **SIGNOFF PASS**, with every check
-of the project's own passing. The record is
+SIGNOFF_ARGS=--release` ran in a clean clone of d18fb37, with the locked
+limits beside it, an empty build folder and an empty HOME, and ended in
+**SIGNOFF PASS**, with every check of the project's own passing (`make
+signoff: every check passed`). It rebuilt the layout of run 31, the record
+run, to the same eco.def. The commits after d18fb37 change documents only.
+The record is
 [runs/025_version_1_5.rst](runs/025_version_1_5.rst), and the
 [release notes](doc/release_notes.rst) list the views with their checks and
 checksums. `signoff/pending` is empty. Versions 1.4 (commit 5e4d0db, run
@@ -39,7 +42,9 @@ run only at commit 4ec2aa6.
 The figures come from run 31 on the layout of commit 204ac9f's flow with
 commit c13caeb's RTL (`make signoff SIGNOFF_ARGS=--record`, which ran the
 sign-off and the project's own checks on the same build, eco.def SHA-256
-999dc0b4...). Records of every run are in [runs/](runs/README.rst).
+999dc0b4...), and run 32 rebuilt the same layout from an empty build folder
+and signed it off with the same figures. Records of every run are in
+[runs/](runs/README.rst).
 
 | Target | Required | Measured | Source | Status |
 |---|---|---|---|---|
@@ -70,19 +75,20 @@ sign-off and the project's own checks on the same build, eco.def SHA-256
 | Equivalence | proved | sign-off equiv and rtl pass on the routed netlist, spares included; own job proves the placed netlist in CI | sign-off, `make equiv` | met |
 | Hand-off views | built and checked | LEF, Liberty at two corners, GDS, scan netlist and chains, spare listing, SPEF, SDC; `rebuilt` 3 of 3 | `make views`, sign-off rebuilt | met |
 
-Sign-off report lines of run 31 (excerpt of its log):
+Sign-off report lines of run 32 (excerpt of its log):
 
 ```
 PASS  lock         2 of 2 items passed, 0 s
 PASS  rebuilt      3 of 3 items passed, 0 s
-PASS  bench        16 of 16 items passed, 32 s
-PASS  electrical   19 of 19 items passed, 118 s
-PASS  slack        48 of 48 items passed, 121 s
-PASS  ir           2 of 2 items passed, 330 s
-PASS  lvs          10 of 10 items passed, 560 s
+PASS  bench        16 of 16 items passed, 29 s
+PASS  electrical   19 of 19 items passed, 94 s
+PASS  slack        48 of 48 items passed, 96 s
+PASS  ir           2 of 2 items passed, 282 s
+PASS  lvs          10 of 10 items passed, 549 s
 PASS  drc          3 of 3 items passed, 814 s
-PASS  faults       11 of 11 items passed, 42 s
-SIGNOFF PASS nr_demosaic: 31 passed; not applicable: frozen, levels, record
+PASS  faults       12 of 12 items passed, 165 s
+PASS  record       18 of 18 items passed, 0 s
+SIGNOFF PASS nr_demosaic: 32 passed; not applicable: frozen, levels
 check_reset_reach: PASS, every capture outside the core reset that its assertion reaches is listed (1006 pins)
 RULE 1 clock trunks on met3 and met4: 0 violations
 CROSSING PASS: 186 STATUS reads checked
@@ -102,7 +108,7 @@ clock gates; the fixed outline and the scan balance; spare cells for
 metal-only fixes with their listing and its check; the reset spacing
 measured on every layout; the reach of the core reset's assertion checked
 on the netlist; a planted fault for each check of the project's own; and
-the whole sign-off (run 31). How the layout
+the whole sign-off with its release bars (run 32). How the layout
 got there is told in the [run records](runs/README.rst).
 
 Open: nothing fails. `signoff/pending` is empty and no check of the
