@@ -12,11 +12,11 @@ differences, and sends 30-bit RGB at the same rate. Software sets it up over a
 ![Routed layout of version 1.5, run 31](runs/layout_run31.png)
 
 **Status: version 1.5, commit d18fb37, signed off by run 32.** Version 1.5
-is a new layout. A core reset that falls as a
-settings copy is due can no longer leave the active settings mixed: the
-copy's clock gates and its acknowledge read a start-of-frame flop of their
-own that takes the reset at a `clk` edge, and each error toggle reads one
-registered error of its pixel. `make reset-reach`, a check of the netlist
+is a new layout. A core reset that falls as a settings copy is due can no
+longer leave the active settings mixed: the copy's clock gates and its
+acknowledge read a start-of-frame flop of their own that takes the reset at
+a `clk` edge, and each error toggle reads one registered error of its
+pixel. `make reset-reach`, a check of the netlist
 that runs in CI and in `make signoff`, fails on any register, clock gate or
 macro outside the core reset that the reset's assertion reaches through
 logic and that its list does not hold. It fails on version 1.4's netlist
